@@ -62,8 +62,7 @@ module free_pick #(
   logic [WORDS-1:0][3:0]  first_bit_q;
   logic [WORDS-1:0]       second_any_q;
   logic [WORDS-1:0][3:0]  second_bit_q;
-  logic                   last_valid_q;
-  logic [FULL_BITS-1:0]   last_q;
+  logic [WORDS-1:0]       hit_q;
   logic [FULL_BITS-1:0]   cand_q;
   logic                   cand_valid_q;
   logic [FULL_BITS-1:0]   spare_q;
@@ -99,40 +98,46 @@ module free_pick #(
   end
 
   // word pick, skipping the bit that left the map last cycle
+  // hit_q[w] says that last cycle's pick was word w's registered first bit,
+  // so that the search, made before the pick left the map, offers its second.
+  // The lowest word with a free bit is selected one-hot, so that each word's
+  // clear and clock-gate enable follow from its own select without decoding
+  // the pick's index.
   logic [WORDS-1:0]      use_any;
   logic [WORDS-1:0][3:0] use_bit;
+  logic [WORDS-1:0]      lower_any;
+  logic [WORDS-1:0]      word_sel;
   logic                  pick_valid;
   logic [FULL_BITS-1:0]  pick;
 
   always_comb begin
     for (int w = 0; w < WORDS; w++) begin
-      logic hit;
-      hit = last_valid_q && (last_q[FULL_BITS-1:4] == WORD_BITS'(w)) && (first_bit_q[w] == last_q[3:0]);
-      use_any[w] = hit ? second_any_q[w] : first_any_q[w];
-      use_bit[w] = hit ? second_bit_q[w] : first_bit_q[w];
+      use_any[w] = hit_q[w] ? second_any_q[w] : first_any_q[w];
+      use_bit[w] = hit_q[w] ? second_bit_q[w] : first_bit_q[w];
     end
-    pick_valid = 1'b0;
-    pick = '0;
-    for (int w = WORDS - 1; w >= 0; w--) begin
-      if (use_any[w]) begin
-        pick_valid = 1'b1;
-        pick = {WORD_BITS'(w), use_bit[w]};
+    for (int w = 0; w < WORDS; w++) begin
+      lower_any[w] = 1'b0;
+      for (int v = 0; v < w; v++) begin
+        lower_any[w] = lower_any[w] | use_any[v];
       end
+      word_sel[w] = use_any[w] && !lower_any[w];
+    end
+    pick_valid = |use_any;
+    pick = '0;
+    for (int w = 0; w < WORDS; w++) begin
+      pick = pick | ({FULL_BITS{word_sel[w]}} & {WORD_BITS'(w), use_bit[w]});
     end
   end
 
   // candidate and spare
-  logic consume;
   logic refill;
 
-  assign consume = pick_valid && !spare_valid_q;
   assign refill = take || !cand_valid_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       cand_valid_q <= 1'b1;
       spare_valid_q <= 1'b0;
-      last_valid_q <= 1'b0;
     end else begin
       if (refill) begin
         cand_valid_q <= spare_valid_q || pick_valid;
@@ -140,7 +145,18 @@ module free_pick #(
       end else if (!spare_valid_q) begin
         spare_valid_q <= pick_valid;
       end
-      last_valid_q <= consume;
+    end
+  end
+
+  // A word's hit is its pick leaving the map while the search that will be
+  // offered next cycle, made from the map before it left, still names it.
+  always_ff @(posedge clk) begin
+    for (int w = 0; w < WORDS; w++) begin
+      if (!rst_n) begin
+        hit_q[w] <= 1'b0;
+      end else begin
+        hit_q[w] <= !spare_valid_q && word_sel[w] && (first_found[w][3:0] == use_bit[w]);
+      end
     end
   end
 
@@ -153,7 +169,6 @@ module free_pick #(
     if (!spare_valid_q) begin
       spare_q <= pick;
     end
-    last_q <= pick;
   end
 
   assign candidate = cand_q[INDEX_BITS-1:0];
@@ -183,12 +198,12 @@ module free_pick #(
         end
       end
       clear_bits = '0;
-      if (consume && (pick[FULL_BITS-1:4] == WORD_BITS'(w))) begin
-        clear_bits[pick[3:0]] = 1'b1;
+      if (!spare_valid_q && word_sel[w]) begin
+        clear_bits[use_bit[w]] = 1'b1;
       end
     end
 
-    assign word_load = (|set_bits) || (|clear_bits) || !rst_n;
+    assign word_load = (|set_bits) || (!spare_valid_q && word_sel[w]) || !rst_n;
 
     clock_gate u_word_gate (
       .clk         (clk),
