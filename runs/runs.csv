@@ -19,3 +19,5 @@ place_4,8aa0717,2026-12-25,detailed placement,-0.0441,-0.8687,-0.0188,,,6966.8,5
 synth_3,8aa0717,2026-12-25,synthesis,,,,,,,48830,"RTL of 9e434b4 at TRACKER_DEPTH 24; 7800 flops; cell count of the flow's own synthesis"
 synth_4,bf88c46,2026-12-25,synthesis,,,,,,,48894,"group-credit cap of one; 7800 flops; counted by the flow's synthesis"
 place_5,44f05e0,2026-12-25,detailed placement,-0.0825,-16.3184,-0.0182,,,6977.8,51713,"RTL of bf88c46 (group-credit cap of one); scan flops; ideal clocks; worst endpoints in the bank 0 free map (word clock-gate enables and word_q); release loop +0.0044; SLVT 200 (0.4%)"
+place_6,1bd6a24,2026-12-26,detailed placement,-0.0099,-0.0177,-0.0189,,,6932.5,51206,"free map: one-hot word select and registered hit (cycle-exact, compare-original 12 of 12); scan flops; ideal clocks; worst endpoints u_scheduler.pick_record_q; release loop +0.0177; SLVT 226 (0.4%)"
+synth_5,1bd6a24,2026-12-26,synthesis,,,,,,6063.3,48845,"free map restructured; 7831 flops, 182 ICG; counted by the flow's synthesis"
