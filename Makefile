@@ -15,7 +15,7 @@ include flow/flow.mk
 
 # sign-off groups run on every landing
 signoff-ci:
-	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench,mutants --out build/signoff/ci
+	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench,mutants,coverage --out build/signoff/ci
 
 # constraints and taps on the database that CI placed
 EARLY_ODB ?= $(GLOBAL_DIR)/$(DESIGN_TOP).odb

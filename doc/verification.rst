@@ -246,3 +246,46 @@ all twelve runs against it passes. Sign-off's mutant check catches 26 of 30 muta
    * - Allocator, reset value of the bank rotation
      - Changes only which bank takes the first write after reset
 
+Coverage
+--------
+
+Sign-off's coverage check builds the bench with Verilator line and branch
+coverage, adds up all twelve runs and counts each module once, however many
+instances it has. The bar is 90% of the RTL's lines and 90% of its branches,
+and the check is part of ``make signoff-ci``. On 2026-12-26 we ran it on the
+RTL with the restructured free-map pick (1bd6a24), and it passed with the bench
+unchanged::
+
+   signoff run signoff/wicklow_icb.toml -j 4 --only coverage --out build/signoff/coverage
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Measure
+     - Covered
+     - Figure
+   * - Lines
+     - 771 of 771
+     - 100.0%
+   * - Branches
+     - 283 of 285
+     - 99.3%
+
+``make signoff-ci`` gave the same figures on the same day. The two branches
+left are the implicit else at the end of a flop's if chain behind a clock gate
+whose enable is the OR of that chain's conditions. The flop is therefore
+clocked only when one of its branches applies, and the else could run only
+with ``scan_en`` high, which must stay 0 in functional operation. Neither can
+be reached from the ports, and no exclusion is configured for them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Place
+     - Branch
+   * - ``rtl/containment_unit.sv``, line 205
+     - Log entry holding its value, after ``else if (log_free_pulse[i])``
+   * - ``rtl/release_scheduler.sv``, line 404
+     - Stream head holding its value, after ``else if (append)``
