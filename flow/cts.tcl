@@ -1,7 +1,7 @@
 # Timing repair on the built trees, setup and hold at both corners
 source $::env(FLOW_DIR)/common.tcl
 
-read_db $::env(TREE_DIR)/$::env(DESIGN_TOP).odb
+read_db $::env(RESTITCH_DIR)/$::env(DESIGN_TOP).odb
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FUNC)
 load_parasitics

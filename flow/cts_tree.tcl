@@ -1,4 +1,4 @@
-# Clock trees: the clk trunk from the west pin to the centre, then the trees
+# Clock trees from the clk pin and the CSR clock mux
 source $::env(FLOW_DIR)/common.tcl
 
 read_db $::env(PLACE_DIR)/$::env(DESIGN_TOP).odb
@@ -26,85 +26,21 @@ foreach inst [$block getInsts] {
   $iterm disconnect
 }
 
-# clk trunk
-# Buffers are placed along the middle of the die from the west pin to its
-# centre, where the tap buffer drives every sink. The trunk itself has no
-# load, so both edges of the die see the same latency.
-set clock_net [$block findNet clk]
-set die [$block getDieArea]
-set centre_x [expr {([$die xMin] + [$die xMax]) / 2}]
-set middle_y [expr {([$die yMin] + [$die yMax]) / 2}]
-set pin_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
-set start_x [$pin_box xMax]
-set trunk_master [$db findMaster [lindex $::env(CLOCK_TRUNK_CELL) 0]]
-set trunk_input [lindex $::env(CLOCK_TRUNK_CELL) 1]
-set trunk_output [lindex $::env(CLOCK_TRUNK_CELL) 2]
-set stages $::env(CLOCK_TRUNK_STAGES)
-
-set sinks [$clock_net getITerms]
-set driven $clock_net
-for {set stage 1} {$stage <= $stages} {incr stage} {
-  set name [expr {$stage == $stages ? "clk_tap" : "clk_trunk_$stage"}]
-  set buffer [odb::dbInst_create $block $trunk_master $name]
-  set x [expr {round($start_x + ($centre_x - $start_x) * ($stage - 0.5) / ($stages - 0.5))}]
-  $buffer setLocation [expr {$x - [$trunk_master getWidth] / 2}] [expr {$middle_y - [$trunk_master getHeight] / 2}]
-  $buffer setPlacementStatus PLACED
-  [$buffer findITerm $trunk_input] connect $driven
-  set driven [odb::dbNet_create $block $name]
-  $driven setSigType CLOCK
-  [$buffer findITerm $trunk_output] connect $driven
-}
-set tap_net $driven
-foreach iterm $sinks {
-  $iterm disconnect
-  $iterm connect $tap_net
-}
-
-# The trunk stays where it was put, and the tree builder starts below it.
-detailed_placement -max_displacement {2000 400}
-foreach inst [$block getInsts] {
-  if {[string match clk_t* [$inst getName]]} {
-    $inst setPlacementStatus FIRM
-  }
-}
-puts [format "cts: trunk of %d %s from x %.1f um to the tap at (%.1f, %.1f) um" $stages [$trunk_master getName] \
-  [expr {$start_x / double($dbu)}] [expr {[lindex [[$block findInst clk_tap] getLocation] 0] / double($dbu)}] \
-  [expr {[lindex [[$block findInst clk_tap] getLocation] 1] / double($dbu)}]]
-
 # trees
-# Every clock net below the tap is listed, since the builder leaves a net
-# that is not named unbuffered. The gated nets are found by walking the tap's
-# clock gates, and the CSR clock by the clock mux output.
+# The builder starts at the clk pin on the west edge and runs an unloaded
+# root wire to the centre of the sinks, where its balanced tree begins. The
+# clock gates' and the clock mux's nets are found and balanced by the builder
+# itself, since naming them in -clk_nets leaves the gated branches
+# unbalanced against the free ones.
 estimate_parasitics -placement
-set clock_roots [list clk_tap]
-foreach iterm [$tap_net getITerms] {
-  set inst [$iterm getInst]
-  if {[$iterm isOutputSignal] || ![string match ICG* [[$inst getMaster] getName]]} continue
-  set gated [[$inst findITerm GCLK] getNet]
-  if {$gated ne "NULL"} {
-    lappend clock_roots [$gated getName]
-  }
-}
-set csr_root [[[$block findInst $::env(CSR_CLOCK_MUX)] findITerm Y] getNet]
-lappend clock_roots [$csr_root getName]
-foreach iterm [$csr_root getITerms] {
-  set inst [$iterm getInst]
-  if {[$iterm isOutputSignal] || ![string match ICG* [[$inst getMaster] getName]]} continue
-  set gated [[$inst findITerm GCLK] getNet]
-  if {$gated ne "NULL"} {
-    lappend clock_roots [$gated getName]
-  }
-}
-puts "cts: [llength $clock_roots] clock nets below the tap and the CSR clock mux"
-
-clock_tree_synthesis -clk_nets [join $clock_roots " "] \
-  -root_buf [lindex $::env(CLOCK_TREE_CELL) 0] -buf_list [lindex $::env(CLOCK_TREE_CELL) 0] \
-  -sink_clustering_enable -repair_clock_nets -apply_ndr none
+clock_tree_synthesis -root_buf [lindex $::env(CLOCK_TREE_CELL) 0] -buf_list [lindex $::env(CLOCK_TREE_CELL) 0] \
+  -sink_clustering_enable -balance_levels -repair_clock_nets -apply_ndr none
+set clock_net [$block findNet clk]
 
 # SRAM clock pins onto the nearest leaf of the register tree
 # A leaf is a tree buffer's net that clocks flops, outside any clock gate.
 set leaves {}
-set front [list $tap_net]
+set front [list $clock_net]
 while {[llength $front]} {
   set next {}
   foreach net $front {
@@ -123,7 +59,7 @@ while {[llength $front]} {
         }
       }
     }
-    if {$clocks_flops && $net ne $tap_net} {
+    if {$clocks_flops && $net ne $clock_net} {
       lappend leaves $net
     }
   }

@@ -93,10 +93,9 @@ export SCAN_ENABLE_FANOUT := 12
 
 # clock trees
 export TREE_DIR := $(FLOW_BUILD)/tree
+export RESTITCH_DIR := $(FLOW_BUILD)/restitch
 export CTS_DIR := $(FLOW_BUILD)/cts
 export CLOCK_LAYERS := M4-M7
-export CLOCK_TRUNK_CELL := BUFx12f_ASAP7_75t_L A Y
-export CLOCK_TRUNK_STAGES := 4
 export CLOCK_TREE_CELL := BUFx12f_ASAP7_75t_L
 export CSR_CLOCK_MUX := u_csr_clock.u_mux
 export CSR_DELAY_CELL := BUFx4_ASAP7_75t_L
@@ -106,7 +105,7 @@ export HOLD_BUFFER_PCT := 40
 # routing
 export GROUTE_DIR := $(FLOW_BUILD)/groute
 export DROUTE_DIR := $(FLOW_BUILD)/droute
-export ROUTE_ADJUSTMENT := 0.10
+export ROUTE_ADJUSTMENT := 0.25
 export DROUTE_END_ITER := 64
 
 # fill and final views
@@ -146,10 +145,10 @@ endef
 check_mode = CHECK_MODE=$(1) CHECK_SDC=$(2) CHECK_ODB=$(GLOBAL_DIR)/$(DESIGN_TOP).odb $(OPENROAD) $(FLOW_DIR)/check_timing.tcl
 
 SCAN_SETTINGS := SCAN_CHAINS BUFFER_CELL SCAN_ENABLE_CELL SCAN_ENABLE_FANOUT
-TREE_SETTINGS := PLACE_VT CLOCK_LAYERS CLOCK_TRUNK_CELL CLOCK_TRUNK_STAGES CLOCK_TREE_CELL CSR_CLOCK_MUX DONT_USE_CELLS
+TREE_SETTINGS := PLACE_VT CLOCK_LAYERS CLOCK_TREE_CELL CSR_CLOCK_MUX DONT_USE_CELLS
 CTS_SETTINGS := PLACE_VT CLOCK_LAYERS CLOCK_TREE_CELL CSR_CLOCK_MUX CSR_DELAY_CELL CSR_BALANCE_PS \
   HOLD_MARGIN_PS SETUP_MARGIN_PS HOLD_BUFFER_PCT DONT_USE_CELLS NEXT_POINTER_OUTPUTS MIN_ROUTING_LAYER MAX_ROUTING_LAYER
-ROUTE_SETTINGS := MIN_ROUTING_LAYER MAX_ROUTING_LAYER CLOCK_LAYERS ROUTE_ADJUSTMENT DROUTE_END_ITER
+ROUTE_SETTINGS := MIN_ROUTING_LAYER MAX_ROUTING_LAYER CLOCK_LAYERS ROUTE_ADJUSTMENT DROUTE_END_ITER DONT_USE_CELLS HOLD_MARGIN_PS SETUP_MARGIN_PS HOLD_BUFFER_PCT
 FINAL_SETTINGS := FILL_CELLS FINAL_SOURCE GDS_FILES
 SYNTH_SETTINGS := DESIGN_TOP MACRO_NAMES DONT_USE_CELLS TIEHI_CELL TIELO_CELL BUFFER_CELL SYNTH_VT SYNTH_CLOCK_PS ABC_LOAD_FF
 FLOORPLAN_SETTINGS := PLACE_VT CORE_UTILIZATION CORE_ASPECT CORE_MARGIN MACRO_HALO POINTER_CHANNEL CENTRE_CHANNEL MIN_CHANNEL \
@@ -159,8 +158,8 @@ PDN_SETTINGS := BUMP_PITCH BUMP_SIZE BUMP_OFFSET M6_PITCH M7_PITCH MESH_WIDTH MA
 IR_SETTINGS := BUMP_PITCH BUMP_SIZE BUMP_OFFSET POWER_DENSITY_W_MM2 IR_LIMIT_PCT SUPPLY_V TAP_CELL
 PLACE_SETTINGS := NEXT_POINTER_OUTPUTS PLACE_VT PLACE_DENSITY MIN_ROUTING_LAYER MAX_ROUTING_LAYER DONT_USE_CELLS SLVT_LIMIT_PCT HOLD_MARGIN_PS SETUP_MARGIN_PS
 
-.PHONY: flow-libs flow-synth flow-scan-swap flow-floorplan flow-pdn flow-ir flow-global flow-scan flow-place ci-place \
-  flow-tree flow-cts flow-clock-report flow-groute flow-droute flow-final flow-gds flow-pictures \
+.PHONY: flow-libs flow-synth flow-scan-swap flow-floorplan flow-pdn flow-power-sources power-sources check-power-sources flow-ir flow-global flow-scan flow-place ci-place \
+  flow-tree flow-restitch flow-cts flow-clock-report flow-groute flow-droute flow-final flow-gds flow-pictures \
   check-floorplan test-check-floorplan test-sdc-checks flow-clean
 
 # Liberty unpacked once, for tools that read no gzip
@@ -187,6 +186,21 @@ flow-pdn: flow-floorplan
 
 flow-ir: flow-pdn
 	$(call stage,ir,$(PDN_DIR)/$(DESIGN_TOP).odb $(FLOW_DIR)/common.tcl $(FLOW_DIR)/ir.tcl $(SDC_FUNC),$(IR_SETTINGS),FLOW_CORNERS=typical $(OPENROAD) $(FLOW_DIR)/ir.tcl)
+
+# feed points at the bumps for sign-off's drop analysis; the committed copy
+# must equal the one built from the grid
+export POWER_SOURCES := $(PDN_DIR)/power_sources.toml
+POWER_SOURCES_COMMITTED := signoff/wicklow_icb.power.toml
+flow-power-sources: flow-pdn
+	$(call stage,power_sources,$(PDN_DIR)/$(DESIGN_TOP).odb $(PDN_DIR)/bumps.txt $(FLOW_DIR)/common.tcl $(FLOW_DIR)/power_sources.tcl,BUMP_SIZE,$(OPENROAD) $(FLOW_DIR)/power_sources.tcl)
+
+power-sources: flow-power-sources
+	cp $(POWER_SOURCES) $(POWER_SOURCES_COMMITTED)
+
+check-power-sources: flow-power-sources
+	@cmp -s $(POWER_SOURCES) $(POWER_SOURCES_COMMITTED) || \
+	  { echo "check-power-sources: FAILED, $(POWER_SOURCES_COMMITTED) differs from the grid's bumps (make power-sources)"; exit 1; }
+	@echo "check-power-sources: $(POWER_SOURCES_COMMITTED) matches the grid"
 
 flow-global: flow-pdn
 	$(call stage,global,$(PDN_DIR)/$(DESIGN_TOP).odb $(FLOW_DIR)/common.tcl $(FLOW_DIR)/global_place.tcl $(FLOW_DIR)/check_timing.tcl $(SDC_FUNC) $(SDC_SHIFT),$(PLACE_SETTINGS),$(OPENROAD) $(FLOW_DIR)/global_place.tcl && $(call check_mode,func,$(SDC_FUNC)) && $(call check_mode,shift,$(SDC_SHIFT)))
@@ -237,8 +251,12 @@ $(PLACED_ODB): flow-place
 flow-tree: flow-place
 	$(call stage,tree,$(PLACE_DIR)/$(DESIGN_TOP).odb $(FLOW_DIR)/common.tcl $(FLOW_DIR)/cts_tree.tcl $(SDC_FUNC),$(TREE_SETTINGS),$(OPENROAD) $(FLOW_DIR)/cts_tree.tcl)
 
-flow-cts: flow-tree
-	$(call stage,cts,$(TREE_DIR)/$(DESIGN_TOP).odb $(FLOW_DIR)/common.tcl $(FLOW_DIR)/cts.tcl $(SDC_FUNC),$(CTS_SETTINGS),$(OPENROAD) $(FLOW_DIR)/cts.tcl)
+# chains again along the tree's leaves
+flow-restitch: flow-tree
+	$(call stage,restitch,$(TREE_DIR)/$(DESIGN_TOP).odb $(FLOW_DIR)/common.tcl $(FLOW_DIR)/scan_restitch.tcl,SCAN_CHAINS BUFFER_CELL,$(OPENROAD) $(FLOW_DIR)/scan_restitch.tcl)
+
+flow-cts: flow-restitch
+	$(call stage,cts,$(RESTITCH_DIR)/$(DESIGN_TOP).odb $(FLOW_DIR)/common.tcl $(FLOW_DIR)/cts.tcl $(SDC_FUNC),$(CTS_SETTINGS),$(OPENROAD) $(FLOW_DIR)/cts.tcl)
 
 # port-register latency, one corner a session
 clock_report = FLOW_CORNERS=$(1) REPORT_ODB=$(2) REPORT_FILE=$(3) $(OPENROAD) $(FLOW_DIR)/clock_report.tcl
@@ -289,4 +307,4 @@ flow-pictures: flow-final
 	@echo "flow-pictures: doc/layout_placed.png and doc/layout_routed.png written"
 
 flow-clean:
-	rm -rf $(foreach stage,synth scan_swap floorplan pdn ir global scan place tree cts clock_report groute droute final,$(FLOW_BUILD)/$(stage))
+	rm -rf $(foreach stage,synth scan_swap floorplan pdn ir global scan place tree restitch cts clock_report groute droute final,$(FLOW_BUILD)/$(stage))

@@ -11,8 +11,28 @@ set out $::env(GROUTE_DIR)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock $::env(CLOCK_LAYERS)
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(ROUTE_ADJUSTMENT)
 
-global_route -guide_file $out/route.guide -congestion_iterations 100 \
-  -congestion_report_file $out/congestion.rpt -verbose
+global_route -congestion_iterations 100 -congestion_report_file $out/congestion.rpt -verbose
+estimate_parasitics -global_routing
+with_output_to_variable before {
+  report_wns -digits 1
+  report_tns -digits 1
+  report_worst_slack -min -digits 1
+}
+
+# repair on the routed estimate
+# Placement's estimate was 110 ps kinder than global route's on the same
+# paths, so setup and hold are repaired again here. Each repair moves cells,
+# and only the nets it touched are routed again.
+repair_design
+global_route -start_incremental
+detailed_placement -max_displacement {2000 400}
+global_route -end_incremental -congestion_report_file $out/congestion_repair.rpt
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -repair_tns 100
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_buffer_percent $::env(HOLD_BUFFER_PCT)
+global_route -start_incremental
+detailed_placement -max_displacement {2000 400}
+global_route -end_incremental -guide_file $out/route.guide -congestion_report_file $out/congestion_final.rpt
 
 # congestion map
 # The picture needs the offscreen GUI, so a failure here is reported and the
@@ -31,11 +51,13 @@ with_output_to_variable summary {
   report_worst_slack -min -digits 1
 }
 set report [open $out/timing.rpt w]
-puts $report [string trim $summary]
+puts $report "before repair\n[string trim $before]\n\nafter repair\n[string trim $summary]"
 set pointer_outputs [get_pins $::env(NEXT_POINTER_OUTPUTS)]
 set release [lindex [find_timing_paths -path_delay max -corner slow -through $pointer_outputs -to [get_pins */addr_in*]] 0]
 puts $report [format "release loop slack %.1f ps at %s" [sta::time_sta_ui [$release slack]] [get_full_name [$release pin]]]
 close $report
 report_checks -path_delay max -corner slow -fields {slew cap fanout} -digits 1 > $out/worst_path.rpt
+report_checks -path_delay min -corner fast -fields {slew cap fanout} -digits 1 > $out/worst_hold.rpt
+report_checks -path_delay max -group_path_count 10 -corner slow -format end > $out/worst_endpoints.rpt
 
 write_db $out/$::env(DESIGN_TOP).odb
