@@ -12,10 +12,17 @@ all: bench
 include tb/bench.mk
 include model/model.mk
 include flow/flow.mk
+include scripts/checks.mk
 
 # sign-off groups run on every landing
 signoff-ci:
 	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench,mutants,coverage --out build/signoff/ci
+
+# CI's flow: through global placement with its checks, then the chains on
+# the placed database
+.PHONY: ci-flow
+check-floorplan-chains check-floorplan-chains-bad: flow-place
+ci-flow: ci-place check-floorplan-chains check-floorplan-chains-bad
 
 # constraints and taps on the database that CI placed
 EARLY_ODB ?= $(GLOBAL_DIR)/$(DESIGN_TOP).odb

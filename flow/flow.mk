@@ -211,7 +211,7 @@ flow-scan: flow-global
 flow-place: flow-scan
 	$(call stage,place,$(SCAN_DIR)/$(DESIGN_TOP).odb $(FLOW_DIR)/common.tcl $(FLOW_DIR)/detail_place.tcl $(SDC_FUNC) $(SDC_SHIFT),$(PLACE_SETTINGS),$(OPENROAD) $(FLOW_DIR)/detail_place.tcl)
 
-CHECK_SETTINGS := CHECK_ODB=$(GLOBAL_DIR)/$(DESIGN_TOP).odb
+CHECK_SETTINGS := CHECK_ODB=$(GLOBAL_DIR)/$(DESIGN_TOP).odb SCAN_STITCHED=0
 TEST_DIR := $(FLOW_BUILD)/tests
 
 check-floorplan: flow-global
@@ -221,7 +221,7 @@ check-floorplan: flow-global
 test-check-floorplan: flow-global
 	@mkdir -p $(TEST_DIR)
 	$(CHECK_SETTINGS) BAD_ODB=$(TEST_DIR)/pin_on_north_edge.odb $(OPENROAD) tests/cases/pin_on_north_edge.tcl > $(TEST_DIR)/pin_on_north_edge.log 2>&1
-	@if CHECK_ODB=$(TEST_DIR)/pin_on_north_edge.odb $(OPENROAD) scripts/check_floorplan.tcl > $(TEST_DIR)/check_floorplan_bad.log 2>&1; then \
+	@if CHECK_ODB=$(TEST_DIR)/pin_on_north_edge.odb SCAN_STITCHED=0 $(OPENROAD) scripts/check_floorplan.tcl > $(TEST_DIR)/check_floorplan_bad.log 2>&1; then \
 	  echo "test-check-floorplan: FAILED, the check passed a pin on the north edge"; exit 1; \
 	fi
 	@grep -q 'FAIL: port in_data\[0\] is on the north edge' $(TEST_DIR)/check_floorplan_bad.log || \

@@ -143,6 +143,7 @@ set middle [expr {([$die yMin] + [$die yMax]) / 2}]
 set west {^(in_|vd_|cr_|rst_n$|clk$|scan_in|scan_en$|test_mode$)}
 set east {^(eg_|axil_|irq$|csr_clk$|csr_rst_n$|scan_out)}
 set misplaced 0
+set port_sides {}
 foreach bterm [$block getBTerms] {
   if {[[$bterm getNet] getSigType] in {POWER GROUND}} continue
   set name [$bterm getName]
@@ -165,6 +166,7 @@ foreach bterm [$block getBTerms] {
   } else {
     set side south
   }
+  dict set port_sides $name $side
   set wanted [expr {[regexp $west $name] ? "west" : ([regexp $east $name] ? "east" : "unknown")}]
   if {$side ne $wanted} {
     fail "port $name is on the $side edge, expected $wanted"
@@ -190,6 +192,176 @@ foreach bterm [$block getBTerms] {
 }
 if {$misplaced == 0} {
   pass "[llength [$block getBTerms]] ports on their edges, halves and layers"
+}
+
+# scan chains
+# The CI checks the floorplan after global placement, before the chains are
+# stitched, and says so with SCAN_STITCHED=0.
+if {[info exists ::env(SCAN_STITCHED)] && $::env(SCAN_STITCHED) eq "0"} {
+  puts "note: scan chains not checked, SCAN_STITCHED=0 says they are not stitched yet"
+} else {
+  # next scan inputs and scan_out ports that a net reaches through buffers and inverters
+  proc scan_targets {net} {
+    set found {}
+    set seen {}
+    set front [list $net]
+    while {[llength $front]} {
+      set next {}
+      foreach net $front {
+        if {[dict exists $seen [$net getName]]} continue
+        dict set seen [$net getName] 1
+        foreach bterm [$net getBTerms] {
+          if {[regexp {^scan_out\[(\d+)\]$} [$bterm getName] -> chain]} {
+            lappend found [list port $chain]
+          }
+        }
+        foreach iterm [$net getITerms] {
+          if {[$iterm isOutputSignal]} continue
+          set inst [$iterm getInst]
+          set master [[$inst getMaster] getName]
+          if {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "SI"} {
+            lappend found [list flop $inst]
+          } elseif {[regexp {^(BUF|HB|INV)} $master]} {
+            set output [[$inst findITerm Y] getNet]
+            if {$output ne "NULL"} {
+              lappend next $output
+            }
+          }
+        }
+      }
+      set front $next
+    }
+    return $found
+  }
+
+  proc plain {name} {
+    return [string map {\\ {}} $name]
+  }
+
+  set chain_count $::env(SCAN_CHAINS)
+  set chain_of {}
+  set lengths {}
+  set broken 0
+  for {set chain 0} {$chain < $chain_count} {incr chain} {
+    set bterm [$block findBTerm "scan_in\[$chain\]"]
+    if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+      fail "chain $chain has no port scan_in\[$chain\]"
+      incr broken
+      continue
+    }
+    set side [expr {[dict exists $port_sides "scan_in\[$chain\]"] ? [dict get $port_sides "scan_in\[$chain\]"] : "no"}]
+    if {$side ne "west"} {
+      fail "chain $chain starts at scan_in\[$chain\] on the $side edge, expected west"
+    }
+    set net [$bterm getNet]
+    set length 0
+    set last "scan_in\[$chain\]"
+    while {1} {
+      set found [scan_targets $net]
+      if {[llength $found] != 1} {
+        fail "chain $chain: [llength $found] scan inputs or ports after $last, one expected"
+        incr broken
+        break
+      }
+      lassign [lindex $found 0] kind target
+      if {$kind eq "port"} {
+        if {$target != $chain} {
+          fail "chain $chain ends at scan_out\[$target\] after $length flops"
+          incr broken
+        } else {
+          set side [expr {[dict exists $port_sides "scan_out\[$chain\]"] ? [dict get $port_sides "scan_out\[$chain\]"] : "no"}]
+          if {$side ne "east"} {
+            fail "chain $chain ends at scan_out\[$chain\] on the $side edge, expected east"
+          }
+        }
+        break
+      }
+      set name [plain [$target getName]]
+      if {[dict exists $chain_of $name]} {
+        fail "chain $chain reaches $name, already on chain [dict get $chain_of $name]"
+        incr broken
+        break
+      }
+      dict set chain_of $name $chain
+      incr length
+      set last $name
+      set net [[$target findITerm QN] getNet]
+      if {$net eq "NULL"} {
+        fail "chain $chain: $name drives no net from QN"
+        incr broken
+        break
+      }
+    }
+    lappend lengths $length
+  }
+
+  # every scan flop on a chain, and the scan enables on scan_en
+  # The clock gates' test enable may come from scan_en or test_mode.
+  set unchained 0
+  set stray_enables 0
+  set enable_nets {}
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[string match SDFH* $master]} {
+      set ports {scan_en}
+      if {![dict exists $chain_of [plain [$inst getName]]]} {
+        if {$unchained < 5} {
+          fail "scan flop [plain [$inst getName]] is on no chain"
+        }
+        incr unchained
+      }
+    } elseif {[string match ICG* $master]} {
+      set ports {scan_en test_mode}
+    } else {
+      continue
+    }
+    set net [[$inst findITerm SE] getNet]
+    set source ""
+    for {set depth 0} {$net ne "NULL" && $depth < 32} {incr depth} {
+      if {[dict exists $enable_nets [$net getName]]} {
+        set source [dict get $enable_nets [$net getName]]
+        break
+      }
+      set bterms [$net getBTerms]
+      if {[llength $bterms]} {
+        set source [[lindex $bterms 0] getName]
+        break
+      }
+      set driver ""
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+        }
+      }
+      if {$driver eq "" || ![regexp {^(BUF|HB)} [[$driver getMaster] getName]]} break
+      set net [[$driver findITerm A] getNet]
+    }
+    set first_net [[$inst findITerm SE] getNet]
+    if {$first_net ne "NULL"} {
+      dict set enable_nets [$first_net getName] $source
+    }
+    if {$source ni $ports} {
+      if {$stray_enables < 5} {
+        fail "SE of [plain [$inst getName]] is not on [join $ports { or }] through buffers"
+      }
+      incr stray_enables
+    }
+  }
+  if {$unchained > 5} {
+    fail "and [expr {$unchained - 5}] more scan flops on no chain"
+  }
+  if {$stray_enables > 5} {
+    fail "and [expr {$stray_enables - 5}] more SE pins off scan_en"
+  }
+
+  set shortest [expr {[llength $lengths] ? [tcl::mathfunc::min {*}$lengths] : 0}]
+  set longest [expr {[llength $lengths] ? [tcl::mathfunc::max {*}$lengths] : 0}]
+  if {$longest - $shortest > 1} {
+    fail "scan chains of $shortest to $longest flops, balanced within one expected"
+  }
+  if {!$broken && !$unchained && !$stray_enables && $longest - $shortest <= 1} {
+    pass "$chain_count scan chains of $shortest to $longest flops from the west to the east edge, [dict size $chain_of] flops, SE on scan_en"
+  }
 }
 
 if {$failures} {

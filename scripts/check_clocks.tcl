@@ -1,0 +1,144 @@
+# Clock insertion delay and skew at one corner (openroad -exit scripts/check_clocks.tcl, settings in the environment)
+set corner $::env(FLOW_CORNERS)
+if {![file readable $::env(CLOCKS_ODB)]} {
+  puts "CHECK-CLOCKS FAIL: $corner: no database $::env(CLOCKS_ODB)"
+  exit 1
+}
+source $::env(FLOW_DIR)/common.tcl
+read_db $::env(CLOCKS_ODB)
+set block [ord::get_db_block]
+
+set report [open $::env(CLOCKS_REPORT) w]
+proc say {line} {
+  puts $::report $line
+  puts $line
+}
+
+# tree
+# Each clock is walked from its port through buffers, inverters, clock gates
+# and the clock mux to the flops and macros. Without a tree the port nets
+# drive the sinks with no buffer between, and one net carries thousands.
+set fanout_limit $::env(CLOCK_FANOUT_LIMIT)
+set tree_built 1
+foreach port {clk csr_clk} {
+  set front [list [list [[$block findBTerm $port] getNet] 0]]
+  set seen {}
+  set bare 0
+  set sinks 0
+  set largest 0
+  set largest_net ""
+  while {[llength $front]} {
+    set next {}
+    foreach entry $front {
+      lassign $entry net buffers
+      if {[dict exists $seen [$net getName]]} continue
+      dict set seen [$net getName] 1
+      set loads 0
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        incr loads
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        if {[$master isBlock] || [string match {SDF*} [$master getName]] || [string match {DFF*} [$master getName]]} {
+          incr sinks
+          if {$buffers == 0} {
+            incr bare
+          }
+          continue
+        }
+        set stage [expr {[string match {BUF*} [$master getName]] || [string match {INV*} [$master getName]]}]
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend next [list [$output getNet] [expr {$buffers + $stage}]]
+          }
+        }
+      }
+      if {$loads > $largest} {
+        set largest $loads
+        set largest_net [$net getName]
+      }
+    }
+    set front $next
+  }
+  say "$corner $port: $sinks sinks, $bare with no buffer from the port, largest fanout $largest on $largest_net"
+  if {$bare || $largest > $fanout_limit} {
+    say "CHECK-CLOCKS FAIL: $corner: no clock tree is built for $port ($bare of $sinks sinks unbuffered, largest fanout $largest, at most $fanout_limit allowed)"
+    set tree_built 0
+  }
+}
+if {!$tree_built} {
+  close $report
+  exit 1
+}
+
+# timing with propagated clocks
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FUNC)
+set_propagated_clock [all_clocks]
+load_parasitics
+if {$::env(CLOCKS_SPEF) ne ""} {
+  read_spef $::env(CLOCKS_SPEF)
+  set parasitics "parasitics from $::env(CLOCKS_SPEF)"
+} else {
+  estimate_parasitics -placement
+  set parasitics "parasitics estimated from placement"
+}
+
+proc summary {values} {
+  if {![llength $values]} {
+    return [list 0 0.0 0.0 0.0]
+  }
+  set low [tcl::mathfunc::min {*}$values]
+  set high [tcl::mathfunc::max {*}$values]
+  return [list [llength $values] $low $high [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]]
+}
+
+# latency of every register and SRAM clock pin
+# The clock gates are left out, because they are nodes of the tree and not
+# its sinks. Each latency is taken midway between the early and late arrival.
+set skew_limit $::env(CLOCK_SKEW_LIMIT_PS)
+set offset_limit $::env(CSR_OFFSET_LIMIT_PS)
+set failures 0
+set means {}
+say "$corner: $parasitics"
+say [format "%-8s %-8s %-9s %6s %8s %8s %8s %8s" corner clock sinks count min_ps max_ps mean_ps skew_ps]
+foreach clock {clk csr_clk} {
+  set registers {}
+  set macros {}
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    if {[string match ICG* [[$inst getMaster] getName]]} continue
+    set latency [expr {([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2.0}]
+    if {[[$inst getMaster] isBlock]} {
+      lappend macros $latency
+    } else {
+      lappend registers $latency
+    }
+  }
+  if {![llength $registers]} {
+    say "CHECK-CLOCKS FAIL: $corner: $clock reaches no register"
+    incr failures
+    continue
+  }
+  foreach {label values} [list registers $registers SRAMs $macros all [concat $registers $macros]] {
+    lassign [summary $values] count low high mean
+    if {!$count} continue
+    say [format "%-8s %-8s %-9s %6d %8.1f %8.1f %8.1f %8.1f" $corner $clock $label $count $low $high $mean [expr {$high - $low}]]
+  }
+  lassign [summary [concat $registers $macros]] count low high mean
+  dict set means $clock $mean
+  if {$high - $low > $skew_limit} {
+    say [format "CHECK-CLOCKS FAIL: %s: %s skew %.1f ps, over %s ps" $corner $clock [expr {$high - $low}] $skew_limit]
+    incr failures
+  }
+}
+if {[dict exists $means clk] && [dict exists $means csr_clk]} {
+  set offset [expr {[dict get $means csr_clk] - [dict get $means clk]}]
+  say [format "%-8s csr_clk mean arrival %+.1f ps from clk's" $corner $offset]
+  if {abs($offset) > $offset_limit} {
+    say [format "CHECK-CLOCKS FAIL: %s: csr_clk mean arrival %+.1f ps from clk's, over %s ps" $corner $offset $offset_limit]
+    incr failures
+  }
+}
+close $report
+exit [expr {$failures ? 1 : 0}]
