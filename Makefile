@@ -6,7 +6,7 @@ export TMPDIR := /tmp
 CONFIG := signoff/wicklow_icb.toml
 SIGNOFF_CORES ?= 8
 
-.PHONY: all bench model signoff-ci signoff-early signoff
+.PHONY: all bench model signoff-ci signoff-early signoff signoff-checks
 all: bench
 
 include tb/bench.mk
@@ -23,6 +23,26 @@ signoff-ci:
 .PHONY: ci-flow
 check-floorplan-chains check-floorplan-chains-bad: flow-place
 ci-flow: ci-place check-floorplan-chains check-floorplan-chains-bad
+
+# Every result from the RTL to GDS, the sign-off command on it, then the
+# project's own checks, each with the bad input it must fail on. The checks
+# all run however the command ends, and the target fails if any of them did.
+SIGNOFF_DIR := build/signoff/$(DESIGN_TOP)
+OWN_CHECKS := check-power-sources check-floorplan check-floorplan-chains check-floorplan-chains-bad \
+  scan-shift scan-shift-bad four-state four-state-bad check-vt check-vt-bad check-clocks check-clocks-bad \
+  compare-original compare-original-bad
+signoff: flow-gds flow-pictures
+	-signoff run $(CONFIG) -j $(SIGNOFF_CORES) --out $(SIGNOFF_DIR) 2>&1 | tee build/signoff/run.log
+	@$(MAKE) --no-print-directory signoff-checks
+	@tail -1 build/signoff/run.log | grep -q '^SIGNOFF PASS' || { echo "signoff: the command did not pass"; exit 1; }
+
+signoff-checks:
+	@failed=""; for check in $(OWN_CHECKS); do \
+	  echo "== $$check"; \
+	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff-checks: failed:$$failed"; exit 1; fi; \
+	echo "signoff-checks: all passed"
 
 # constraints and taps on the database that CI placed
 EARLY_ODB ?= $(GLOBAL_DIR)/$(DESIGN_TOP).odb

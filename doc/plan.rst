@@ -631,12 +631,14 @@ cycles, so it can always lie inside a CSR reset.
 Clocks and scan
 ---------------
 
-``clk`` enters at the middle of the west edge and runs unloaded on M6, along
-the spine, to the centre of the die. A balanced tree is built from there, so
-that the port registers at both edges see the same latency. Sign-off holds
-every port register's arrival within 50 ps of the mean arrival over all of
-``clk``'s registers (5% of the period, which is more than the 30 ps floor). A
-trunk driven from the west pin would reach the east port registers about
+``clk`` enters at the middle of the west edge. The tree builder carries it
+without loads, through one repeater, to a root buffer at the centre of the die
+and builds a balanced tree from there, so that the port registers at both
+edges see the same latency. The gated branches are balanced against the free
+registers by the builder's delay buffers, which hang off the repeater. Sign-off
+holds every port register's arrival within 50 ps of the mean arrival over all
+of ``clk``'s registers (5% of the period, which is more than the 30 ps floor).
+A trunk driven from the west pin would reach the east port registers about
 200 ps late, which is why the tree starts at the centre (review finding R6 in
 the design review table).
 
@@ -644,16 +646,23 @@ the design review table).
 delay that ``clk`` has at the east end. Paths between the CSRs and the core then
 see the same skew as paths within ``clk``, and the port budgets of both clocks
 count from similar arrivals. The SRAM clock pins are disconnected while the
-register tree is built and joined to it afterwards, so that the macros are not
-clocked on a separate, earlier tree.
+register tree is built, so that the macros are not clocked on a separate,
+earlier tree. Each is then joined to the net that drives the nearest register
+leaf, through a buffer of its own beside the pin, which puts it at the leaf's
+level of the tree. Flops more than 30 um from their leaf buffer, which the
+builder leaves on sparse gated nets, get a buffer for each 30 um square.
 
 Clock gates come from ``clock_gate`` for every register group with a load
 enable (tracker entries, per-stream state, free-map words, log entries, CSRs
 and the data pipeline). Their test enable is driven from ``scan_en`` or
 ``test_mode``.
 
-Scan is full, in 16 chains balanced within one flop, stitched by location from
-the west edge (``scan_in``) to the east edge (``scan_out``). In ``test_mode``
+Scan is full, in 16 chains balanced within one flop, from the west edge
+(``scan_in``) to the east edge (``scan_out``). The chains are stitched by
+location after global placement and stitched again after the clock tree is
+built, leaf by leaf: the leaves are taken south to north into 16 bands of
+equal count and each band runs west to east. Flops on one leaf share a clock
+edge, so hold buffers are needed only at the steps between leaves. In ``test_mode``
 the ``clock_mux`` puts the CSR flops on ``clk``, so every chain shifts on one
 clock at 100 MHz. The shift mode's constraints set ``test_mode`` to 1 and leave
 ``scan_en`` free, so both the shift paths and the capture-cycle paths are timed

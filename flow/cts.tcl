@@ -39,6 +39,54 @@ foreach inst [$block getInsts] {
     -buffer_name clk_macro_buffer_[$inst getId] -location [list $x $y]
 }
 
+# long leaf wires
+# The builder clusters a sparse gated net by load, so one leaf buffer can
+# drive flops 80 um away with over 100 ps of slew (cts_2). Flops more than
+# LEAF_REACH_UM from their driver get a buffer for each square of that size
+# that holds some of them, at their centre.
+set reach [expr {$::env(LEAF_REACH_UM) * $dbu}]
+set leaf_nets {}
+foreach inst [$block getInsts] {
+  set clock_pin [$inst findITerm CLK]
+  if {$clock_pin eq "NULL" || ![string match SDFH* [[$inst getMaster] getName]]} continue
+  dict lappend leaf_nets [[$clock_pin getNet] getName] $inst
+}
+set split 0
+dict for {net_name flops} $leaf_nets {
+  set net [$block findNet $net_name]
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver eq ""} continue
+  lassign [$driver getLocation] driver_x driver_y
+  set far {}
+  foreach flop $flops {
+    lassign [$flop getLocation] x y
+    if {abs($x - $driver_x) + abs($y - $driver_y) > $reach} {
+      lappend far [list $x $y $flop]
+    }
+  }
+  set groups {}
+  foreach member $far {
+    lassign $member x y
+    dict lappend groups [list [expr {$x / $reach}] [expr {$y / $reach}]] $member
+  }
+  dict for {key group} $groups {
+    set x [expr {[tcl::mathop::+ {*}[lmap member $group {lindex $member 0}]] / double([llength $group]) / $dbu}]
+    set y [expr {[tcl::mathop::+ {*}[lmap member $group {lindex $member 1}]] / double([llength $group]) / $dbu}]
+    set pins {}
+    foreach member $group {
+      lappend pins [get_pins "[[lindex $member 2] getName]/CLK"]
+    }
+    incr split
+    insert_buffer -buffer_cell $tree_cell -load_pins $pins -buffer_name clk_reach_buffer_$split -location [list $x $y]
+  }
+}
+puts "cts: $split buffers for flops beyond $::env(LEAF_REACH_UM) um of their leaf driver"
+
 # csr_clk to the latency of clk at the east end
 # Buffers go between the csr_clk pin and the clock mux until the CSR flops
 # are clocked no earlier than the clk flops in the east eighth of the die.

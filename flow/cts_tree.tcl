@@ -37,8 +37,11 @@ clock_tree_synthesis -root_buf [lindex $::env(CLOCK_TREE_CELL) 0] -buf_list [lin
   -sink_clustering_enable -balance_levels -repair_clock_nets -apply_ndr none
 set clock_net [$block findNet clk]
 
-# SRAM clock pins onto the nearest leaf of the register tree
+# SRAM clock pins beside the nearest leaf of the register tree
 # A leaf is a tree buffer's net that clocks flops, outside any clock gate.
+# Each SRAM gets a buffer of its own at the timing stage, so its pin joins
+# the net that drives the leaf buffer, and the SRAM is clocked with the
+# leaf's flops rather than one buffer later.
 set leaves {}
 set front [list $clock_net]
 while {[llength $front]} {
@@ -85,8 +88,14 @@ foreach {iterm net_name} $macro_clocks {
       }
     }
   }
-  $iterm connect $best
-  puts [format "cts: %s/clk on %s, %.1f um from its driver" [[$iterm getInst] getName] [$best getName] [expr {$best_distance / double($dbu)}]]
+  foreach pin [$best getITerms] {
+    if {[$pin isOutputSignal]} {
+      set leaf_buffer [$pin getInst]
+    }
+  }
+  set parent [[$leaf_buffer findITerm A] getNet]
+  $iterm connect $parent
+  puts [format "cts: %s/clk on %s, beside %s %.1f um away" [[$iterm getInst] getName] [$parent getName] [$leaf_buffer getName] [expr {$best_distance / double($dbu)}]]
 }
 
 detailed_placement -max_displacement {2000 400}

@@ -98,6 +98,7 @@ export CTS_DIR := $(FLOW_BUILD)/cts
 export CLOCK_LAYERS := M4-M7
 export CLOCK_TREE_CELL := BUFx12f_ASAP7_75t_L
 export CSR_CLOCK_MUX := u_csr_clock.u_mux
+export LEAF_REACH_UM := 30
 export CSR_DELAY_CELL := BUFx4_ASAP7_75t_L
 export CSR_BALANCE_PS := 10
 export HOLD_BUFFER_PCT := 40
@@ -105,12 +106,13 @@ export HOLD_BUFFER_PCT := 40
 # routing
 export GROUTE_DIR := $(FLOW_BUILD)/groute
 export DROUTE_DIR := $(FLOW_BUILD)/droute
-export ROUTE_ADJUSTMENT := 0.25
+export ROUTE_ADJUSTMENT := M2 0.25 M3 0.25 M4 0.15 M5 0.10 M6 0.10 M7 0.10
 export DROUTE_END_ITER := 64
+export ECO_DIR := $(FLOW_BUILD)/eco
 
 # fill and final views
 export FINAL_DIR := $(FLOW_BUILD)/final
-export FINAL_SOURCE ?= $(DROUTE_DIR)/$(DESIGN_TOP).odb
+export FINAL_SOURCE ?= $(ECO_DIR)/$(DESIGN_TOP).odb
 export FILL_CELLS := $(foreach vt,$(PLACE_VT),FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
 GDS_FILES := $(foreach vt,$(PLACE_VT),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 CELL_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,$(PLACE_VT),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
@@ -146,7 +148,7 @@ check_mode = CHECK_MODE=$(1) CHECK_SDC=$(2) CHECK_ODB=$(GLOBAL_DIR)/$(DESIGN_TOP
 
 SCAN_SETTINGS := SCAN_CHAINS BUFFER_CELL SCAN_ENABLE_CELL SCAN_ENABLE_FANOUT
 TREE_SETTINGS := PLACE_VT CLOCK_LAYERS CLOCK_TREE_CELL CSR_CLOCK_MUX DONT_USE_CELLS
-CTS_SETTINGS := PLACE_VT CLOCK_LAYERS CLOCK_TREE_CELL CSR_CLOCK_MUX CSR_DELAY_CELL CSR_BALANCE_PS \
+CTS_SETTINGS := PLACE_VT CLOCK_LAYERS CLOCK_TREE_CELL CSR_CLOCK_MUX LEAF_REACH_UM CSR_DELAY_CELL CSR_BALANCE_PS \
   HOLD_MARGIN_PS SETUP_MARGIN_PS HOLD_BUFFER_PCT DONT_USE_CELLS NEXT_POINTER_OUTPUTS MIN_ROUTING_LAYER MAX_ROUTING_LAYER
 ROUTE_SETTINGS := MIN_ROUTING_LAYER MAX_ROUTING_LAYER CLOCK_LAYERS ROUTE_ADJUSTMENT DROUTE_END_ITER DONT_USE_CELLS HOLD_MARGIN_PS SETUP_MARGIN_PS HOLD_BUFFER_PCT
 FINAL_SETTINGS := FILL_CELLS FINAL_SOURCE GDS_FILES
@@ -159,7 +161,7 @@ IR_SETTINGS := BUMP_PITCH BUMP_SIZE BUMP_OFFSET POWER_DENSITY_W_MM2 IR_LIMIT_PCT
 PLACE_SETTINGS := NEXT_POINTER_OUTPUTS PLACE_VT PLACE_DENSITY MIN_ROUTING_LAYER MAX_ROUTING_LAYER DONT_USE_CELLS SLVT_LIMIT_PCT HOLD_MARGIN_PS SETUP_MARGIN_PS
 
 .PHONY: flow-libs flow-synth flow-scan-swap flow-floorplan flow-pdn flow-power-sources power-sources check-power-sources flow-ir flow-global flow-scan flow-place ci-place \
-  flow-tree flow-restitch flow-cts flow-clock-report flow-groute flow-droute flow-final flow-gds flow-pictures \
+  flow-tree flow-restitch flow-cts flow-clock-report flow-groute flow-droute flow-eco flow-final flow-gds flow-pictures \
   check-floorplan test-check-floorplan test-sdc-checks flow-clean
 
 # Liberty unpacked once, for tools that read no gzip
@@ -271,9 +273,13 @@ flow-groute: flow-cts
 flow-droute: flow-groute
 	$(call stage,droute,$(GROUTE_DIR)/$(DESIGN_TOP).odb $(FLOW_DIR)/common.tcl $(FLOW_DIR)/detail_route.tcl,$(ROUTE_SETTINGS),$(OPENROAD) $(FLOW_DIR)/detail_route.tcl)
 
+# last timing fixes on the routed database
+flow-eco: flow-droute
+	$(call stage,eco,$(DROUTE_DIR)/$(DESIGN_TOP).odb $(FLOW_DIR)/common.tcl $(FLOW_DIR)/eco.tcl $(SDC_FUNC),$(ROUTE_SETTINGS),$(OPENROAD) $(FLOW_DIR)/eco.tcl)
+
 # The GDS is streamed from the final folder, because the generated .lyt names
 # its LEF files relative to the DEF and KLayout drops vias it cannot find.
-flow-final: flow-droute
+flow-final: flow-eco
 	$(call stage,final,$(FINAL_SOURCE) $(FLOW_DIR)/common.tcl $(FLOW_DIR)/final.tcl,$(FINAL_SETTINGS),\
 	  $(OPENROAD) $(FLOW_DIR)/final.tcl && \
 	  python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
@@ -307,4 +313,4 @@ flow-pictures: flow-final
 	@echo "flow-pictures: doc/layout_placed.png and doc/layout_routed.png written"
 
 flow-clean:
-	rm -rf $(foreach stage,synth scan_swap floorplan pdn ir global scan place tree restitch cts clock_report groute droute final,$(FLOW_BUILD)/$(stage))
+	rm -rf $(foreach stage,synth scan_swap floorplan pdn ir global scan place tree restitch cts clock_report groute droute eco final,$(FLOW_BUILD)/$(stage))

@@ -9,7 +9,11 @@ dont_use_cells
 set out $::env(GROUTE_DIR)
 
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock $::env(CLOCK_LAYERS)
-set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(ROUTE_ADJUSTMENT)
+# Horizontal tracks are what the long die runs short of. M2 and M3 keep the
+# platform's 0.25 for pin access, and the layers above give less away.
+foreach {layer adjustment} $::env(ROUTE_ADJUSTMENT) {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
 
 global_route -congestion_iterations 100 -congestion_report_file $out/congestion.rpt -verbose
 estimate_parasitics -global_routing

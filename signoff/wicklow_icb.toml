@@ -1,4 +1,5 @@
-include = "signoff/wicklow_icb.limits.toml"
+# The feed points are generated from the bump map (make power-sources).
+include = ["signoff/wicklow_icb.limits.toml", "signoff/wicklow_icb.power.toml"]
 design = "design.json"
 patience = 4
 
