@@ -213,8 +213,13 @@ compare-original`` ran all twelve on the first original RTL (9e434b4) and the
 work tree side by side and found no output differing in any cycle. The fix
 changes the pulses on ``cr_group`` on purpose, so the RTL with the fix
 (bf88c46) is now the original (run record original_1), and the comparison of
-all twelve runs against it passes. Sign-off's mutant check catches 26 of 30 mutants over all modules and
-17 of 20 in control logic. The survivors and our reading of them:
+all twelve runs against it passes. The restructured free map (1bd6a24) was
+compared the same way against bf88c46, with no difference in any cycle.
+
+The mutants are drawn from the RTL, so each change to it draws a new set. On
+1bd6a24 (``make signoff-ci``, 2026-12-26) sign-off's mutant check catches 26 of
+30 mutants over all modules and 18 of 20 in control logic. The survivors and
+our reading of them:
 
 .. list-table::
    :header-rows: 1
@@ -222,21 +227,18 @@ all twelve runs against it passes. Sign-off's mutant check catches 26 of 30 muta
 
    * - Survivor
      - Reading
-   * - Bank 3 free map, ``valid_next`` inverted
-     - Shows only when bank 3 has no free slot at all while writes go on; the
-       bench fills the buffer to 1,000 flits and does not empty a whole bank
-   * - Bank 3 free map, one constant of the bit search inverted
-     - Picks the wrong bit of a word only at one position of the search; a
-       longer full-buffer run should reach it
+   * - Tracker entry 16, ``mark`` left out of the entry's clock-gate enable
+     - New with this RTL and not analysed yet. It can show only when the
+       entry is marked in a cycle with no other update of the entry
    * - Bank 0 free map, a word's clock gate on the inverted clock
      - Updates that word half a cycle early, which the search registers seem
        to hide
-   * - TLP-record free map, one record never freed
+   * - Bank 3 free map, one constant of the bit search inverted
+     - Picks the wrong bit of a word only at one position of the search; a
+       longer full-buffer run should reach it
+   * - TLP-record free map, one bit of a word's free never set
      - The record margin of 16 keeps at least 15 records free, so losing one
-       never shows at the pins
-   * - Bank 3 free map, a word's load enable on frees inverted
-     - Shows only when a word of bank 3 is freed without a take in the same
-       cycle while full; not reached
+       record never shows at the pins
    * - Tracker, a verdict on a marked group that opens and closes in its own
        cycle
      - Needs a one-flit group that opens marked on an Insecure stream, gets
@@ -245,6 +247,9 @@ all twelve runs against it passes. Sign-off's mutant check catches 26 of 30 muta
        anyway and the outcome is the same. No run aligns a re-key that finely
    * - Allocator, reset value of the bank rotation
      - Changes only which bank takes the first write after reset
+
+None of these has a better test yet, and each stays listed as a weakness of
+the bench.
 
 Coverage
 --------

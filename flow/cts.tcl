@@ -24,19 +24,35 @@ proc mean_latency {pins} {
 }
 
 # SRAM clock buffers
-# The macros hang on the nearest register leaf, up to 50 um away, which left
-# their clock pins with over 400 ps of slew. Each gets a buffer of its own
-# beside the pin.
+# Each macro's clock pin is on the net above its nearest register leaf and
+# gets a buffer of its own beside that leaf's buffer. The tree net then
+# carries a short stub, and the buffer drives the long wire to the macro's
+# pin, which sits up to 90 um away on the macro's edge.
 set tree_cell [lindex $::env(CLOCK_TREE_CELL) 0]
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
-  set box [[$inst findITerm clk] getBBox]
-  set macro_box [$inst getBBox]
-  set side [expr {[$box xMin] - [$macro_box xMin] < [$macro_box xMax] - [$box xMax] ? -1 : 1}]
-  set x [expr {($side < 0 ? [$macro_box xMin] : [$macro_box xMax]) / double($dbu) + $side * 3.0}]
-  set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+  set clock_pin [$inst findITerm clk]
+  set box [$clock_pin getBBox]
+  set pin_x [$box xMin]
+  set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set best ""
+  foreach iterm [[$clock_pin getNet] getITerms] {
+    set sink [$iterm getInst]
+    if {[$iterm isOutputSignal] || ![string match BUF* [[$sink getMaster] getName]]} continue
+    lassign [$sink getLocation] x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $sink
+      set best_distance $distance
+      set best_x $x
+      set best_y $y
+    }
+  }
+  if {$best eq ""} {
+    error "cts: no leaf buffer beside [$inst getName]/clk"
+  }
   insert_buffer -buffer_cell $tree_cell -load_pins [get_pins [$inst getName]/clk] \
-    -buffer_name clk_macro_buffer_[$inst getId] -location [list $x $y]
+    -buffer_name clk_macro_buffer_[$inst getId] -location [list [expr {$best_x / double($dbu)}] [expr {$best_y / double($dbu)}]]
 }
 
 # long leaf wires

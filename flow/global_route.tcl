@@ -33,7 +33,13 @@ detailed_placement -max_displacement {2000 400}
 global_route -end_incremental -congestion_report_file $out/congestion_repair.rpt
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -repair_tns 100
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_buffer_percent $::env(HOLD_BUFFER_PCT)
+
+# Hold repair on global-route parasitics ran for over 25 minutes without
+# finishing its first pass (groute_3), so hold waits for the extracted
+# parasitics of the ECO stage unless asked for here.
+if {$::env(GROUTE_HOLD_REPAIR)} {
+  repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_buffer_percent $::env(HOLD_BUFFER_PCT)
+}
 global_route -start_incremental
 detailed_placement -max_displacement {2000 400}
 global_route -end_incremental -guide_file $out/route.guide -congestion_report_file $out/congestion_final.rpt
