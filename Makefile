@@ -28,11 +28,13 @@ ci-flow: ci-place check-floorplan-chains check-floorplan-chains-bad
 # project's own checks, each with the bad input it must fail on. The checks
 # all run however the command ends, and the target fails if any of them did.
 SIGNOFF_DIR := build/signoff/$(DESIGN_TOP)
+SIGNOFF_FLAGS ?=
 OWN_CHECKS := check-power-sources check-floorplan check-floorplan-chains check-floorplan-chains-bad \
   scan-shift scan-shift-bad four-state four-state-bad check-vt check-vt-bad check-clocks check-clocks-bad \
   compare-original compare-original-bad
 signoff: flow-gds flow-pictures
-	-signoff run $(CONFIG) -j $(SIGNOFF_CORES) --out $(SIGNOFF_DIR) 2>&1 | tee build/signoff/run.log
+	@mkdir -p build/signoff
+	-signoff run $(CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR) 2>&1 | tee build/signoff/run.log
 	@$(MAKE) --no-print-directory signoff-checks
 	@tail -1 build/signoff/run.log | grep -q '^SIGNOFF PASS' || { echo "signoff: the command did not pass"; exit 1; }
 

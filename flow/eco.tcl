@@ -1,5 +1,4 @@
-# Timing ECO on the routed database: repair on extracted parasitics, then
-# route only what changed
+# ECO on the routed database: repair, then route again what changed
 source $::env(FLOW_DIR)/common.tcl
 
 read_db $::env(DROUTE_DIR)/$::env(DESIGN_TOP).odb
@@ -15,28 +14,28 @@ foreach {layer adjustment} $::env(ROUTE_ADJUSTMENT) {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
-# extracted timing before the repair
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $out/before.spef
-read_spef $out/before.spef
-with_output_to_variable before {
-  report_wns -digits 1
-  report_tns -digits 1
-  report_worst_slack -min -digits 1
-}
-
-# Cells that repair leaves as they are keep their places, so only new and
-# resized cells move. Pin swaps and buffer removal would change nets without
-# changing a cell, so they are left out.
+# Cells that the repair leaves as they are keep their places, so only new
+# and resized cells move.
 set masters {}
 foreach inst [$block getInsts] {
   dict set masters [$inst getName] [$inst getMaster]
 }
+set pin_counts {}
+foreach net [$block getNets] {
+  dict set pin_counts [$net getName] [llength [$net getITerms]]
+}
 
-global_route -start_incremental
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -repair_tns 100 -skip_pin_swap -skip_buffer_removal
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_buffer_percent $::env(HOLD_BUFFER_PCT)
+# Each constant input gets a tie cell of its own beside it, in place of one
+# tie net that runs across the die with 4 ns of slew (sign-off's electrical
+# check on droute_2).
+repair_tie_fanout -separation 1 [lindex $::env(TIELO_CELL) 0]/[lindex $::env(TIELO_CELL) 1]
+repair_tie_fanout -separation 1 [lindex $::env(TIEHI_CELL) 0]/[lindex $::env(TIEHI_CELL) 1]
+
+# Timing repair is not done here. On the routed database it stopped on the
+# extracted parasitics mixed with estimates for the nets it changes
+# (EST-0104), under an incremental global route (RSZ-0074), and after a fresh
+# global route in repair_tie_fanout's legalizer (signal 8), so it is left for
+# a later round (eco_1).
 set unchanged {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -50,8 +49,9 @@ foreach inst $unchanged {
   $inst setPlacementStatus PLACED
 }
 
-# Nets whose pins were added, moved or resized lose their wires and are
-# routed again on the incremental guides.
+# Nets whose pins were added, removed, moved or resized lose their wires.
+# Global route then gives every net fresh guides, and the router keeps the
+# wires that are still there.
 set touched 0
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} continue
@@ -60,36 +60,26 @@ foreach net [$block getNets] {
     incr touched
     continue
   }
+  set changed [expr {![dict exists $pin_counts [$net getName]] || [dict get $pin_counts [$net getName]] != [llength [$net getITerms]]}]
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
     set name [$inst getName]
     if {![dict exists $masters $name] || [dict get $masters $name] ne [$inst getMaster]} {
-      odb::dbWire_destroy $wire
-      incr touched
+      set changed 1
       break
     }
   }
+  if {$changed} {
+    odb::dbWire_destroy $wire
+    incr touched
+  }
 }
 puts "eco: $touched nets to route again"
-global_route -end_incremental -guide_file $out/route.guide
+global_route -guide_file $out/route.guide -congestion_iterations 100
 detailed_route -output_drc $out/drc.rpt -droute_end_iter $::env(DROUTE_END_ITER) -verbose 1
 
 set handle [open $out/drc.rpt]
 puts "eco: [regexp -all {violation type} [read $handle]] violations left"
 close $handle
-
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $out/$::env(DESIGN_TOP).spef
-read_spef $out/$::env(DESIGN_TOP).spef
-with_output_to_variable after {
-  report_wns -digits 1
-  report_tns -digits 1
-  report_worst_slack -min -digits 1
-}
-set report [open $out/timing.rpt w]
-puts $report "before repair\n[string trim $before]\n\nafter repair\n[string trim $after]"
-close $report
-report_checks -path_delay max -corner slow -fields {slew cap fanout} -digits 1 > $out/worst_path.rpt
-report_checks -path_delay min -corner fast -fields {slew cap fanout} -digits 1 > $out/worst_hold.rpt
-
 write_db $out/$::env(DESIGN_TOP).odb
+

@@ -6,10 +6,13 @@ patience = 4
 # clk and csr_clk come from one divider, rising edges aligned every other clk edge
 related_clocks = [["clk", "csr_clk"]]
 
+[vars]
+final = "build/flow/final"
+
 [files]
 synth = "build/flow/synth/wicklow_icb.v"
-odb = "build/flow/final/wicklow_icb.odb"
-gds = "build/flow/final/wicklow_icb.gds"
+odb = "$final/wicklow_icb.odb"
+gds = "$final/wicklow_icb.gds"
 
 [[mode]]
 name = "func"
@@ -37,3 +40,16 @@ reason = "scan chains are stitched by location after global placement; the RTL t
 [power]
 mode = "func"
 workload = "test=workload"
+
+# AXI4-Lite: every response is OKAY, address bits 1:0 are ignored, and no
+# writable register field lies above bit 10 (Wicklow-ICB ports and
+# registers, Registers)
+[[allow]]
+what = "constant_output"
+names = ["axil_bresp[0]", "axil_bresp[1]", "axil_rresp[0]", "axil_rresp[1]"]
+reason = "every AXI4-Lite response is OKAY"
+
+[[allow]]
+what = "unread_input"
+names = ["axil_araddr[0]", "axil_araddr[1]", "axil_awaddr[0]", "axil_awaddr[1]", "axil_wdata[11]", "axil_wdata[12]", "axil_wdata[13]", "axil_wdata[14]", "axil_wdata[15]", "axil_wdata[16]", "axil_wdata[17]", "axil_wdata[18]", "axil_wdata[19]", "axil_wdata[20]", "axil_wdata[21]", "axil_wdata[22]", "axil_wdata[23]", "axil_wdata[24]", "axil_wdata[25]", "axil_wdata[26]", "axil_wdata[27]", "axil_wdata[28]", "axil_wdata[29]", "axil_wdata[30]", "axil_wdata[31]"]
+reason = "address bits 1:0 are ignored, and no writable register field lies above bit 10"

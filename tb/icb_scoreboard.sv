@@ -45,6 +45,11 @@ module icb_scoreboard
   // Reset pipelines as seen from the pins
   logic [3:0] core_history;
   logic [3:0] csr_history;
+
+  // Edges sampled since time 0. Flops start from any value, so the reset-state
+  // checks wait until the pin's level has passed the two-stage pipeline.
+  logic [3:0] core_sampled;
+  logic [3:0] csr_sampled;
   bit core_accept;
   bit core_accept_previous;
   bit csr_accept;
@@ -188,6 +193,8 @@ module icb_scoreboard
   initial begin
     core_history = 4'h0;
     csr_history = 4'h0;
+    core_sampled = 4'h0;
+    csr_sampled = 4'h0;
     for (int stream = 0; stream < STREAMS; stream++) slot_limit[stream] = 128;
     clear_core();
     clear_csr();
@@ -569,9 +576,10 @@ module icb_scoreboard
 
   function automatic void take_csr_edge();
     csr_history = {csr_history[2:0], csr_rst_n};
+    csr_sampled = {csr_sampled[2:0], 1'b1};
     csr_accept_previous = csr_accept;
     csr_accept = csr_history[2];
-    if (!csr_history[3]) begin
+    if (csr_sampled[3] && !csr_history[3]) begin
       if (axil_awready || axil_wready || axil_arready || axil_bvalid || axil_rvalid)
         fail("AXI ready or response high while the CSR logic is in reset");
     end
@@ -606,6 +614,7 @@ module icb_scoreboard
   always @(posedge clk) begin
     logic [391:0] egress_now;
     core_history = {core_history[2:0], rst_n};
+    core_sampled = {core_sampled[2:0], 1'b1};
     core_accept_previous = core_accept;
     core_accept = core_history[2];
 
@@ -622,7 +631,7 @@ module icb_scoreboard
     if (core_accept_previous && !core_accept) clear_core();
 
     // Outputs low while the core is in reset
-    if (!core_history[3] && (cr_slot != 8'h00 || cr_group != 8'h00 || eg_valid))
+    if (core_sampled[3] && !core_history[3] && (cr_slot != 8'h00 || cr_group != 8'h00 || eg_valid))
       fail("cr_slot, cr_group or eg_valid high while the core is in reset");
 
     if (core_accept) begin

@@ -1792,6 +1792,14 @@ module wicklow_icb_tb;
 
   // ---------------------------------------------------------------------
 
+  // Design assertions off until the reset pins have passed both pipelines,
+  // because the internal resets that disable them start from any value.
+  initial begin
+    $assertoff;
+    repeat (2) @(posedge csr_clk);
+    $asserton;
+  end
+
   initial begin
     rst_n = 1'b0;
     csr_rst_n = 1'b0;
