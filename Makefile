@@ -46,6 +46,12 @@ signoff-checks:
 	if [ -n "$$failed" ]; then echo "signoff-checks: failed:$$failed"; exit 1; fi; \
 	echo "signoff-checks: all passed"
 
+# free area around the credit logic, for the late change
+ROOM_ODB ?= $(FINAL_DIR)/$(DESIGN_TOP).odb
+.PHONY: eco-room
+eco-room:
+	ROOM_ODB=$(ROOM_ODB) ROOM_MARGIN_UM=5 $(OPENROAD) scripts/eco_room.tcl | grep '^eco_room'
+
 # constraints and taps on the database that CI placed
 EARLY_ODB ?= $(GLOBAL_DIR)/$(DESIGN_TOP).odb
 signoff-early: flow-global

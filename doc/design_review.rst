@@ -59,15 +59,16 @@ pass yet say so.
      - serious
      - ``clk`` runs unloaded to the centre, the tree is balanced from there,
        and ``csr_clk`` is built to the east-end insertion of ``clk``.
-     - clock-tree report of port-register arrivals (fails in run cts_1: the
-       port registers spread over 176 ps at SS), sign-off clocks check (not run)
+     - clock-tree report of port-register arrivals (run cts_3), sign-off
+       clocks check (fails in run signoff_1: 121 ps at SS against 50 ps)
    * - R7
      - With one bump grid shared by both rails, the scaled drop is about 3.5%.
      - moderate
      - Each rail has its own 50 um bump grid offset by 25 um, and the M8 and
        M9 straps are sized for 7 mA a bump.
      - drop analysis on the floorplan before placement (run ir_1: 1.79% on
-       VDD, an estimate), sign-off ir check (not run)
+       VDD, an estimate), sign-off ir check with the bumps as feed points
+       (fails in run signoff_1: 7.54% on VDD, 4.96% on VSS at 147.6 mW)
    * - R8
      - The descriptor macro above the header macro needs 126 um in a 103 um
        core, and M5 and M7 are vertical in this kit.
@@ -75,8 +76,9 @@ pass yet say so.
      - The descriptor stands against the north edge and the header against
        the south edge in the next column. Over a macro row only M6 runs along
        the length.
-     - floorplan check in CI (passes), global-route congestion at the centre
-       columns (run groute_1: no overflow, with a layer adjustment of 0.10)
+     - floorplan check in CI (passes), global-route congestion (run groute_2:
+       no overflow with the per-layer adjustment), detailed route (run
+       droute_2: no violation)
    * - R9
      - Purged posted writes take packet credits that the fabric never returns,
        and the stream stalls.
@@ -96,8 +98,8 @@ pass yet say so.
      - serious
      - Both are kept through either reset alone and cleared only by both
        together.
-     - ``+test=reset_core``, ``+test=reset_csr``, ``+test=reset_both``; the
-       four-state simulation after reset is not written yet
+     - ``+test=reset_core``, ``+test=reset_csr``, ``+test=reset_both``,
+       ``make four-state`` (no control output unknown after reset)
    * - R12
      - A purge frees tracker entries before their verdicts arrive, and later
        verdicts land one group early.
@@ -152,8 +154,9 @@ pass yet say so.
      - The shift mode's constraints set ``test_mode`` to 1 and leave
        ``scan_en`` free, so scan and functional paths are both timed on the
        test clock.
-     - the shift mode's constraints; sign-off timing in shift mode and the scan
-       shift simulation are not run yet
+     - the shift mode's constraints, sign-off timing in shift mode (fails in
+       run signoff_1: hold on scan inputs of CSR flops, -505 ps at SS),
+       ``make scan-shift`` on the final netlist
    * - P7
      - Idle streams keep up to four group credits each, so at
        ``TRACKER_DEPTH`` 24 the seven idle streams can hold every entry but

@@ -1,9 +1,12 @@
 # ECO on the routed database: repair, then route again what changed
 source $::env(FLOW_DIR)/common.tcl
 
+# The scan enable tree is held at 0 in the functional mode, so only the shift
+# mode's constraints let repair see its slew (1.6 ns at the tree's upper
+# buffers, sign-off's electrical check after the first ECO round).
 read_db $::env(DROUTE_DIR)/$::env(DESIGN_TOP).odb
 set ::clock_tree_built 1
-read_sdc $::env(SDC_FUNC)
+read_sdc $::env(SDC_SHIFT)
 load_parasitics
 dont_use_cells
 set block [ord::get_db_block]
@@ -30,6 +33,9 @@ foreach net [$block getNets] {
 # check on droute_2).
 repair_tie_fanout -separation 1 [lindex $::env(TIELO_CELL) 0]/[lindex $::env(TIELO_CELL) 1]
 repair_tie_fanout -separation 1 [lindex $::env(TIEHI_CELL) 0]/[lindex $::env(TIEHI_CELL) 1]
+
+estimate_parasitics -placement
+repair_design
 
 # Timing repair is not done here. On the routed database it stopped on the
 # extracted parasitics mixed with estimates for the nets it changes

@@ -276,7 +276,7 @@ flow-droute: flow-groute
 
 # last timing fixes on the routed database
 flow-eco: flow-droute
-	$(call stage,eco,$(DROUTE_DIR)/$(DESIGN_TOP).odb $(FLOW_DIR)/common.tcl $(FLOW_DIR)/eco.tcl $(SDC_FUNC),$(ROUTE_SETTINGS) TIELO_CELL TIEHI_CELL,$(OPENROAD) $(FLOW_DIR)/eco.tcl)
+	$(call stage,eco,$(DROUTE_DIR)/$(DESIGN_TOP).odb $(FLOW_DIR)/common.tcl $(FLOW_DIR)/eco.tcl $(SDC_FUNC) $(SDC_SHIFT),$(ROUTE_SETTINGS) TIELO_CELL TIEHI_CELL,$(OPENROAD) $(FLOW_DIR)/eco.tcl)
 
 # The GDS is streamed from the final folder, because the generated .lyt names
 # its LEF files relative to the DEF and KLayout drops vias it cannot find.

@@ -21,3 +21,9 @@ synth_4,bf88c46,2026-12-25,synthesis,,,,,,,48894,"group-credit cap of one; 7800 
 place_5,44f05e0,2026-12-25,detailed placement,-0.0825,-16.3184,-0.0182,,,6977.8,51713,"RTL of bf88c46 (group-credit cap of one); scan flops; ideal clocks; worst endpoints in the bank 0 free map (word clock-gate enables and word_q); release loop +0.0044; SLVT 200 (0.4%)"
 place_6,1bd6a24,2026-12-26,detailed placement,-0.0099,-0.0177,-0.0189,,,6932.5,51206,"free map: one-hot word select and registered hit (cycle-exact, compare-original 12 of 12); scan flops; ideal clocks; worst endpoints u_scheduler.pick_record_q; release loop +0.0177; SLVT 226 (0.4%)"
 synth_5,1bd6a24,2026-12-26,synthesis,,,,,,6063.3,48845,"free map restructured; 7831 flops, 182 ICG; counted by the flow's synthesis"
+cts_2,0c8ed0c,2026-12-26,clock tree,-0.0209,-0.0736,0.0018,,,22653,,"builder's own balanced tree from the clk pin (98 delay buffers), chains restitched along 728 leaves; 6654 hold buffers; placement parasitics; port registers spread 103.4 ps at SS; clock-pin slew 109.2 ps at TT"
+cts_3,5b5ac53+wt,2026-12-26,clock tree,-0.0234,-0.1086,0.0046,,,22685,,"99 buffers for flops beyond 30 um of their leaf; SRAM clock buffers beside their leaf buffer on the net above it; 11746 hold buffers; clock-pin slew 43.3 ps at TT; port registers spread 144.8 ps at SS; port-register trim tried and dropped (11221 hold buffers, WNS -0.0533)"
+groute_2,0c8ed0c,2026-12-26,global route,,,,1105,,,,"flat 0.25 adjustment on the cts_2 database: overflow on M2, M4, M6 at x 260 to 300 um; 0 with 0.25 on M2 and M3, 0.15 on M4, 0.10 on M5 to M7; density 0.50 with routability mode gave 1110 before the tree"
+groute_3,6b8e84c,2026-12-26,global route,-0.1453,-70.988,-0.0824,0,,,,"per-layer adjustment; setup repair on global-route parasitics (-0.2852 before); hold repair left to the ECO stage after it ran 25 minutes without a pass; release loop -0.0851"
+droute_2,6b8e84c,2026-12-26,detailed route,,,,,0,,,"0 violations after 22 min at 8 threads (22027 after pass 0); 735244 um of wire, 713171 vias"
+eco_1,642dd25+wt,2026-12-26,ECO,,,,,0,,,"95 tie cells for the constant net with 4 ns slew, repair_design in the shift mode (5 buffers on scan_en), 217 nets routed again; timing repair on the routed database failed three ways (RSZ-0074, EST-0104, signal 8)"

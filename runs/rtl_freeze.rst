@@ -1,0 +1,13 @@
+RTL freeze
+==========
+
+The RTL is frozen at commit 1bd6a24, the free map restructuring of place_6.
+It is the RTL of every run from place_6 on, including the routed database and
+the sign-off run signoff_1. It matches the original RTL (bf88c46) output for
+output in every cycle of the full bench (``make compare-original``), and
+sign-off's bench, coverage, mutant, gate-level, equivalence and RTL checks
+pass on it.
+
+From here on a change to ``rtl/`` needs a reason from a report, a review
+finding or a failing test, named in its commit and in a run record here. The
+open timing misses (signoff_1) are the expected source of such reasons.
