@@ -60,7 +60,7 @@ pass yet say so.
      - ``clk`` runs unloaded to the centre, the tree is balanced from there,
        and ``csr_clk`` is built to the east-end insertion of ``clk``.
      - clock-tree report of port-register arrivals (run cts_3), sign-off
-       clocks check (fails in run signoff_1: 121 ps at SS against 50 ps)
+       clocks check (fails in run signoff_1: 120 ps at SS against 50 ps)
    * - R7
      - With one bump grid shared by both rails, the scaled drop is about 3.5%.
      - moderate
@@ -68,7 +68,7 @@ pass yet say so.
        M9 straps are sized for 7 mA a bump.
      - drop analysis on the floorplan before placement (run ir_1: 1.79% on
        VDD, an estimate), sign-off ir check with the bumps as feed points
-       (fails in run signoff_1: 7.54% on VDD, 4.96% on VSS at 147.6 mW)
+       (fails in run signoff_1: 7.53% on VDD, 4.96% on VSS at 147.6 mW)
    * - R8
      - The descriptor macro above the header macro needs 126 um in a 103 um
        core, and M5 and M7 are vertical in this kit.

@@ -594,7 +594,7 @@ sign-off's ir check judges the final layout at the workload's power.
 The derivation above was made for M8 and M9 at an 8 um pitch and M5 at
 5.4 um. The flow builds them at 12.5 um and 10.8 um (table above), and the
 logic's power in the workload is higher than assumed. Sign-off's analysis,
-fed at the bumps with the workload's 147.6 mW, found 7.54% on VDD and 4.96% on
+fed at the bumps with the workload's 147.6 mW, found 7.53% on VDD and 4.96% on
 VSS, at cells near (119.5, 59.7) um and (22.1, 34.0) um (run signoff_1).
 The grid has to be derived again for that power and strengthened, and until
 then the drop target is missed.

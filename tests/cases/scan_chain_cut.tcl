@@ -6,20 +6,26 @@ set block [ord::get_db_block]
 set net [[$block findBTerm {scan_in[5]}] getNet]
 set flop ""
 for {set position 1} {$position <= 201} {incr position} {
+  # Repair can split a flop's output over several buffers, so every buffer
+  # branch is searched for the next scan input.
   set flop ""
-  while {$flop eq ""} {
-    set next ""
-    foreach iterm [$net getITerms] {
-      set master [[[$iterm getInst] getMaster] getName]
-      if {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "SI"} {
-        set flop [$iterm getInst]
-      } elseif {[string match BUF* $master] && [[$iterm getMTerm] getName] eq "A"} {
-        set next [[[$iterm getInst] findITerm Y] getNet]
+  set front [list $net]
+  while {$flop eq "" && [llength $front]} {
+    set next {}
+    foreach branch $front {
+      foreach iterm [$branch getITerms] {
+        set master [[[$iterm getInst] getMaster] getName]
+        if {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "SI"} {
+          set flop [$iterm getInst]
+        } elseif {[string match BUF* $master] && [[$iterm getMTerm] getName] eq "A"} {
+          lappend next [[[$iterm getInst] findITerm Y] getNet]
+        }
       }
     }
-    if {$flop eq ""} {
-      set net $next
-    }
+    set front $next
+  }
+  if {$flop eq ""} {
+    error "scan_chain_cut: chain 5 ends before flop $position"
   }
   set net [[$flop findITerm QN] getNet]
 }

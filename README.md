@@ -9,36 +9,57 @@ is purged the same way, and the stream stays Insecure until software re-keys
 it. The block is one flat level, `wicklow_icb`, in ASAP7 at 1.0 GHz, with about
 48,000 standard cells and 22 SRAM macros.
 
-![Placed design](doc/layout_placed.png)
+![Routed design](doc/layout_routed.png)
 
-The block is **not signed off**. The full-size design is taken through detailed
-placement at the slow corner, 82.5 ps short of the period on the current RTL,
-and the testbench passes every run. The clock-tree and routing stages exist but do not close yet, so
-there is no routed database or GDS, and the sign-off command has been run on
-the function checks only.
+The block is **not signed off**. The full-size design is routed with no
+router violation and streamed to GDS, and the whole sign-off run has been made
+in both modes at the slow, typical and fast corners (run signoff_1, commit
+0b412b5). It ends SIGNOFF FAIL: setup misses the period by 174 ps at
+the slow corner, hold misses in both modes, the port registers spread beyond
+the clock window, and the static drop is over 3% with the real bump map. Every
+miss is listed in `signoff/pending`. The RTL is frozen at 1bd6a24.
 
 ## Targets and results
 
-Timing figures are at the slow corner (SS, 0.63 V, 100 C) with 5% derates on
-cells and nets, 10% on the typical-only SRAM views and 30 ps of setup
-uncertainty, after detailed placement with scan flops in and ideal clocks.
+Timing figures are sign-off's, on extracted parasitics with propagated clocks,
+5% derates on cells and nets, 10% on the typical-only SRAM views (so paths
+through the SRAMs are estimates) and 30 ps of setup uncertainty.
 
-| Target | Specification | Measured | Run, commit |
+| Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup | 1.0 GHz | WNS -82.5 ps, TNS -16.3 ns on the current RTL; -44.1 ps on the RTL before the group-credit fix (place_4, 8aa0717) | place_5, 44f05e0 |
-| Release loop, one cycle | met at 1.0 GHz | +4.4 ps | place_5, 44f05e0 |
-| CSR clock | 500 MHz, synchronous to the core clock | met with over 600 ps, timed with the core clock | place_4, 8aa0717 |
-| Hold, also at FF | met with 10 ps uncertainty | not judged: the clock tree does not close yet | cts_1 |
-| Scan | 16 balanced chains, 100 MHz shift | 16 chains of 487 flops; shift timing not run | scan_1 |
-| Clock latency at port registers | within the sign-off window | 176 ps spread at SS, outside the window | cts_1 |
-| Throughput, sustained workload | 100% | 100.00% | bench `+test=workload`, bf88c46 |
-| Verdict to first released flit | at most 7 cycles | 7 cycles | bench `+test=latency`, bf88c46 |
-| SLVT share | at most 25% of cells | 0.4% | place_5, 44f05e0 |
-| Outline | about 4:1 at 52% | 4:1 at 52% (floorplan check) | CI, 44f05e0 |
-| Static IR drop | at most 3% per rail | 1.79% VDD, 1.39% VSS, an estimate on the floorplan's grid | ir_1, 6a4d748 |
-| Size | about 48,000 cells | 48,894 cells at synthesis, `TRACKER_DEPTH` 24 | synth_4, bf88c46 |
-| Routing, DRC, LVS | clean | detailed routing does not converge (5,018 violations when stopped) | droute_1 |
-| Sign-off | SIGNOFF PASS | design, bench and mutants pass; the whole run has not been made | CI |
+| Core clock, setup | 1.0 GHz at SS | WNS -174 ps, 851 of 17,286 endpoints | signoff_1 |
+| Hold, also at FF | met with 10 ps uncertainty | func: -49 ps at FF, 1,154 endpoints; shift: -505 ps at SS on scan inputs of CSR flops | signoff_1 |
+| Release loop, one cycle | met at 1.0 GHz | +17.7 ps placed, -85.1 ps at global route | place_6, groute_3 |
+| CSR clock | 500 MHz, synchronous to the core clock | met | signoff_1 |
+| Scan | 16 balanced chains, 100 MHz shift | 16 chains of 489 to 490 flops; shift timing fails hold (above) | cts_2, signoff_1 |
+| Clock at port registers | within 50 ps of the mean | 120 ps at SS, 107 ps at TT, 102 ps at FF | signoff_1 |
+| Clock-pin slew | at most 60 ps at TT | met | signoff_1 |
+| Throughput, sustained workload | 100% | 100.00% | signoff_1 bench |
+| Verdict to first released flit | at most 7 cycles | 7 cycles | signoff_1 bench |
+| SLVT share | at most 25% of cells | 2.52% | `make check-vt`, 0b412b5 |
+| Outline | about 4:1 at 52% | 4:1 at 52% (floorplan check) | CI |
+| Static IR drop | at most 3% per rail | VDD 7.53%, VSS 4.96% at 147.6 mW | signoff_1 |
+| Size | about 48,000 cells | 48,823 cells at synthesis | signoff_1 |
+| Routing, DRC, LVS | clean | no router violation; routing, DRC and LVS checks pass | droute_2, signoff_1 |
+| Coverage | 90% of lines and branches | 100% of lines, 99.3% of branches | signoff_1 |
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL | signoff_1 |
+
+The project's own checks ran after the command in the same `make signoff`
+(0b412b5), each with the bad input that it must fail on:
+
+| Check | Result |
+|---|---|
+| Scan shift through every chain of the final netlist (`make scan-shift`) | pass, 16 chains of 489 to 490 flops, 980 bits each |
+| Four-state simulation after reset (`make four-state`) | pass, no control output unknown in 430 cycles |
+| SLVT share (`make check-vt`) | pass, 2.52% |
+| Clock latency and skew per clock (`make check-clocks`) | fails, `clk` skew 175.4 ps at slow against the 100 ps bound |
+| Floorplan, utilization and chains (`make check-floorplan`, `check-floorplan-chains`) | pass |
+| Cycle-for-cycle comparison with the original RTL (`make compare-original`) | pass, 12 of 12 runs |
+| Feed points equal to the grid's bumps (`make check-power-sources`) | pass |
+
+The chain check's bad input failed to build in that run, because the script
+that cuts a chain did not follow a flop output split over several repair
+buffers. It was mended and then seen to catch the cut chain.
 
 The run records are in `runs/`, with one table of all runs in `runs/runs.csv`.
 The original RTL for cycle-exact comparisons is commit bf88c46
@@ -46,21 +67,46 @@ The original RTL for cycle-exact comparisons is commit bf88c46
 
 ## Using the repository
 
-The tools are the ones installed on the project's machines: Verilator, Yosys
-with `read_slang`, OpenROAD, KLayout, rumur, Python 3 with pytest, the ASAP7
-platform of OpenROAD-flow-scripts in `$FLOW_HOME`, and the `signoff` command,
-which is the project's sign-off and is required. `build/` holds every result
-and is not committed.
+The tools are the ones installed on the project's machines: Verilator, Icarus
+Verilog, Yosys with `read_slang`, OpenROAD, KLayout, rumur, Python 3 with
+pytest, the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`, and the
+`signoff` command, which is the project's sign-off and is required. `build/`
+holds every result and is not committed.
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | The test command: the reference model's tests, sign-off's design, bench and mutant checks, the flow through global placement with its constraint and floorplan checks, and the early sign-off on the placed database |
+| `bash .ci/run` | The test command: the reference model's tests, sign-off's design, bench, coverage and mutant checks, the flow through placement with its constraint, floorplan and chain checks, and the early sign-off on the placed database |
+| `make signoff` | Every result from the RTL to GDS, the whole sign-off run, then the project's own checks with their bad inputs (about 2.5 hours on 8 cores) |
 | `make bench` | The testbench, every run, with the project's own macro and cell models |
 | `make model` | The Murphi protocol models (outside CI, about six minutes) |
-| `make -f flow/flow.mk flow-place` | Synthesis through detailed placement |
-| `make -f flow/flow.mk ci-place` | The flow through global placement with its checks |
-| `make four-state` | Icarus simulation of the synthesized netlist from both resets, failing on any unknown control output (`four-state-bad` shows it failing) |
+| `make -f flow/flow.mk flow-gds` | Synthesis through the routed, filled database and its GDS |
 | `make compare-original` | The full testbench on the original and the current RTL side by side, comparing every output in every cycle |
+| `make four-state` | Icarus simulation of the synthesized netlist from both resets, failing on any unknown control output |
+| `make scan-shift` | The chains of the final netlist traced and flushed in simulation |
+| `make check-vt`, `make check-clocks` | SLVT share, and clock latency and skew per clock at each corner, on the final database |
+
+Each of the project's own checks has a target with a `-bad` suffix that shows
+it failing on a bad input.
+
+## Open items
+
+The sign-off misses are in `signoff/pending`, each with its figure. In short:
+
+- Setup at SS is 174 ps short after routing. Global-route and extracted
+  parasitics are about 200 ps less kind than the placement estimate that
+  placement and tree repair worked from, and the clock-gate enables lose their
+  gated branch's latency (groute_3).
+- Hold is not repaired after global route: the repair on global-route
+  parasitics did not finish, and on the routed database it stopped on mixed
+  parasitics (groute_3, eco_1). In the shift mode, scan inputs of CSR flops
+  miss by up to 505 ps.
+- The port registers spread over 120 ps at SS against 50 ps (cts_3).
+- The static drop with sign-off's feed points at the assumed bumps is 7.5% on
+  VDD and 5.0% on VSS at 147.6 mW, against 3% (the estimate before placement
+  was 1.8% at 83 mW, ir_1).
+- Seven mutants survive, and the bench does not count whether the rare
+  internal cases are reached (verification page).
+- The room for the late change is not yet measured on the final database.
 
 ## Documents
 
@@ -70,20 +116,3 @@ and is not committed.
 - Wicklow-ICB design review (`doc/design_review.rst`): the review findings with their fixes and tests
 - The protocol models (`doc/protocol_model.rst`): what the Murphi models check and found
 - Wicklow-ICB verification (`doc/verification.rst`): the testbench runs and what they check
-
-## Open items
-
-- Placed setup on the current RTL is -82.5 ps, outside 5% of the period, in the
-  free map's word update (place_5).
-- Clock tree: port registers spread over 176 ps at SS, and hold repair adds
-  about 11,800 buffers, mostly on scan paths between gated branches (cts_1).
-- Routing: global route has no overflow only with a layer adjustment of 0.10,
-  and detailed routing does not converge (groute_1, droute_1).
-- The release loop's worst path is 17 cells deep, against the shallow select
-  that the plan budgets for (place_4).
-- The bench does not count whether the rare internal cases (only free bank
-  being read, a waiting link) are reached, and seven mutants survive
-  (verification page).
-- Not yet written: the scan shift simulation and the other checks that
-  `make signoff` is to run. The full sign-off
-  run, and with it `signoff/pending`, waits for a routed database.
