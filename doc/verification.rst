@@ -251,6 +251,20 @@ our reading of them:
 None of these has a better test yet, and each stays listed as a weakness of
 the bench.
 
+Gate-level runs
+---------------
+
+Sign-off's gate-level check runs the bench on the synthesized and the final
+netlist from three random start states and from all ones. In its first run
+(on the droute_2 database) every run failed in the first cycle, because the
+bench took the CSR logic and the core to be in reset from time 0, before the
+pins' reset had passed the two-stage reset pipeline (Wicklow-ICB ports and
+registers, Clocks and resets). The bench now starts those checks only once its
+record of the pin holds four real samples, and turns the RTL's assertions on
+after the second ``csr_clk`` edge, for the same reason. From then on the
+checks are as strict as before. In signoff_1 all 24 gate-level items pass, and
+``make bench BENCH_RESET=2`` (Verilator random start) passes all 12 runs.
+
 Coverage
 --------
 
