@@ -33,27 +33,25 @@ the block's insertion delay. The values come from the clock-tree stage.
      - TT
      - FF
    * - ``clk``, mean over all registers
-     - not run yet
-     - not run yet
-     - not run yet
-   * - ``clk``, west port registers
-     - not run yet
-     - not run yet
-     - not run yet
-   * - ``clk``, east port registers
-     - not run yet
-     - not run yet
-     - not run yet
+     - 470.6
+     - 364.8
+     - 306.2
+   * - ``clk``, latest port register (``u_core_reset.stage_n[0]``)
+     - 591.0
+     - 471.9
+     - 408.0
    * - ``csr_clk``, mean over the CSR registers
-     - not run yet
-     - not run yet
-     - not run yet
+     - 400.9
+     - 293.5
+     - 230.7
 
-All figures are from the clock-tree stage, which has not been run yet. By
-construction the port registers at both edges lie within 50 ps of the mean
-arrival of ``clk``, and the ``csr_clk`` tree is built to the insertion delay of
-``clk`` at the east end. In scan shift, ``clk`` also clocks the CSR flops
-through the block's own clock mux, and ``csr_clk`` is not used.
+The figures are sign-off's, on the extracted parasitics of the routed design
+(run signoff_1). The port registers do not yet lie within 50 ps of the mean
+arrival of ``clk``: the latest is 120 ps after it at SS, which sign-off lists
+as open. The west and east port registers have not been reported apart.
+
+In scan shift, ``clk`` also clocks the CSR flops through the block's own clock
+mux, and ``csr_clk`` is not used.
 
 Port budgets
 ------------
