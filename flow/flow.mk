@@ -162,7 +162,7 @@ IR_SETTINGS := BUMP_PITCH BUMP_SIZE BUMP_OFFSET POWER_DENSITY_W_MM2 IR_LIMIT_PCT
 PLACE_SETTINGS := NEXT_POINTER_OUTPUTS PLACE_VT PLACE_DENSITY MIN_ROUTING_LAYER MAX_ROUTING_LAYER DONT_USE_CELLS SLVT_LIMIT_PCT HOLD_MARGIN_PS SETUP_MARGIN_PS
 
 .PHONY: flow-libs flow-synth flow-scan-swap flow-floorplan flow-pdn flow-power-sources power-sources check-power-sources flow-ir flow-global flow-scan flow-place ci-place \
-  flow-tree flow-restitch flow-cts flow-clock-report flow-groute flow-droute flow-eco flow-final flow-gds flow-pictures \
+  flow-tree flow-restitch flow-cts flow-clock-report flow-groute flow-droute flow-eco flow-final flow-gds flow-handoff flow-pictures \
   check-floorplan test-check-floorplan test-sdc-checks flow-clean
 
 # Liberty unpacked once, for tools that read no gzip
@@ -291,6 +291,15 @@ flow-final: flow-eco
 	    -r $(FLOW_HOME)/util/def2stream.py)
 
 flow-gds: flow-final
+
+# hand-off views: LEF abstract, SPEF, a Liberty model a corner, the SDC of each
+# mode and the netlist
+export HANDOFF_DIR := $(FLOW_BUILD)/handoff
+handoff = FLOW_CORNERS=$(1) $(OPENROAD) $(FLOW_DIR)/handoff.tcl
+flow-handoff: flow-final
+	$(call stage,handoff,$(FINAL_DIR)/$(DESIGN_TOP).odb $(FLOW_DIR)/common.tcl $(FLOW_DIR)/handoff.tcl $(SDC_FUNC) $(SDC_SHIFT),PLACE_VT,\
+	  $(foreach corner,slow typical fast,$(call handoff,$(corner)) && ) \
+	  cp $(SDC_FUNC) $(SDC_SHIFT) $(FINAL_DIR)/$(DESIGN_TOP).v $(FINAL_DIR)/$(DESIGN_TOP).gds $(HANDOFF_DIR)/)
 
 # Pictures of the placed design (after the tree) and the routed one, for the
 # documents. Each DEF gets a .lyt of its own, whose LEF paths count from it.

@@ -92,7 +92,10 @@ check-vt-bad:
 # register may lie from the mean arrival is taken, and the CSR clock's mean
 # is held within those 50 ps of the core clock's.
 CLOCKS_ODB ?= $(FINAL_DIR)/$(DESIGN_TOP).odb
-CLOCKS_SPEF ?= $(firstword $(wildcard $(dir $(CLOCKS_ODB))*.spef))
+# Sign-off's extracted parasitics, one file a corner, serve when they are
+# there; %CORNER% stands for SS, TT or FF.
+SIGNOFF_SPEF := build/signoff/$(DESIGN_TOP)/parasitics/%CORNER%.spef
+CLOCKS_SPEF ?= $(if $(wildcard build/signoff/$(DESIGN_TOP)/parasitics/SS.spef),$(SIGNOFF_SPEF),$(firstword $(wildcard $(dir $(CLOCKS_ODB))*.spef)))
 CLOCKS_IDEAL_ODB ?= $(PLACED_ODB)
 CLOCK_SKEW_LIMIT_PS ?= 100
 CSR_OFFSET_LIMIT_PS ?= 50
@@ -107,7 +110,8 @@ define check_clocks
 	@echo "bounds: neither bounds the insertion delay, which is reported only"
 	@status=0; for corner in slow typical fast; do \
 	  rm -f $(1)/$$corner.rpt; \
-	  FLOW_CORNERS=$$corner THREADS=4 CLOCKS_ODB=$(2) CLOCKS_SPEF=$(3) CLOCKS_REPORT=$(1)/$$corner.rpt \
+	  case $$corner in slow) suffix=SS ;; typical) suffix=TT ;; fast) suffix=FF ;; esac; \
+	  FLOW_CORNERS=$$corner THREADS=4 CLOCKS_ODB=$(2) CLOCKS_SPEF=$$(echo "$(3)" | sed "s/%CORNER%/$$suffix/") CLOCKS_REPORT=$(1)/$$corner.rpt \
 	    CLOCK_SKEW_LIMIT_PS=$(CLOCK_SKEW_LIMIT_PS) CSR_OFFSET_LIMIT_PS=$(CSR_OFFSET_LIMIT_PS) CLOCK_FANOUT_LIMIT=$(CLOCK_FANOUT_LIMIT) \
 	    $(CHECK_OPENROAD) scripts/check_clocks.tcl > $(1)/$$corner.log 2>&1 || status=1; \
 	  if [ -s $(1)/$$corner.rpt ]; then cat $(1)/$$corner.rpt; else grep -E 'CHECK-CLOCKS|Error' $(1)/$$corner.log || tail -3 $(1)/$$corner.log; fi; \

@@ -52,7 +52,7 @@ The project's own checks ran after the command in the same `make signoff`
 | Scan shift through every chain of the final netlist (`make scan-shift`) | pass, 16 chains of 489 to 490 flops, 980 bits each |
 | Four-state simulation after reset (`make four-state`) | pass, no control output unknown in 430 cycles |
 | SLVT share (`make check-vt`) | pass, 2.52% |
-| Clock latency and skew per clock (`make check-clocks`) | fails, `clk` skew 175.4 ps at slow against the 100 ps bound, on placement-estimated parasitics of the routed database (the final folder has no SPEF yet) |
+| Clock latency and skew per clock (`make check-clocks`) | fails: `clk` skew 253.2 ps at slow, 205.7 ps at typical and 195.7 ps at fast against the 100 ps bound, and the `csr_clk` mean 70 to 76 ps before `clk`'s against 50 ps, on sign-off's extracted parasitics (run after signoff_1) |
 | Floorplan, utilization and chains (`make check-floorplan`, `check-floorplan-chains`) | pass |
 | Cycle-for-cycle comparison with the original RTL (`make compare-original`) | pass, 12 of 12 runs |
 | Feed points equal to the grid's bumps (`make check-power-sources`) | pass |
