@@ -32,7 +32,7 @@ SIGNOFF_FLAGS ?=
 OWN_CHECKS := check-power-sources check-floorplan check-floorplan-chains check-floorplan-chains-bad \
   scan-shift scan-shift-bad four-state four-state-bad check-vt check-vt-bad check-clocks check-clocks-bad \
   compare-original compare-original-bad
-signoff: flow-gds flow-pictures
+signoff: flow-gds flow-handoff flow-pictures
 	@mkdir -p build/signoff
 	-signoff run $(CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR) 2>&1 | tee build/signoff/run.log
 	@$(MAKE) --no-print-directory signoff-checks

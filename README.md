@@ -80,6 +80,7 @@ holds every result and is not committed.
 | `make bench` | The testbench, every run, with the project's own macro and cell models |
 | `make model` | The Murphi protocol models (outside CI, about six minutes) |
 | `make -f flow/flow.mk flow-gds` | Synthesis through the routed, filled database and its GDS |
+| `make -f flow/flow.mk flow-handoff` | The hand-off views in `build/flow/handoff`: GDS, LEF abstract, netlist, SPEF, a Liberty model for each corner and the SDC of each mode |
 | `make compare-original` | The full testbench on the original and the current RTL side by side, comparing every output in every cycle |
 | `make four-state` | Icarus simulation of the synthesized netlist from both resets, failing on any unknown control output |
 | `make scan-shift` | The chains of the final netlist traced and flushed in simulation |
