@@ -266,7 +266,10 @@ cycle:
 
 Rules 3 and 4 leave room for the eight credits that one cycle can give, so that
 every credit has a free slot behind it and, since every TLP takes at least one
-slot, every arriving TLP finds one of the 256 TLP records. Rule 1 keeps idle
+slot, every arriving TLP finds one of the 256 TLP records. The block applies
+rules 3 and 4 with 16 in place of 8, because the credits given in one cycle
+reach its count a cycle later. Credits therefore stop while 16 slots or
+records beyond the unspent credits are still free. Rule 1 keeps idle
 streams from holding the buffer: with only stream 0 active, the seven others
 hold at most 112 credits between them, and stream 0 always gets its credits
 back as its slots are freed.

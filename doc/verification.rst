@@ -217,9 +217,12 @@ all twelve runs against it passes. The restructured free map (1bd6a24) was
 compared the same way against bf88c46, with no difference in any cycle.
 
 The mutants are drawn from the RTL, so each change to it draws a new set. On
-1bd6a24 (``make signoff-ci``, 2026-12-26) sign-off's mutant check catches 26 of
-30 mutants over all modules and 18 of 20 in control logic. The survivors and
-our reading of them:
+1bd6a24 with the current bench (``make signoff-ci``, 2026-12-26) sign-off's
+mutant check catches 27 of 30 mutants over all modules and 18 of 20 in control
+logic. The ``contain`` run now catches the mutant that leaves ``mark`` out of
+the clock-gate enable of tracker entry 16, because it fails the first of 17
+groups held on stream 0 and the 16 behind it are marked with no other update.
+The survivors and our reading of them:
 
 .. list-table::
    :header-rows: 1
@@ -227,15 +230,16 @@ our reading of them:
 
    * - Survivor
      - Reading
-   * - Tracker entry 16, ``mark`` left out of the entry's clock-gate enable
-     - New with this RTL and not analysed yet. It can show only when the
-       entry is marked in a cycle with no other update of the entry
    * - Bank 0 free map, a word's clock gate on the inverted clock
      - Updates that word half a cycle early, which the search registers seem
        to hide
    * - Bank 3 free map, one constant of the bit search inverted
-     - Picks the wrong bit of a word only at one position of the search; a
-       longer full-buffer run should reach it
+     - In the netlist the flipped bit is merged with the found flag, so word
+       11 looks empty whenever its lowest free slot is bit 9. That hides at
+       most 7 free slots, which shows only when a flit finds every other slot
+       in use. Credits stop 16 slots short of full (Wicklow-ICB ports and
+       registers, Slot credits), and a fill phase tried in the limits run reached
+       1,009 slots in use and was dropped
    * - TLP-record free map, one bit of a word's free never set
      - The record margin of 16 keeps at least 15 records free, so losing one
        record never shows at the pins

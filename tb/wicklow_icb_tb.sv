@@ -724,6 +724,28 @@ module wicklow_icb_tb;
     u_fabric.initial_credits[3] = 2;
     power_up();
 
+    // Stream 0 alone fills the tracker as far as the group credits allow (17
+    // entries with the other streams holding theirs), every group closed and
+    // waiting. The failure of the first one then marks the 16 behind it in a
+    // cycle where nothing else happens to them, and their passing verdicts
+    // must not undo the purge.
+    note("failure behind a full tracker on stream 0");
+    u_engine.verdict_hold[0] = 1;
+    item = send_simple(0, 1, 1, TLP_MWR, 1'b0, 0);
+    for (int index = 1; index <= 16; index++) begin
+      last = send_simple(0, 1, 1, (index % 2 == 0) ? TLP_MWR : TLP_CPLD, 1'b1, 0);
+    end
+    wait_sent(last);
+    wait_cycles(20);
+    u_engine.verdict_hold[0] = 0;
+    drain("stream 0 failure behind a full tracker");
+    check_quiet("after stream 0 failure");
+    if (u_sb.tlps_out_stream[0] != 8) fail("stream 0 sent other than its 8 poisoned completions");
+    log_free(0);
+    rekey(0);
+    clear_status();
+    check_quiet("stream 0 log entry freed");
+
     // A failure with a passed group ahead, closed and open groups behind and one opening later
     note("containment on stream 1");
     group = {};
