@@ -105,7 +105,7 @@ The sign-off misses are in `signoff/pending`, each with its figure. In short:
 - The static drop with sign-off's feed points at the assumed bumps is 7.5% on
   VDD and 5.0% on VSS at 147.6 mW, against 3% (the estimate before placement
   was 1.8% at 83 mW, ir_1).
-- Six mutants survive, and the bench does not count whether the rare
+- Five mutants survive, and the bench does not count whether the rare
   internal cases are reached (verification page).
 - The room for the late change is not yet measured on the final database.
 
