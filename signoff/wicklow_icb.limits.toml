@@ -129,3 +129,9 @@ min = 100.0
 [[goal]]
 figure = "bench_release_latency_cycles"
 max = 7
+
+# outline at RTL freeze: the frozen netlist's cells and macros at 52% starting
+# utilization of the core, about four times as long as wide
+[[goal]]
+figure = "die_area_um2"
+max = 42700.0
