@@ -462,7 +462,8 @@ bits that are written 1 to act.
      - RW
      - 0
      - Bit 0 is reserved for the slot reserve of the late revision and reads 0
-       here. Other bits read 0.
+       here. Other bits read 0. In the second revision bit 0 is
+       ``SLOT_RESERVE`` (see Second revision: slot reserve).
    * - 0x008
      - ``IRQ_STATUS``
      - W1C
@@ -585,3 +586,149 @@ Requests that meet
    * - Core reset alone with a failure logged
      - The log and Insecure flags are kept. The queued groups are gone, and the
        first group that opens on an Insecure stream is marked for purge.
+
+Second revision: slot reserve
+-----------------------------
+
+The second revision, ``wicklow_icb_eco``, keeps the last free slots of the
+buffer for the streams that hold little of it. While the reserve is enabled
+and fewer than 64 slots are free, a stream that holds more than 256 slots gets
+no slot credit. Everything else on this page applies to both revisions.
+
+The reserve is enabled by bit 0 of ``CTRL``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 16 10 14 50
+
+   * - Offset
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x004
+     - ``CTRL``
+     - RW
+     - 0
+     - 0 ``SLOT_RESERVE``, 1 enables the slot reserve. Other bits read 0 and
+       ignore writes.
+
+``SLOT_RESERVE`` is written with byte strobe 0 and reads back as written. The
+CSR reset clears it, so the reserve is off after power-up, and a core reset
+alone keeps it, as it keeps every register.
+
+The rule
+~~~~~~~~
+
+The reserve is a fifth condition on slot credits, next to rules 1 to 4 (see
+Slot credits). While ``SLOT_RESERVE`` is 1, the block gives stream s no credit
+in a cycle in which both of these hold at the start of the cycle:
+
+- fewer than 64 slots are free, which means more than 960 slots in use;
+- stream s holds more than 256 slots.
+
+As for rules 1 to 4, a credit given in cycle n is pulsed on ``cr_slot[s]`` in
+cycle n + 1.
+
+"Free slots" are the count of rule 3, 1,024 less the slots in use, which
+``OCCUPANCY`` reads. An unspent credit does not make a slot less free. A flit
+taken at the ingress in cycle n is in use from cycle n + 2, and a slot freed in
+cycle n is free from cycle n + 1.
+
+"Holds" means the count of rule 2, the slots in use of stream s plus its
+unspent credits. Credits in flight therefore count. A credit is held from the
+cycle of its pulse on ``cr_slot[s]``, and it stays held when it is spent on a
+flit that is stored. A flit taken in cycle n that is dropped gives its credit
+back, and from cycle n + 2 it no longer counts.
+
+The boundaries, with the counts at the start of the cycle:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - Free slots
+     - Held by s
+     - Outcome for stream s
+   * - 64
+     - 256
+     - The reserve does not act. Rules 1 to 4 decide.
+   * - 64
+     - 257
+     - The reserve does not act. Rules 1 to 4 decide.
+   * - 63
+     - 256
+     - The reserve does not act. A credit given now takes the stream to 257.
+   * - 63
+     - 257
+     - No credit.
+
+The reserve stops withholding in the first cycle that starts with the stream
+at 256 held or with 64 slots free. While it acts, new credits cannot take a
+stream past 257 held, because a credit is held from the very next cycle. A
+stream can only exceed 256 held when its ``SLOT_LIMIT`` is 257 or more (rule 2
+stops it at its limit), so with the default limits of 128 the reserve never
+withholds a credit.
+
+Meeting the other credit rules
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The block gives a credit only when rules 1 to 4 and the reserve all allow it.
+Whichever of them withholds the credit wins, and the reserve never gives a
+credit that another rule withholds. The reserve only removes credits, so every
+credit given still meets rules 1 to 4, and the guarantees of rules 3 and 4 (a
+free slot and a free TLP record behind every unspent credit) hold unchanged.
+
+Credits already given are never taken back. A stream stopped by the reserve
+can still spend the unspent credits it holds, at most 16 by rule 1, and those
+flits are stored. The reserve therefore bounds new credits and is not a hard
+floor of 64 free slots. For example, a stream at 300 held with 16 unspent
+credits when the free slots fall to 63 still sends its 16 flits, which leaves
+47 free, and gets no further credit until it is back at 256 held or 64 slots
+are free. The streams at 256 held or fewer still get credits for as long as
+rule 3 allows (free slots at least 16 above all unspent credits).
+
+Changing the bit
+~~~~~~~~~~~~~~~~
+
+``SLOT_RESERVE`` acts on the credit decisions directly from its register, with
+no synchronizer, as ``SLOT_LIMIT`` does. A write takes effect at the
+``csr_clk`` edge at which ``axil_bvalid`` rises, and the credit decisions from
+that edge onwards use the new value. The pulses on ``cr_slot`` therefore follow
+the new value from the second ``clk`` cycle in which ``axil_bvalid`` is high.
+The pulses of the first such cycle were decided with the old value.
+
+Setting the bit while credits are pending leaves them with the engine. A
+stream that then holds more than 256 slots, with fewer than 64 free, gets no
+new credit and spends those it has. Clearing the bit returns every stream to
+rules 1 to 4 at the same point, so a stream that was stopped only by the
+reserve can be pulsed again in the second ``clk`` cycle in which
+``axil_bvalid`` is high.
+
+A CSR reset clears the bit at the third ``csr_clk`` edge at which
+``csr_rst_n`` is sampled low, and credit decisions from that edge onwards are
+made without the reserve.
+
+Telling the revisions apart
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 38 38
+
+   * - Item
+     - First revision (``wicklow_icb``)
+     - Second revision (``wicklow_icb_eco``)
+   * - ``CTRL`` bit 0
+     - Reads 0, writes are ignored
+     - ``SLOT_RESERVE``, RW, reset 0
+   * - Slot credits
+     - Rules 1 to 4
+     - Rules 1 to 4, and the reserve while ``SLOT_RESERVE`` is 1
+   * - ``ID``
+     - 0x4943_4201
+     - 0x4943_4201
+
+With ``SLOT_RESERVE`` at 0 the second revision behaves as the first at every
+port, cycle for cycle. The ``ID`` register is the same in both, so software
+that must know the revision writes 1 to ``CTRL`` bit 0 and reads it back.
