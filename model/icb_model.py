@@ -20,6 +20,10 @@ PACKET_CREDIT_MAX = 255
 COUNTER_MAX = 0xFFFF
 EP_BIT = 14
 
+# slot reserve of the late revision (CTRL bit 0)
+RESERVE_FREE = 64
+RESERVE_HELD = 256
+
 # The tracker sees a verdict in the cycle after the pins, and the scheduler
 # picks on it in the cycle after that.
 VERDICT_TO_PICK = 2
@@ -116,8 +120,9 @@ class Stream:
 
 
 class Block:
-    def __init__(self, tracker_depth: int = 32, slot_limit: int | list = 128):
+    def __init__(self, tracker_depth: int = 32, slot_limit: int | list = 128, reserve: bool = False):
         self.tracker_depth = tracker_depth
+        self.reserve = reserve
         limits = slot_limit if isinstance(slot_limit, list) else [slot_limit] * STREAMS
         self.slot_limit = list(limits)
         self.irq_status = set()
@@ -146,7 +151,13 @@ class Block:
         for name in self.counters:
             self.counters[name] = 0
 
+    def csr_reset(self) -> None:
+        self.reserve = False
+        self.slot_limit = [128] * STREAMS
+        self.irq_status = set()
+
     def reset_both(self) -> None:
+        self.reserve = False
         self.insecure = [False] * STREAMS
         self.lost = [False] * STREAMS
         self.log = [None] * LOG_ENTRIES
@@ -172,11 +183,13 @@ class Block:
         free_slots = SLOTS - self.slots_in_use()
         free_records = RECORDS - self.records_used
         room = free_slots >= unspent + CREDIT_MARGIN and free_records >= unspent + CREDIT_MARGIN
+        short = self.reserve and free_slots < RESERVE_FREE
         due = []
         for s, st in enumerate(self.streams):
             due.append(room
                        and st.slot_credits < SLOT_CREDIT_CAP
-                       and st.in_use + st.slot_credits < self.slot_limit[s])
+                       and st.in_use + st.slot_credits < self.slot_limit[s]
+                       and not (short and st.in_use > RESERVE_HELD))
         return due
 
     def _group_credit_due(self) -> int | None:

@@ -3,7 +3,8 @@ from collections import deque
 
 import pytest
 
-from icb_model import (COMPLETION, EP_BIT, GROUP_CREDIT_CAP, NON_POSTED, POSTED, STREAMS,
+from icb_model import (COMPLETION, EP_BIT, GROUP_CREDIT_CAP, NON_POSTED, POSTED, RESERVE_FREE,
+                       RESERVE_HELD, SLOTS, STREAMS,
                        Block, Engine, Flit, alone, make_header, sustained)
 
 
@@ -235,3 +236,171 @@ def test_release_order_per_stream_matches_arrival():
     for s in range(STREAMS):
         assert [e.header >> 32 for e in first_flits(out, s)] == sent[s]
     assert bench.block.slots_in_use() == 0
+
+
+# slot reserve (CTRL bit 0)
+
+class ReserveBlock(Block):
+    """Records, for every cycle, the counts that the credit decision starts from."""
+
+    def __init__(self, *args, **kwargs):
+        super().__init__(*args, **kwargs)
+        self.trace = []
+
+    def step(self, *args, **kwargs):
+        free = SLOTS - self.slots_in_use()
+        held = [st.in_use for st in self.streams]
+        result = super().step(*args, **kwargs)
+        self.trace.append((self.reserve, free, held, result[0]))
+        return result
+
+
+def send_flits(bench, stream, total, tag=0):
+    """Groups of up to eight 8-flit TLPs, the last TLP taking the remainder."""
+    sizes = [8] * (total // 8) + ([total % 8] if total % 8 else [])
+    for start in range(0, len(sizes), 8):
+        chunk = sizes[start:start + 8]
+        for number, flits in enumerate(chunk):
+            bench.tlp(stream, POSTED, flits, group_end=number == len(chunk) - 1, tag=tag + start + number)
+
+
+def fill(free, held, reserve=True):
+    """Verdicts held, streams 1 to 7 at their limits, then stream 0 to exactly held slots."""
+    others = SLOTS - free - held
+    limits = [held, 128, 128, 128, 128, 64, 64, others - 512 - 128]
+    block = ReserveBlock(tracker_depth=24, slot_limit=limits, reserve=reserve)
+    bench = Harness(block)
+    for stream in range(1, STREAMS):
+        send_flits(bench, stream, limits[stream], tag=100 * stream)
+    bench.run(1500, send_verdicts=False)
+    send_flits(bench, 0, held)
+    bench.run(1000, send_verdicts=False)
+    assert not bench.flits
+    assert [st.in_use for st in block.streams] == limits
+    assert block.streams[0].slot_credits == 0
+    # the limit no longer holds stream 0 back, only the reserve can
+    block.slot_limit[0] = 1024
+    return bench
+
+
+def credits_given(bench, stream, cycles):
+    before = bench.block.streams[stream].slot_credits
+    bench.run(cycles, send_verdicts=False)
+    return bench.block.streams[stream].slot_credits - before
+
+
+def reserve_violations(block):
+    return [(cycle, s) for cycle, (reserve, free, held, due) in enumerate(block.trace)
+            for s in range(STREAMS)
+            if reserve and free < RESERVE_FREE and held[s] > RESERVE_HELD and due[s]]
+
+
+def test_reserve_is_off_by_default():
+    assert Block().reserve is False
+    assert Block(tracker_depth=24, slot_limit=1024).reserve is False
+
+
+@pytest.mark.parametrize("free, held, given", [
+    (63, 257, 0),
+    (64, 257, 16),
+    (63, 256, 16),
+])
+def test_reserve_boundaries(free, held, given):
+    bench = fill(free, held)
+    assert credits_given(bench, 0, 200) == given
+    assert reserve_violations(bench.block) == []
+
+
+@pytest.mark.parametrize("free, held", [(63, 257), (64, 257), (63, 256)])
+def test_reserve_off_gives_credits_at_every_boundary(free, held):
+    bench = fill(free, held, reserve=False)
+    assert credits_given(bench, 0, 200) == 16
+
+
+def test_reserve_spares_streams_holding_256_or_fewer():
+    bench = fill(63, 257)
+    # stream 1 sits at its limit of 128 and gets credits again once it is raised
+    bench.block.slot_limit[1] = 200
+    assert credits_given(bench, 1, 200) == 16
+    assert credits_given(bench, 0, 200) == 0
+
+
+def test_reserve_bit_changed_mid_traffic():
+    bench = fill(63, 257)
+    block = bench.block
+    assert credits_given(bench, 0, 50) == 0
+
+    # cleared: a credit in each of the next cycles until some are unspent
+    block.reserve = False
+    assert credits_given(bench, 0, 5) == 5
+
+    # set again: credits stop at once, and the five given stay unspent
+    block.reserve = True
+    assert credits_given(bench, 0, 100) == 0
+    assert block.streams[0].slot_credits == 5
+    assert reserve_violations(block) == []
+
+
+def test_credits_given_before_the_stop_can_still_be_spent():
+    bench = fill(63, 257)
+    block = bench.block
+    block.reserve = False
+    credits_given(bench, 0, 20)
+    block.reserve = True
+    send_flits(bench, 0, 16, tag=900)
+    bench.run(200, send_verdicts=False)
+    assert block.streams[0].in_use == 257 + 16
+    assert block.streams[0].slot_credits == 0
+    assert SLOTS - block.slots_in_use() == 63 - 16
+    assert reserve_violations(block) == []
+
+
+def test_reserve_stops_credits_while_filling():
+    # the buffer runs short while stream 0 already holds twice the reserve line
+    limits = [1024] + [64] * (STREAMS - 1)
+    block = ReserveBlock(tracker_depth=24, slot_limit=limits, reserve=True)
+    bench = Harness(block)
+    for stream in range(1, STREAMS):
+        send_flits(bench, stream, 64, tag=100 * stream)
+    send_flits(bench, 0, 600)
+    bench.run(3000, send_verdicts=False)
+    assert reserve_violations(block) == []
+    stopped = [cycle for cycle, (reserve, free, held, due) in enumerate(block.trace)
+               if free < RESERVE_FREE and held[0] > RESERVE_HELD]
+    assert stopped, "the buffer never reached the reserve"
+
+    # stream 0 spends what it held at the stop, then waits with the buffer short
+    assert block.streams[0].slot_credits == 0
+    assert RESERVE_FREE - 16 <= SLOTS - block.slots_in_use() < RESERVE_FREE
+    assert bench.flits
+
+
+def test_core_reset_keeps_reserve_and_csr_reset_clears_it():
+    block = Block(reserve=True)
+    block.core_reset()
+    assert block.reserve
+    block.csr_reset()
+    assert not block.reserve
+    block.reserve = True
+    block.reset_both()
+    assert not block.reserve
+
+
+def test_full_rate_at_depth_24_with_reserve():
+    engine = Engine(Block(tracker_depth=24, reserve=True))
+    result = engine.run(24000, start=8000)
+    assert result["out_rate"] == pytest.approx(1.0, abs=0.005)
+
+
+def test_reserve_off_is_the_default_and_the_rule_is_its_only_change():
+    traces = []
+    for kwargs in ({}, {"reserve": False}, {"reserve": True}):
+        block = ReserveBlock(tracker_depth=24, slot_limit=[1024] + [64] * (STREAMS - 1), **kwargs)
+        bench = Harness(block)
+        for stream in range(1, STREAMS):
+            send_flits(bench, stream, 64, tag=100 * stream)
+        send_flits(bench, 0, 600)
+        bench.run(3000, send_verdicts=False)
+        traces.append([(free, held, due) for _, free, held, due in block.trace])
+    assert traces[0] == traces[1]
+    assert traces[0] != traces[2]
