@@ -20,7 +20,8 @@ PACKET_CREDIT_MAX = 255
 COUNTER_MAX = 0xFFFF
 EP_BIT = 14
 
-# slot reserve of the late revision (CTRL bit 0)
+# Slot reserve of the second revision (CTRL bit 0). A stream holds its slots in
+# use and its unspent credits, as in the SLOT_LIMIT rule.
 RESERVE_FREE = 64
 RESERVE_HELD = 256
 
@@ -189,7 +190,7 @@ class Block:
             due.append(room
                        and st.slot_credits < SLOT_CREDIT_CAP
                        and st.in_use + st.slot_credits < self.slot_limit[s]
-                       and not (short and st.in_use > RESERVE_HELD))
+                       and not (short and st.in_use + st.slot_credits > RESERVE_HELD))
         return due
 
     def _group_credit_due(self) -> int | None:

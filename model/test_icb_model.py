@@ -249,7 +249,7 @@ class ReserveBlock(Block):
 
     def step(self, *args, **kwargs):
         free = SLOTS - self.slots_in_use()
-        held = [st.in_use for st in self.streams]
+        held = [st.in_use + st.slot_credits for st in self.streams]
         result = super().step(*args, **kwargs)
         self.trace.append((self.reserve, free, held, result[0]))
         return result
@@ -303,7 +303,7 @@ def test_reserve_is_off_by_default():
 @pytest.mark.parametrize("free, held, given", [
     (63, 257, 0),
     (64, 257, 16),
-    (63, 256, 16),
+    (63, 256, 1),
 ])
 def test_reserve_boundaries(free, held, given):
     bench = fill(free, held)
@@ -353,6 +353,18 @@ def test_credits_given_before_the_stop_can_still_be_spent():
     assert block.streams[0].slot_credits == 0
     assert SLOTS - block.slots_in_use() == 63 - 16
     assert reserve_violations(block) == []
+
+
+def test_released_slots_end_the_stop():
+    bench = fill(63, 257)
+    assert credits_given(bench, 0, 100) == 0
+
+    # the first group of stream 0 passes and leaves, so the stream drops below 256
+    bench.verdict(0, True)
+    bench.run(200)
+    assert bench.block.streams[0].in_use < RESERVE_HELD
+    assert bench.block.streams[0].slot_credits == 16
+    assert reserve_violations(bench.block) == []
 
 
 def test_reserve_stops_credits_while_filling():
