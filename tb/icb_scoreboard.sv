@@ -137,6 +137,10 @@ module icb_scoreboard
   int latency_samples [$];
   int latency_worst;
 
+  // Cover points seen at the pins
+  longint unsigned cover_verdict_at_close;
+  longint unsigned cover_verdict_own_cycle;
+
   function automatic void clear_core();
     for (int stream = 0; stream < STREAMS; stream++) begin
       open_group[stream] = null;
@@ -396,6 +400,10 @@ module icb_scoreboard
       return;
     end
     group = awaiting_verdict[stream].pop_front();
+    if (group.close_cycle == cycle) begin
+      cover_verdict_at_close++;
+      if (group.open_cycle == cycle) cover_verdict_own_cycle++;
+    end
     group.has_verdict = 1;
     group.pass = vd_pass;
     group.verdict_cycle = cycle;

@@ -214,6 +214,28 @@ module wicklow_icb_tb;
     .irq          (irq)
   );
 
+  // Internal cover points
+  // Only tb/bench.mk defines ICB_PROBES and compiles the probes. Sign-off builds
+  // this bench for the netlists as well, which have none of the RTL's names.
+`ifdef ICB_PROBES
+  icb_probes u_probes ();
+`endif
+
+  task automatic report_cover();
+    $display("COVER verdict_at_group_end %0d", u_sb.cover_verdict_at_close);
+    $display("COVER verdict_group_own_cycle %0d", u_sb.cover_verdict_own_cycle);
+`ifdef ICB_PROBES
+    $display("COVER read_bank_only_free %0d", u_probes.read_bank_only_free);
+    $display("COVER link_parked %0d", u_probes.link_parked);
+    $display("COVER link_forwarded %0d", u_probes.link_forwarded);
+    $display("COVER header_queue_full %0d", u_probes.header_queue_full);
+    $display("COVER descriptor_queue_full %0d", u_probes.descriptor_queue_full);
+    $display("COVER start_held_by_queue %0d", u_probes.start_held_by_queue);
+`else
+    $display("COVER internal points not counted in this build");
+`endif
+  endtask
+
   // Watchdog
   always @(posedge clk) begin
     if (cycle > watchdog_cycles) begin
@@ -225,6 +247,7 @@ module wicklow_icb_tb;
   task automatic finish_run();
     $display("test %s: %0d cycles, %0d flits in, %0d flits out, %0d TLPs out", test_name, cycle,
              u_sb.flits_in, u_sb.flits_out, u_sb.tlps_out);
+    report_cover();
     if (errors != 0) begin
       $display("BENCH FAIL: %0d errors", errors);
     end else begin
