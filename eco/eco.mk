@@ -82,7 +82,8 @@ eco-synth: eco-rtl $(ECO_LIB_DIR)/libs.done
 	      printf "%-12s %8d %8d %+6d\n", label, base[label], eco[label], eco[label] - base[label] } \
 	  }' $(ECO_BASE_CELLS) $(ECO_SYNTH_DIR)/cells.rpt
 
-# the unpatched rtl/ through the same script, for a delta free of run-to-run drift
+# the unpatched rtl/ through the same script and Liberty, which must give the
+# base count again for the delta to hold
 eco-synth-base: $(ECO_LIB_DIR)/libs.done
 	$(call eco_synth,$(ECO_SYNTH_BASE_DIR),$(RTL_FILES))
 	@cat $(ECO_SYNTH_BASE_DIR)/cells.rpt
