@@ -13,6 +13,7 @@ include tb/bench.mk
 include model/model.mk
 include flow/flow.mk
 include scripts/checks.mk
+include scripts/handoff.mk
 include eco/eco.mk
 
 # sign-off groups run on every landing
