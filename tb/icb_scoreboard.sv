@@ -137,6 +137,11 @@ module icb_scoreboard
   int latency_samples [$];
   int latency_worst;
 
+  // A failing verdict on this stream is marked but not yet contained, because
+  // the test settles the outcome from the registers
+  int meet_stream = -1;
+  ref_group meet_group;
+
   // Cover points seen at the pins
   longint unsigned cover_verdict_at_close;
   longint unsigned cover_verdict_own_cycle;
@@ -412,6 +417,9 @@ module icb_scoreboard
       foreach (group.tlps[index]) begin
         if (!group.tlps[index].damaged) make_eligible(group.tlps[index]);
       end
+    end else if (stream == meet_stream) begin
+      mark(group);
+      meet_group = group;
     end else begin
       contain(group);
     end

@@ -910,6 +910,68 @@ module wicklow_icb_tb;
     check_quiet("status cleared");
     reg_write(REG_IRQ_ENABLE, 32'hF);
     check_quiet("end of containment");
+    contain_rekey_meets_marked();
+  endtask
+
+  // A one-flit group opens marked on an Insecure stream, its failing verdict
+  // comes in the cycle of its in_group_end, and a re-key is written around it.
+  // The sweep moves the group over the cycle in which the re-key reaches the
+  // core. Where the re-key comes first the group is not marked, fails and
+  // contains again. Otherwise the verdict falls on a marked group and changes
+  // nothing, and the re-key leaves the stream Secure with no new log entry.
+  task automatic contain_rekey_meets_marked();
+    int stream = 6;
+    int offsets = 12;
+    int first_contained;
+    bit contained [$];
+    longint unsigned start;
+    logic [31:0] insecure_now;
+    string outcome;
+    engine_tlp item;
+    engine_tlp group [$];
+    note("re-key meeting the failing verdict of a marked one-flit group");
+    measure_write_offset();
+    first_contained = -1;
+    for (int offset = 0; offset < offsets; offset++) begin
+      if (!u_sb.insecure[stream]) begin
+        item = send_simple(stream, 1, 1, TLP_MWR, 1'b0, 5);
+        drain("stream 6 failure before the meeting");
+      end
+      while (valid_entry() >= 0) log_free(valid_entry());
+      clear_status();
+      check_quiet("before the meeting");
+
+      u_sb.meet_stream = stream;
+      u_sb.meet_group = null;
+      @(posedge csr_clk);
+      start = cycle;
+      item = make_tlp(stream, TLP_CPLD, 1);
+      item.start_at = start + write_offset + longint'(offset) - 2;
+      group = {item};
+      send_group(group, 1'b0, 0);
+      reg_write(REG_REKEY, 32'(1 << stream));
+      wait_sent(item);
+      wait_cycles(40);
+      reg_read(REG_INSECURE, insecure_now);
+      contained.push_back(insecure_now[stream]);
+      if (insecure_now[stream]) begin
+        if (u_sb.meet_group == null) fail($sformatf("stream %0d Insecure after a re-key and a marked group's verdict", stream));
+        else u_sb.contain(u_sb.meet_group);
+        if (first_contained < 0) first_contained = offset;
+      end else if (first_contained >= 0) begin
+        fail($sformatf("stream %0d contained at offset %0d but not at %0d", stream, first_contained, offset));
+      end
+      u_sb.meet_stream = -1;
+      outcome = insecure_now[stream] ? "contained again" : "Secure";
+      note($sformatf("offset %0d: flit in cycle %0d, stream %0d %s", offset, item.first_cycle, stream, outcome));
+      drain("re-key meeting");
+      check_quiet("after the re-key meeting");
+    end
+    if (first_contained <= 0) fail("the sweep did not start before the re-key reached the core");
+    if (!contained[offsets - 1]) fail("the sweep did not reach the cycles after the re-key");
+    while (valid_entry() >= 0) log_free(valid_entry());
+    clear_status();
+    check_quiet("end of the re-key meeting");
   endtask
 
   // ---------------------------------------------------------------------
