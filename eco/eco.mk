@@ -5,7 +5,7 @@ ECO_PATCH ?= eco/rtl.patch
 ECO_ROOT ?= $(ECO_BUILD)
 ECO_RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("eco/design.json"))["files"]))')
 
-.PHONY: eco-rtl eco-rtl-bad eco-synth eco-synth-base eco-bench
+.PHONY: eco-rtl eco-rtl-bad eco-synth eco-synth-base eco-base-bench
 
 # The patch must apply exactly as made against rtl/. Fuzz is turned off, and a
 # hunk found at an offset also fails, because it means that rtl/ is not the
@@ -88,6 +88,6 @@ eco-synth-base: $(ECO_LIB_DIR)/libs.done
 	$(call eco_synth,$(ECO_SYNTH_BASE_DIR),$(RTL_FILES))
 	@cat $(ECO_SYNTH_BASE_DIR)/cells.rpt
 
-# the project's bench on the patched copy
-eco-bench: eco-rtl
+# the first revision's bench, unchanged, on the patched copy
+eco-base-bench: eco-rtl
 	$(MAKE) --no-print-directory bench BENCH_DIR=$(ECO_BUILD)/rtl_bench BENCH_RTL="$(ECO_RTL_FILES)"
