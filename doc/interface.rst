@@ -630,10 +630,10 @@ in a cycle in which both of these hold at the start of the cycle:
 As for rules 1 to 4, a credit given in cycle n is pulsed on ``cr_slot[s]`` in
 cycle n + 1.
 
-"Free slots" are the count of rule 3, 1,024 less the slots in use, which
-``OCCUPANCY`` reads. An unspent credit does not make a slot less free. A flit
-taken at the ingress in cycle n is in use from cycle n + 2, and a slot freed in
-cycle n is free from cycle n + 1.
+"Free slots" are the count of rule 3, 1,024 less the slots in use (the value
+that ``OCCUPANCY`` reads). An unspent credit does not make a slot less free. A
+flit taken at the ingress in cycle n and stored is in use from cycle n + 2, and
+a slot freed in cycle n is free from cycle n + 1.
 
 "Holds" means the count of rule 2, the slots in use of stream s plus its
 unspent credits. Credits in flight therefore count. A credit is held from the
