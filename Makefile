@@ -15,6 +15,7 @@ include flow/flow.mk
 include scripts/checks.mk
 include scripts/handoff.mk
 include eco/eco.mk
+include eco/bench.mk
 
 # sign-off groups run on every landing
 signoff-ci:
