@@ -178,6 +178,11 @@ puts $file "endmodule"
 close $file
 read_verilog $wrapper
 link_design model_wrapper
+foreach {port clock} [concat $inputs $outputs] {
+  if {![llength [get_ports -quiet $port]]} {
+    fail "$::env(CHECK_REVISION) $check_corner: the model has no port $port"
+  }
+}
 
 dict for {name clock} $clocks {
   lassign $clock period source
