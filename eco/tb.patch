@@ -110,7 +110,7 @@ diff -ruN a/tb/icb_reserve_check.svh b/tb/icb_reserve_check.svh
 diff -ruN a/tb/icb_reserve_runs.svh b/tb/icb_reserve_runs.svh
 --- a/tb/icb_reserve_runs.svh
 +++ b/tb/icb_reserve_runs.svh
-@@ -0,0 +1,280 @@
+@@ -0,0 +1,281 @@
 +// Slot reserve runs of the second revision (included in wicklow_icb_tb)
 +
 +  // Exactly total flits on one stream, in groups of up to eight 8-flit TLPs
@@ -164,13 +164,12 @@ diff -ruN a/tb/icb_reserve_runs.svh b/tb/icb_reserve_runs.svh
 +  // (rule 3 allows up to 47 unspent credits at 63 free).
 +  task automatic fill_exact(int free, int held);
 +    int limits [STREAMS];
-+    engine_tlp last;
 +    limits = '{held, 128, 128, 128, 128, 64, 64, SLOTS - free - held - 640};
 +    hold_verdicts(1);
 +    set_limits(limits);
-+    for (int stream = 1; stream < STREAMS; stream++) last = send_flits(stream, limits[stream]);
++    for (int stream = 1; stream < STREAMS; stream++) void'(send_flits(stream, limits[stream]));
 +    wait_streams_sent(8'hFE);
-+    last = send_flits(0, held);
++    void'(send_flits(0, held));
 +    wait_streams_sent(8'h01);
 +    wait_cycles(50);
 +    for (int stream = 0; stream < STREAMS; stream++) begin
@@ -263,8 +262,10 @@ diff -ruN a/tb/icb_reserve_runs.svh b/tb/icb_reserve_runs.svh
 +
 +  task automatic test_reserve_on();
 +    power_up();
-+    reg_write(REG_CTRL, 32'h1);
++    reg_write(REG_CTRL, 32'hFFFF_FFFF);
 +    check_reg_value(REG_CTRL, 32'h1, "CTRL with SLOT_RESERVE set");
++    reg_write(REG_CTRL, 32'h0, 4'hE);
++    check_reg_value(REG_CTRL, 32'h1, "CTRL after a write without byte 0");
 +    short_load(8000);
 +    drain("short load");
 +    check_quiet("short load");
@@ -394,7 +395,7 @@ diff -ruN a/tb/icb_reserve_runs.svh b/tb/icb_reserve_runs.svh
 diff -ruN a/tb/icb_scoreboard.sv b/tb/icb_scoreboard.sv
 --- a/tb/icb_scoreboard.sv
 +++ b/tb/icb_scoreboard.sv
-@@ -174,6 +174,7 @@
+@@ -183,6 +183,7 @@
      write_data_seen = 0;
      writes_open = 0;
      reads_open = 0;
@@ -402,7 +403,7 @@ diff -ruN a/tb/icb_scoreboard.sv b/tb/icb_scoreboard.sv
    endfunction
  
    function automatic void clear_secure();
-@@ -547,6 +548,7 @@
+@@ -563,6 +564,7 @@
      logic [11:0] word;
      int stream;
      word = {addr[11:2], 2'b00};
@@ -410,7 +411,7 @@ diff -ruN a/tb/icb_scoreboard.sv b/tb/icb_scoreboard.sv
      if (word == REG_IRQ_STATUS && strobe[0]) irq_status &= ~data[3:0];
      if (word == REG_IRQ_ENABLE && strobe[0]) irq_enable = data[3:0];
      if (word == REG_REKEY && strobe[0]) begin
-@@ -650,6 +652,7 @@
+@@ -666,6 +668,7 @@
        end
        check_credits();
      end
@@ -418,7 +419,7 @@ diff -ruN a/tb/icb_scoreboard.sv b/tb/icb_scoreboard.sv
  
      // Egress, while both the core and the fabric are out of reset
      egress_now = {eg_sop, eg_eop, eg_stream, eg_poison, eg_hdr, eg_data};
-@@ -674,6 +677,8 @@
+@@ -690,6 +693,8 @@
      end
    end
  
@@ -427,7 +428,7 @@ diff -ruN a/tb/icb_scoreboard.sv b/tb/icb_scoreboard.sv
    // Queries for the tests
    function automatic bit drained();
      if (current != null || egress_in_tlp) return 0;
-@@ -729,6 +734,7 @@
+@@ -745,6 +750,7 @@
      value = 32'h0;
      mask = 32'hFFFF_FFFF;
      if (word == REG_ID) value = ID_VALUE;
@@ -438,7 +439,7 @@ diff -ruN a/tb/icb_scoreboard.sv b/tb/icb_scoreboard.sv
 diff -ruN a/tb/wicklow_icb_tb.sv b/tb/wicklow_icb_tb.sv
 --- a/tb/wicklow_icb_tb.sv
 +++ b/tb/wicklow_icb_tb.sv
-@@ -1814,6 +1814,8 @@
+@@ -1899,6 +1899,8 @@
  
    // ---------------------------------------------------------------------
  
@@ -447,7 +448,7 @@ diff -ruN a/tb/wicklow_icb_tb.sv b/tb/wicklow_icb_tb.sv
    // Design assertions off until the reset pins have passed both pipelines,
    // because the internal resets that disable them start from any value.
    initial begin
-@@ -1844,6 +1846,14 @@
+@@ -1929,6 +1931,14 @@
        "reset_both": test_reset_both();
        "regs": test_regs();
        "random": test_random();
