@@ -12,7 +12,7 @@ RESERVE_RUNS := reserve_off reserve_on reserve_free reserve_held reserve_toggle 
 # rule or on CTRL reading back 0. reserve_off must not fail on the rule there.
 RESERVE_BAD_RUNS := $(filter-out reserve_off,$(RESERVE_RUNS))
 
-.PHONY: eco-tb eco-bench eco-bench-bad
+.PHONY: eco-tb eco-tb-bad eco-bench eco-bench-bad
 
 # Fuzz is off and a rejected hunk stops the copy. A hunk found at an offset is
 # reported and kept, because tb/ is edited for the first revision meanwhile
@@ -82,3 +82,16 @@ eco-bench-bad: eco-tb
 	  echo "eco-bench-bad: $$run caught: $$(grep -m1 '^BENCH FAIL: cycle [0-9]*: reserve: ' $(ECO_BAD_DIR)/$$run.log)"; \
 	done
 	@echo "eco-bench-bad: every reserve run but reserve_off failed on the first revision"
+
+# A patch whose context no longer matches tb/ must stop the copy
+ECO_TB_STALE := $(ECO_TB_ROOT)/tb_stale
+
+eco-tb-bad:
+	@rm -rf $(ECO_TB_STALE) && mkdir -p $(ECO_TB_STALE)
+	@sed 's/^     reads_open = 0;$$/     reads_open = 1;/' $(ECO_TB_PATCH) > $(ECO_TB_STALE)/stale.patch
+	@! cmp -s $(ECO_TB_PATCH) $(ECO_TB_STALE)/stale.patch || { echo "eco-tb-bad: FAILED, no context line to change"; exit 1; }
+	@if $(MAKE) --no-print-directory eco-tb ECO_TB_PATCH=$(ECO_TB_STALE)/stale.patch ECO_TB_ROOT=$(ECO_TB_STALE) \
+	  > $(ECO_TB_STALE)/run.log 2>&1; then echo "eco-tb-bad: FAILED, a stale patch applied"; exit 1; fi
+	@grep -q 'does not apply to tb/' $(ECO_TB_STALE)/run.log && [ ! -e $(ECO_TB_STALE)/tb ] \
+	  || { echo "eco-tb-bad: FAILED, the copy failed for another reason"; exit 1; }
+	@echo "eco-tb-bad: stale context caught: $$(grep -m1 -i 'FAILED at' $(ECO_TB_STALE)/run.log)"
