@@ -63,7 +63,7 @@ proc insertion {clock} {
   return {}
 }
 
-# {name {ps clock}} for every sampled path; an empty value is a path not found
+# {name {ps clock}} for every sampled path, empty where no path was found
 proc measure {inputs outputs clocks} {
   set found {}
   foreach {port clock} $inputs {
@@ -96,8 +96,9 @@ if {$side eq "block"} {
   read_db $::env(CHECK_ODB)
   read_spef $::env(CHECK_SPEF)
 
-  # The mode's own SDC without what the model is written without (the
-  # driving cells) and without its port delays, which the check sets itself.
+  # The functional SDC without its driving cells, as the model is written,
+  # and without its port delays, which the check sets itself. Its loads stay
+  # and go to the model side.
   set file [open $::env(CHECK_SDC)]
   set text [read $file]
   close $file
