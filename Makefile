@@ -16,6 +16,7 @@ include scripts/checks.mk
 include scripts/handoff.mk
 include eco/eco.mk
 include eco/bench.mk
+include eco/flow_eco.mk
 
 # sign-off groups run on every landing
 signoff-ci:
