@@ -10,6 +10,12 @@ BENCH_MODELS := tb/models/fakeram_models.sv tb/models/asap7_cells.sv
 # internal cover points, RTL only
 BENCH_PROBES := tb/icb_probes.sv
 BENCH_RUNS := workload latency contain errors limits short order reset_core reset_csr reset_both regs random
+
+# Runs that fail on the frozen RTL. Each still runs and prints its verdict, and
+# make bench fails if one of them passes, so that the listing is removed.
+# one_bank: eg_valid falls inside a TLP while the release skips reads of the
+# only bank with free slots (R1)
+BENCH_MISSES := one_bank
 BENCH_SEED ?= 1
 
 # BENCH_RESET=2 starts every variable and memory from random values
@@ -36,13 +42,20 @@ bench: $(BENCH_BIN)
 	  grep '^FIGURE' $(BENCH_DIR)/$$run.log || true; \
 	  [ "$$verdict" = "BENCH PASS" ] || failed=1; \
 	done; \
+	for run in $(BENCH_MISSES); do \
+	  $(BENCH_BIN) +verilator+rand+reset+$(BENCH_RESET) $(call bench_args,$$run) > $(BENCH_DIR)/$$run.log 2>&1; \
+	  verdict=$$(grep -v '^- ' $(BENCH_DIR)/$$run.log | tail -1); \
+	  printf '%-12s %s (listed miss)\n' $$run "$$verdict"; \
+	  grep -m 1 '^BENCH FAIL: cycle' $(BENCH_DIR)/$$run.log || true; \
+	  [ "$$verdict" != "BENCH PASS" ] || { echo "$$run passes: remove it from BENCH_MISSES"; failed=1; }; \
+	done; \
 	$(MAKE) --no-print-directory bench-cover || failed=1; \
 	exit $$failed
 
 # cover points of every run, and their sums
 .PHONY: bench-cover
 bench-cover:
-	@for run in $(BENCH_RUNS); do \
+	@for run in $(BENCH_RUNS) $(BENCH_MISSES); do \
 	  grep -q '^COVER read_bank_only_free ' $(BENCH_DIR)/$$run.log || { echo "bench-cover: no cover counts in $$run.log"; exit 1; }; \
 	  grep '^COVER ' $(BENCH_DIR)/$$run.log | sed "s/^/$$run /"; \
 	done | awk '{ count[$$1, $$3] = $$4; total[$$3] += $$4; if (!($$3 in seen)) { seen[$$3] = 1; names[++n] = $$3 } \

@@ -1300,6 +1300,138 @@ module wicklow_icb_tb;
     drain("SLOT_LIMIT changes");
     check_reg(REG_SLOT_LIMIT + 12'd16, "SLOT_LIMIT[4]");
     check_quiet("end of limits");
+    limits_one_free_bank();
+  endtask
+
+  // Stream 1's flits all in one bank, with banks 1 to 3 full (R1). The write
+  // bank is chosen a cycle ahead, so after a core reset and an idle cycle the
+  // writes go to banks 0, 0, 1, 2, 3, 0, 1 and so on. Held 8-flit TLPs fill
+  // every bank evenly, then the one-flit TLPs of stream 1 take every fourth
+  // write between the 3-flit TLPs of stream 2, which puts them in bank 0
+  // (slots 162 to 193). The SLOT_LIMIT values add up to 1,006, so that about 4
+  // slots stay free in each bank. Stream 1 leaves and refills banks 1 to 3, and
+  // stream 3, Insecure so that its TLPs leave as soon as they are in, runs
+  // through bank 0 alone.
+  task automatic wait_all_sent(int limit = 20000);
+    int waited;
+    bit busy;
+    waited = 0;
+    do begin
+      busy = 0;
+      for (int stream = 0; stream < STREAMS; stream++) if (u_engine.pending_tlps(stream) != 0) busy = 1;
+      if (busy) @(posedge clk);
+      if (++waited > limit) begin
+        fail("engine did not send every TLP");
+        return;
+      end
+    end while (busy);
+  endtask
+
+  task automatic limits_one_free_bank(int longest = 1);
+    int fillers [5] = '{0, 4, 5, 6, 7};
+    int filler_limits [5] = '{192, 192, 192, 176, 128};
+    longint unsigned block_start;
+    engine_tlp group [$];
+    engine_tlp item;
+    engine_tlp last;
+    int stream;
+    int count;
+    longint unsigned skipped;
+    note("one bank with free slots");
+
+    // stream 3 Insecure, so that its TLPs leave as soon as they are in
+    item = send_simple(3, 1, 1, TLP_CPL, 1'b0, 5);
+    drain("stream 3 failure");
+    for (int index = 0; index < 5; index++) reg_write(REG_SLOT_LIMIT + 12'(4 * fillers[index]), 32'(filler_limits[index]));
+    reg_write(REG_SLOT_LIMIT + 12'd4, 32'd0);
+    reg_write(REG_SLOT_LIMIT + 12'd8, 32'd0);
+    reg_write(REG_SLOT_LIMIT + 12'd12, 32'd0);
+    core_reset(4);
+    wait_cycles(300);
+    hold_verdicts(1);
+
+    // fillers: 80 TLPs, the block, then 30 more
+    for (int round = 0; round < 3; round++) begin
+      if (round == 2) begin
+        wait_all_sent();
+        reg_write(REG_SLOT_LIMIT + 12'd4, 32'd32);
+        reg_write(REG_SLOT_LIMIT + 12'd8, 32'd94);
+        wait_cycles(40);
+        block_start = cycle + 10;
+        for (int batch = 0; batch < 4; batch++) begin
+          engine_tlp ones [$];
+          engine_tlp threes [$];
+          for (int index = 0; index < 8; index++) begin
+            int period;
+            period = 8 * batch + index;
+            item = make_tlp(1, (index % 2) ? TLP_CPLD : TLP_MWR, 1);
+            item.start_at = block_start + longint'(4 * period + 1);
+            ones.push_back(item);
+            item = make_tlp(2, TLP_MWR, (period == 0) ? 1 : 3);
+            item.start_at = block_start + longint'((period == 0) ? 0 : 4 * period - 2);
+            threes.push_back(item);
+          end
+          send_group(ones, 1'b1, 5);
+          send_group(threes, 1'b1, 5);
+        end
+        wait_all_sent();
+        note($sformatf("stream 1 block in cycles %0d to %0d", block_start, cycle));
+      end
+      for (int index = 0; index < 5; index++) begin
+        stream = fillers[index];
+        count = (round < 2) ? 8 : (stream == 6) ? 6 : (stream == 7) ? 0 : 8;
+        if (count == 0) continue;
+        group = {};
+        for (int tlp = 0; tlp < count; tlp++) group.push_back(make_tlp(stream, (tlp % 2) ? TLP_CPLD : TLP_MWR, 8));
+        send_group(group, 1'b1, 5);
+      end
+    end
+    wait_all_sent();
+    wait_cycles(100);
+    note($sformatf("buffer holds %0d flits", u_sb.occupancy_low()));
+    if (u_sb.occupancy_low() < 1000) fail($sformatf("one-bank fill reached only %0d flits", u_sb.occupancy_low()));
+
+    // stream 1 leaves, then refills banks 1 to 3
+    u_engine.verdict_hold[1] = 0;
+    while (u_sb.queued(1) != 0) @(posedge clk);
+    u_engine.verdict_hold[1] = 1;
+    reg_write(REG_SLOT_LIMIT + 12'd4, 32'd16);
+    last = send_simple(1, 2, 8, TLP_MWR, 1'b1, 5);
+    wait_sent(last);
+
+    // stream 3 runs through bank 0
+`ifdef ICB_PROBES
+    skipped = u_probes.read_bank_only_free;
+`endif
+    reg_write(REG_SLOT_LIMIT + 12'd12, 32'd128);
+    u_engine.verdict_hold[3] = 0;
+    for (int round = 0; round < 16; round++) begin
+      group = {};
+      for (int tlp = 0; tlp < 8; tlp++) group.push_back(make_tlp(3, (tlp % 3) ? TLP_CPLD : TLP_MWR, (tlp + round) % longest + 1));
+      send_group(group, 1'b1, 1);
+      last = group[7];
+    end
+    wait_sent(last, 4000);
+    while (u_engine.pending_verdicts(3) != 0 || u_sb.queued(3) != 0) @(posedge clk);
+`ifdef ICB_PROBES
+    note($sformatf("bank 0 alone: %0d release reads skipped", u_probes.read_bank_only_free - skipped));
+`endif
+    hold_verdicts(0);
+    for (int index = 0; index < 8; index++) reg_write(REG_SLOT_LIMIT + 12'(4 * index), 32'd128);
+    drain("one bank with free slots");
+    rekey(3);
+    while (valid_entry() >= 0) log_free(valid_entry());
+    clear_status();
+    check_quiet("end of one bank with free slots");
+  endtask
+
+  // Stream 3 with TLPs of up to 4 flits through the one free bank. A flit
+  // written in every cycle blocks the release's read of that bank, also in the
+  // middle of a TLP, and eg_valid then falls inside it. The RTL is frozen, so
+  // this run stays a listed miss of tb/bench.mk.
+  task automatic test_one_bank();
+    power_up();
+    limits_one_free_bank(4);
   endtask
 
   // ---------------------------------------------------------------------
@@ -1929,6 +2061,7 @@ module wicklow_icb_tb;
       "reset_both": test_reset_both();
       "regs": test_regs();
       "random": test_random();
+      "one_bank": test_one_bank();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
