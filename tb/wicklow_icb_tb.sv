@@ -1519,6 +1519,8 @@ module wicklow_icb_tb;
       drain("marked group", 3000);
     end
 
+    order_link_forwarding();
+
     note("verdicts with and after the last flit of the group");
     for (int round = 0; round < 12; round++) begin
       for (stream = 0; stream < STREAMS; stream++) begin
@@ -1542,6 +1544,43 @@ module wicklow_icb_tb;
     end
     drain("after re-key");
     check_quiet("end of order");
+  endtask
+
+  // A two-flit TLP of the Insecure stream 6 arrives while one-flit TLPs of
+  // streams 0 to 3 start back to back from bank 0, so that its link waits in
+  // the register, and it starts among them because its group is marked. After
+  // a core reset, writes that each follow an idle cycle go to banks 0, 1, 2, 3
+  // in turn, and the two flits of a TLP after an idle cycle share a bank.
+  task automatic order_link_forwarding();
+    engine_tlp group [$];
+    engine_tlp item;
+    engine_tlp next;
+    longint unsigned start;
+    int spacers [3] = '{4, 5, 7};
+    note("link forwarded from the register");
+    for (int offset = 0; offset < 10; offset++) begin
+      core_reset(4);
+      wait_cycles(300);
+      hold_verdicts(1);
+      start = cycle + 10;
+      for (int index = 0; index < 16; index++) begin
+        item = make_tlp((index % 4 == 0) ? index / 4 : spacers[index % 4 - 1], TLP_CPLD, 1);
+        item.start_at = start + longint'(4 * index);
+        group = {item};
+        send_group(group, 1'b1, 0);
+      end
+      wait_all_sent();
+      wait_cycles(10);
+      next = make_tlp(6, TLP_CPLD, 2);
+      next.start_at = cycle + longint'(offset);
+      group = {next};
+      send_group(group, 1'b1, 3);
+      for (int stream = 0; stream < 4; stream++) u_engine.verdict_hold[stream] = 0;
+      wait_sent(next);
+      wait_cycles(20);
+      hold_verdicts(0);
+      drain("link forwarding", 3000);
+    end
   endtask
 
   // ---------------------------------------------------------------------
