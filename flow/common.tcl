@@ -30,8 +30,12 @@ foreach corner $corners {
 
 proc load_parasitics {} {
   source $::env(PLATFORM_DIR)/setRC.tcl
-  # The platform's clock estimate is 51 ohm/um, but the tree is routed on M5 at 19.
-  set_wire_rc -clock -layer M5
+  # Calibrated against sign-off's extraction of the routed signoff_1 database
+  # (runs/calibration.rst): routed signal nets carry vias and detours that the
+  # platform's per-um figures leave out, and the tree runs on M4 to M7 rather
+  # than at the platform's 51 ohm/um.
+  set_wire_rc -signal -resistance $::env(SIGNAL_WIRE_R) -capacitance $::env(SIGNAL_WIRE_C)
+  set_wire_rc -clock -resistance $::env(CLOCK_WIRE_R) -capacitance $::env(CLOCK_WIRE_C)
 }
 
 proc dont_use_cells {} {

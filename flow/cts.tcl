@@ -25,9 +25,10 @@ proc mean_latency {pins} {
 
 # SRAM clock buffers
 # Each macro's clock pin is on the net above its nearest register leaf and
-# gets a buffer of its own beside that leaf's buffer. The tree net then
-# carries a short stub, and the buffer drives the long wire to the macro's
-# pin, which sits up to 90 um away on the macro's edge.
+# gets a buffer of its own at the pin. The tree net then carries one light
+# load over the distance, and the pin is driven over a short wire, so the
+# macro is clocked close to the leaf's flops. A buffer beside the leaf buffer
+# left the pins up to 120 ps late, driving 90 um to the macro's edge.
 set tree_cell [lindex $::env(CLOCK_TREE_CELL) 0]
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
@@ -35,24 +36,8 @@ foreach inst [$block getInsts] {
   set box [$clock_pin getBBox]
   set pin_x [$box xMin]
   set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
-  set best ""
-  foreach iterm [[$clock_pin getNet] getITerms] {
-    set sink [$iterm getInst]
-    if {[$iterm isOutputSignal] || ![string match BUF* [[$sink getMaster] getName]]} continue
-    lassign [$sink getLocation] x y
-    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-    if {$best eq "" || $distance < $best_distance} {
-      set best $sink
-      set best_distance $distance
-      set best_x $x
-      set best_y $y
-    }
-  }
-  if {$best eq ""} {
-    error "cts: no leaf buffer beside [$inst getName]/clk"
-  }
   insert_buffer -buffer_cell $tree_cell -load_pins [get_pins [$inst getName]/clk] \
-    -buffer_name clk_macro_buffer_[$inst getId] -location [list [expr {$best_x / double($dbu)}] [expr {$best_y / double($dbu)}]]
+    -buffer_name clk_macro_buffer_[$inst getId] -location [list [expr {$pin_x / double($dbu) - 2.0}] [expr {$pin_y / double($dbu)}]]
 }
 
 # long leaf wires
@@ -103,32 +88,176 @@ dict for {net_name flops} $leaf_nets {
 }
 puts "cts: $split buffers for flops beyond $::env(LEAF_REACH_UM) um of their leaf driver"
 
-# csr_clk to the latency of clk at the east end
-# Buffers go between the csr_clk pin and the clock mux until the CSR flops
-# are clocked no earlier than the clk flops in the east eighth of the die.
-set die [$block getDieArea]
-set east_x [expr {[$die xMax] - [$die dx] / 8}]
-set east_pins {}
-foreach pin [all_registers -clock clk -clock_pins] {
-  set inst [sta::sta_to_db_inst [$pin instance]]
-  if {![[$inst getMaster] isBlock] && [lindex [$inst getLocation] 0] > $east_x} {
-    lappend east_pins $pin
+# leaf balance
+# The builder balances the gates' clock pins as one tree and the free flops
+# as another, and each gate then adds its own delay, so leaves can differ by
+# over 100 ps. Every leaf net that clocks registers is measured by the mean
+# arrival of the registers and macros below it, and a leaf that is early
+# against the target gets delay buffers in front of all its loads, in passes
+# until it is within LEAF_BALANCE_PS. The target is fixed at the first pass,
+# because leaves raised past it would otherwise drag it up.
+proc tree_leaves {root} {
+  set leaves {}
+  set front [list $root]
+  while {[llength $front]} {
+    set next {}
+    foreach net $front {
+      set sinks {}
+      set direct {}
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        if {[$master isBlock] || [string match SDFH* [$master getName]]} {
+          lappend sinks $iterm
+          lappend direct $iterm
+        } elseif {[string match ICG* [$master getName]]} {
+          lappend direct $iterm
+          foreach gated [[[$inst findITerm GCLK] getNet] getITerms] {
+            if {![$gated isOutputSignal]} {
+              lappend sinks $gated
+            }
+          }
+        } elseif {[string match BUF* [$master getName]]} {
+          set driven [[$inst findITerm Y] getNet]
+          if {$driven ne "NULL"} {
+            lappend next $driven
+          }
+        }
+      }
+      if {[llength $sinks]} {
+        lappend leaves [list $net $sinks $direct]
+      }
+    }
+    set front $next
   }
+  return $leaves
 }
+proc sink_arrival {iterm} {
+  set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+  return [get_property $pin arrival_max_rise]
+}
+proc leaf_means {root} {
+  set means {}
+  foreach leaf [tree_leaves $root] {
+    lassign $leaf net sinks direct
+    set sum 0.0
+    set macros 1
+    foreach iterm $sinks {
+      set sum [expr {$sum + [sink_arrival $iterm]}]
+      if {![[[$iterm getInst] getMaster] isBlock]} {
+        set macros 0
+      }
+    }
+    lappend means [list $net [expr {$sum / [llength $sinks]}] $direct $macros]
+  }
+  return $means
+}
+proc quantile {values fraction} {
+  set sorted [lsort -real $values]
+  return [lindex $sorted [expr {int($fraction * ([llength $sorted] - 1))}]]
+}
+set clock_net [$block findNet clk]
+set balance_cell [lindex $::env(BALANCE_CELL) 0]
+set tolerance $::env(LEAF_BALANCE_PS)
+set added 0
+for {set pass 0} {$pass < 10} {incr pass} {
+  estimate_parasitics -placement
+  set means [leaf_means $clock_net]
+  if {$pass == 0} {
+    set target [quantile [lmap leaf $means {lindex $leaf 1}] $::env(LEAF_TARGET_QUANTILE)]
+  }
+  set early {}
+  set late_macros {}
+  foreach leaf $means {
+    if {[lindex $leaf 1] < $target - $tolerance} {
+      lappend early $leaf
+    } elseif {[lindex $leaf 3] && [lindex $leaf 1] > $target + $tolerance} {
+      lappend late_macros $leaf
+    }
+  }
+  puts [format "cts: leaf balance pass %d, %d leaves, target %.1f ps, %d early, %d SRAMs late, spread %.1f to %.1f ps" $pass [llength $means] \
+    $target [llength $early] [llength $late_macros] [tcl::mathfunc::min {*}[lmap leaf $means {lindex $leaf 1}]] [tcl::mathfunc::max {*}[lmap leaf $means {lindex $leaf 1}]]]
+  if {![llength $early]} break
+  foreach leaf $early {
+    lassign $leaf net mean direct
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    set loads [lmap iterm $direct {get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"}]
+    lassign [$driver getLocation] x y
+    incr added
+    insert_buffer -buffer_cell $balance_cell -load_pins $loads -buffer_name clk_balance_buffer_$added \
+      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+  }
+
+}
+set leaf_report "leaf balance: $added $balance_cell, target [format %.1f $target] ps, [llength $early] leaves still early, [llength $late_macros] SRAMs still late"
+puts "cts: $leaf_report"
+
+# csr_clk to the mean latency of clk
+# Buffers go between the csr_clk pin and the clock mux until the CSR flops
+# are clocked no earlier than the clk registers on the whole.
+set clk_pins [all_registers -clock clk -clock_pins]
 set csr_pins [all_registers -clock csr_clk -clock_pins]
-set east_latency [mean_latency $east_pins]
+set clk_latency [mean_latency $clk_pins]
 set mux_input [get_pins $::env(CSR_CLOCK_MUX)/A1]
 set mux_box [[$block findInst $::env(CSR_CLOCK_MUX)] getBBox]
 set delay_cell [lindex $::env(CSR_DELAY_CELL) 0]
 set added 0
-while {[mean_latency $csr_pins] < $east_latency - $::env(CSR_BALANCE_PS) && $added < 40} {
+while {[mean_latency $csr_pins] < $clk_latency - $::env(CSR_BALANCE_PS) && $added < 40} {
   incr added
   insert_buffer -buffer_cell $delay_cell -load_pins $mux_input -buffer_name csr_clk_delay_$added \
     -location [list [expr {[$mux_box xMax] / double($dbu) + 1.0}] [expr {[$mux_box yMin] / double($dbu)}]]
 }
-set balance [format "csr_clk balance: %d %s, CSR mean %.1f ps, clk east mean %.1f ps (%d flops)" \
-  $added $delay_cell [mean_latency $csr_pins] $east_latency [llength $east_pins]]
+set balance [format "csr_clk balance: %d %s, CSR mean %.1f ps, clk mean %.1f ps (%d registers)" \
+  $added $delay_cell [mean_latency $csr_pins] $clk_latency [llength $clk_pins]]
 puts "cts: $balance"
+
+# test clock of the CSR flops
+# The mux's clk input joins the clk tree net whose arrival plus the CSR
+# subtree's latency (mux to CSR flops, measured on csr_clk) comes closest to
+# the clk registers' mean, weighing 1 ps for each um of extra wire, so that
+# the CSR flops shift with the core in the shift mode.
+set mux [$block findInst $::env(CSR_CLOCK_MUX)]
+set subtree [expr {[mean_latency $csr_pins] - ([get_property $mux_input arrival_max_rise] + [get_property $mux_input arrival_min_rise]) / 2.0}]
+set wanted [expr {$clk_latency - $subtree}]
+lassign [$mux getLocation] mux_x mux_y
+set best ""
+set front [list $clock_net]
+while {[llength $front]} {
+  set next {}
+  foreach net $front {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } elseif {[string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+        set driven [[[$iterm getInst] findITerm Y] getNet]
+        if {$driven ne "NULL"} {
+          lappend next $driven
+        }
+      }
+    }
+    if {$driver eq ""} continue
+    set pin [get_pins "[[$driver getInst] getName]/Y"]
+    set arrival [expr {([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2.0}]
+    lassign [[$driver getInst] getLocation] x y
+    set score [expr {abs($arrival - $wanted) + (abs($x - $mux_x) + abs($y - $mux_y)) / double($dbu)}]
+    if {$best eq "" || $score < $best_score} {
+      set best $net
+      set best_score $score
+      set best_arrival $arrival
+    }
+  }
+  set front $next
+}
+[$mux findITerm B1] connect $best
+set test_clock [format "test clock: mux input on %s at %.1f ps, CSR subtree %.1f ps, wanted %.1f ps" [$best getName] $best_arrival $subtree $wanted]
+puts "cts: $test_clock"
 
 # The port budgets follow the built tree, so the constraints are read again.
 read_sdc $::env(SDC_FUNC)
@@ -140,7 +269,12 @@ with_output_to_variable before {
   report_worst_slack -min -digits 1
 }
 
+# test_mode and scan_en are held by case analysis here, so their nets would
+# get no repair (869 ps of slew on test_mode at sign-off, signoff_1). They are
+# freed for repair_design alone.
+unset_case_analysis [get_ports {test_mode scan_en}]
 repair_design
+set_case_analysis 0 [get_ports {test_mode scan_en}]
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -repair_tns 100
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_buffer_percent $::env(HOLD_BUFFER_PCT)
 detailed_placement -max_displacement {2000 400}
@@ -155,7 +289,7 @@ with_output_to_variable after {
   report_worst_slack -min -digits 1
 }
 set report [open $out/timing.rpt w]
-puts $report "before repair\n[string trim $before]\n\nafter repair\n[string trim $after]\n\n$balance"
+puts $report "before repair\n[string trim $before]\n\nafter repair\n[string trim $after]\n\n$leaf_report\n$balance\n$test_clock"
 set pointer_outputs [get_pins $::env(NEXT_POINTER_OUTPUTS)]
 set address_pins [get_pins */addr_in*]
 set release [lindex [find_timing_paths -path_delay max -corner slow -through $pointer_outputs -to $address_pins] 0]

@@ -26,15 +26,101 @@ foreach inst [$block getInsts] {
   $iterm disconnect
 }
 
+# test clock input of the CSR clock mux
+# In shift mode the CSR flops take clk through the mux. Left on the tree, the
+# builder would hang the CSR subtree below a full clk latency, so the input is
+# taken off here and joined at the timing stage to the tree net whose
+# remaining latency matches the CSR subtree.
+set mux [$block findInst $::env(CSR_CLOCK_MUX)]
+if {$mux eq "NULL"} {
+  error "cts: no clock mux $::env(CSR_CLOCK_MUX)"
+}
+[$mux findITerm B1] disconnect
+
+# clock gates split by location
+# A gate whose flops are spread out needs a subtree below it, so its clock
+# pin runs a subtree ahead of its flops and every enable path loses that much
+# (238 ps at sign-off on signoff_1). Each gate is cloned so that one copy
+# clocks at most GATE_FANOUT flops within GATE_REACH_UM, beside them. The
+# clones share the enable, so equivalence sees one gate.
+set gate_fanout $::env(GATE_FANOUT)
+set reach [expr {$::env(GATE_REACH_UM) * $dbu}]
+proc split_sinks {members fanout reach} {
+  set xs [lmap member $members {lindex $member 0}]
+  set ys [lmap member $members {lindex $member 1}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $members] <= $fanout && $width + $height <= $reach} {
+    return [list $members]
+  }
+  set axis [expr {$width >= $height ? 0 : 1}]
+  set sorted [lsort -integer -index $axis $members]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_sinks [lrange $sorted 0 [expr {$half - 1}]] $fanout $reach] \
+    [split_sinks [lrange $sorted $half end] $fanout $reach]]
+}
+set gate_master [$db findMaster $::env(GATE_CELL)]
+set gates {}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    lappend gates $inst
+  }
+}
+set clones 0
+foreach gate $gates {
+  set gated_net [[$gate findITerm GCLK] getNet]
+  set members {}
+  foreach iterm [$gated_net getITerms] {
+    set sink [$iterm getInst]
+    if {[$iterm isOutputSignal] || ![string match SDFH* [[$sink getMaster] getName]]} continue
+    lassign [$sink getLocation] x y
+    lappend members [list $x $y $iterm]
+  }
+  if {![llength $members]} continue
+  set groups [split_sinks $members $gate_fanout $reach]
+  if {[llength $members] > $::env(GATE_SMALL_FANOUT)} {
+    $gate swapMaster $gate_master
+  }
+  set index 0
+  foreach group $groups {
+    set x [expr {[tcl::mathop::+ {*}[lmap member $group {lindex $member 0}]] / [llength $group]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap member $group {lindex $member 1}]] / [llength $group]}]
+    if {$index == 0} {
+      set copy $gate
+    } else {
+      set copy [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_clone_$index"]
+      foreach pin {CLK ENA SE} {
+        [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+      }
+      set net [odb::dbNet_create $block "[$gated_net getName]_clone_$index"]
+      [$copy findITerm GCLK] connect $net
+      foreach member $group {
+        set iterm [lindex $member 2]
+        $iterm disconnect
+        $iterm connect $net
+      }
+      incr clones
+    }
+    $copy setLocation $x $y
+    $copy setPlacementStatus PLACED
+    incr index
+  }
+}
+global_connect
+puts "cts: [llength $gates] clock gates, $clones clones beside their flops"
+
 # trees
-# The builder starts at the clk pin on the west edge and runs an unloaded
-# root wire to the centre of the sinks, where its balanced tree begins. The
-# clock gates' and the clock mux's nets are found and balanced by the builder
-# itself, since naming them in -clk_nets leaves the gated branches
-# unbalanced against the free ones.
+# The builder takes clk from its pin on the west edge and the CSR clock from
+# the mux. Only those two nets are named, so the gates' own nets get no tree
+# and each gate drives its flops directly, one gate delay after the free
+# flops beside it. The timing stage evens that out leaf by leaf.
 estimate_parasitics -placement
-clock_tree_synthesis -root_buf [lindex $::env(CLOCK_TREE_CELL) 0] -buf_list [lindex $::env(CLOCK_TREE_CELL) 0] \
-  -sink_clustering_enable -balance_levels -repair_clock_nets -apply_ndr none
+set csr_clock_net [[$mux findITerm Y] getNet]
+clock_tree_synthesis -clk_nets [list clk [$csr_clock_net getName]] \
+  -root_buf [lindex $::env(CLOCK_TREE_CELL) 0] -buf_list [lindex $::env(CLOCK_TREE_CELL) 0] \
+  -sink_clustering_enable -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
+  -macro_clustering_size $::env(GATE_CLUSTER_SIZE) -macro_clustering_max_diameter $::env(GATE_CLUSTER_DIAMETER) \
+  -repair_clock_nets -apply_ndr none
 set clock_net [$block findNet clk]
 
 # SRAM clock pins beside the nearest leaf of the register tree

@@ -11,8 +11,8 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # bump pattern
 # Each rail has its own bumps on a 50 um grid, VSS offset by 25 um from VDD in
-# both directions, centred on the die. The mesh straps of each net repeat at a
-# quarter of the bump pitch, so a 16 um bump covers at least one of them.
+# both directions, centred on the die. The mesh straps of each net repeat at an
+# eighth of the bump pitch, so a 16 um bump covers three of its own net.
 set die [$block getDieArea]
 set core [$block getCoreArea]
 set dbu [$block getDefUnits]
@@ -26,7 +26,7 @@ set columns [expr {int(floor(($die_width - $offset) / $pitch)) + 1}]
 set rows [expr {int(floor(($die_height - $offset) / $pitch)) + 1}]
 set vdd_x [expr {($die_width - ($columns - 1) * $pitch - $offset) / 2.0}]
 set vdd_y [expr {($die_height - ($rows - 1) * $pitch - $offset) / 2.0}]
-set mesh_pitch [expr {$pitch / 4.0}]
+set mesh_pitch $::env(MESH_PITCH)
 set mesh_width $::env(MESH_WIDTH)
 
 # First VDD strap centred on a VDD bump column or row, VSS half a mesh pitch on.
@@ -71,8 +71,11 @@ add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # SRAM supply pins on M4, reached by M5 straps of their own over each macro,
-# since the narrow macros can fall between the core straps
-define_pdn_grid -name sram -voltage_domains CORE -macro -cells $::env(MACRO_NAMES) -halo {2 2 2 2}
+# since the narrow macros can fall between the core straps. The core straps
+# stop half a micron from a macro: with the 2 um halo of the rows they stopped
+# short of the last row's outer rail, which then fed a whole macro edge from
+# its ends (52.7 mV at sign-off, signoff_1).
+define_pdn_grid -name sram -voltage_domains CORE -macro -cells $::env(MACRO_NAMES) -halo $::env(PDN_MACRO_HALO)
 add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.6
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}

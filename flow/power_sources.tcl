@@ -13,9 +13,9 @@ foreach line [split [string trim [read $bumps]] "\n"] {
 close $bumps
 
 # feed points for the drop analysis at sign-off
-# Each bump feeds the M9 straps of its net that run under it, at the bump's
-# centre row, so the analysis sees the bump map and not a grid fed over every
-# strap.
+# Each bump feeds the M9 straps of its net that run under it, at points
+# along the strap inside the pad, so the analysis sees the bump map and not a
+# grid fed over every strap.
 set half [expr {$::env(BUMP_SIZE) / 2.0}]
 set sources {VDD {} VSS {}}
 foreach bump $bump_list {
@@ -24,8 +24,9 @@ foreach bump $bump_list {
     foreach box [$swire getWires] {
       if {[$box isVia] || [[$box getTechLayer] getName] ne "M9"} continue
       set centre [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
-      if {abs($centre - $x) <= $half && [$box yMin] / double($dbu) <= $y && [$box yMax] / double($dbu) >= $y} {
-        dict lappend sources $net_name [format {["M9", %.3f, %.3f]} $centre $y]
+      if {abs($centre - $x) > $half || [$box yMin] / double($dbu) > $y || [$box yMax] / double($dbu) < $y} continue
+      foreach offset $::env(FEED_OFFSETS) {
+        dict lappend sources $net_name [format {["M9", %.3f, %.3f]} $centre [expr {$y + $offset}]]
       }
     }
   }
