@@ -7,6 +7,7 @@ module icb_probes;
   longint unsigned header_queue_full;
   longint unsigned descriptor_queue_full;
   longint unsigned start_held_by_queue;
+  longint unsigned copy_of_open_tail;
 
   // release loop
   logic core_running;
@@ -35,7 +36,19 @@ module icb_probes;
   assign link_park = wicklow_icb_tb.dut.u_writer.direct && wicklow_icb_tb.dut.u_writer.direct_blocked;
   assign link_forward = wicklow_icb_tb.dut.u_scheduler.forward && wicklow_icb_tb.dut.u_scheduler.read;
 
+  // The scheduler copies a tail descriptor whose TLP is still arriving (R3)
+  logic [7:0] copy_open;
+
+  for (genvar stream = 0; stream < 8; stream++) begin : g_copy
+    assign copy_open[stream] = wicklow_icb_tb.dut.u_scheduler.pop[stream] &&
+                               !wicklow_icb_tb.dut.u_scheduler.head_tail_q[stream] &&
+                               (wicklow_icb_tb.dut.u_scheduler.g_stream[stream].next_record ==
+                                wicklow_icb_tb.dut.u_scheduler.tail_record[stream]) &&
+                               !wicklow_icb_tb.dut.u_scheduler.tail_complete[stream];
+  end
+
   initial begin
+    copy_of_open_tail = 0;
     read_bank_only_free = 0;
     link_parked = 0;
     link_forwarded = 0;
@@ -56,6 +69,7 @@ module icb_probes;
       if (header_full) header_queue_full++;
       if (descriptor_full) descriptor_queue_full++;
       if (pick_ready && (header_full || descriptor_full)) start_held_by_queue++;
+      if (copy_open != 8'd0) copy_of_open_tail++;
     end
   end
 

@@ -231,6 +231,7 @@ module wicklow_icb_tb;
     $display("COVER header_queue_full %0d", u_probes.header_queue_full);
     $display("COVER descriptor_queue_full %0d", u_probes.descriptor_queue_full);
     $display("COVER start_held_by_queue %0d", u_probes.start_held_by_queue);
+    $display("COVER copy_of_open_tail %0d", u_probes.copy_of_open_tail);
 `else
     $display("COVER internal points not counted in this build");
 `endif
@@ -1300,7 +1301,74 @@ module wicklow_icb_tb;
     drain("SLOT_LIMIT changes");
     check_reg(REG_SLOT_LIMIT + 12'd16, "SLOT_LIMIT[4]");
     check_quiet("end of limits");
+    limits_rule_cases();
     limits_one_free_bank();
+  endtask
+
+  // The stalls that the protocol models show outside the rules, at full size
+  task automatic limits_rule_cases();
+    engine_tlp group [$];
+    engine_tlp item;
+    engine_tlp last;
+    engine_tlp waiting [STREAMS];
+    longint unsigned pulses;
+    longint unsigned released;
+
+    // Every stream waits with a group open: 8 one-flit TLPs in a closed group
+    // and 7 in the open one, held, before the group's last TLP of 8 flits
+    note("every stream waiting for credits with a group open");
+    hold_verdicts(1);
+    for (int stream = 0; stream < STREAMS; stream++) item = send_simple(stream, 8, 1, TLP_MWR, 1'b1, 5);
+    for (int stream = 0; stream < STREAMS; stream++) begin
+      group = {};
+      for (int index = 0; index < 7; index++) group.push_back(make_tlp(stream, TLP_CPLD, 1));
+      waiting[stream] = make_tlp(stream, TLP_MWR, 8);
+      group.push_back(waiting[stream]);
+      send_group(group, 1'b1, 5);
+    end
+    wait_cycles(1500);
+    for (int stream = 0; stream < STREAMS; stream++) begin
+      if (!waiting[stream].done) fail($sformatf("stream %0d did not finish its group with every stream waiting", stream));
+    end
+    hold_verdicts(0);
+    drain("every stream waiting");
+
+    // SLOT_LIMIT below the group: stream 4 stops with its group open
+    note("SLOT_LIMIT[4] of 16 below a group of 24 flits");
+    reg_write(REG_SLOT_LIMIT + 12'd16, 32'd16);
+    wait_cycles(20);
+    last = send_simple(4, 3, 8, TLP_MWR, 1'b1, 5);
+    for (int round = 0; round < 20; round++) item = send_simple(5, 2, 4, TLP_CPLD, 1'b1, 5);
+    released = u_sb.tlps_out_stream[5];
+    wait_cycles(600);
+    pulses = u_sb.slot_pulses[4];
+    wait_cycles(400);
+    if (last.done) fail("stream 4 finished a group larger than its SLOT_LIMIT");
+    if (u_sb.slot_pulses[4] != pulses) fail("stream 4 got slot credits at its SLOT_LIMIT");
+    if (u_sb.tlps_out_stream[5] - released != 40) fail("stream 5 stopped while stream 4 waited at its limit");
+    reg_write(REG_SLOT_LIMIT + 12'd16, 32'd128);
+    wait_sent(last);
+    drain("SLOT_LIMIT below the group");
+
+    // Limits adding up to more than the buffer: stream 2, without packet
+    // credits, holds nearly every slot, and stream 5 cannot finish a group
+    note("stream 2 without packet credits and SLOT_LIMIT[2] of 1024");
+    reg_write(REG_SLOT_LIMIT + 12'd8, 32'd1024);
+    u_fabric.initial_credits[2] = 0;
+    core_reset(4);
+    wait_cycles(300);
+    for (int round = 0; round < 16; round++) item = send_simple(2, 8, 8, TLP_MWR, 1'b1, 5);
+    wait_cycles(2000);
+    last = send_simple(5, 8, 8, TLP_CPLD, 1'b1, 5);
+    wait_cycles(1000);
+    note($sformatf("stream 2 holds %0d slots", u_sb.stored[2] - u_sb.gone[2]));
+    if (last.done) fail("stream 5 finished its group while stream 2 held the buffer");
+    u_fabric.give(2, 255);
+    wait_sent(last);
+    reg_write(REG_SLOT_LIMIT + 12'd8, 32'd128);
+    u_fabric.initial_credits[2] = 64;
+    drain("limits over the buffer");
+    check_quiet("end of the rule cases");
   endtask
 
   // Stream 1's flits all in one bank, with banks 1 to 3 full (R1). The write
