@@ -1,20 +1,34 @@
-# ECO on the routed database: repair, then route again what changed
+# Post-route repair round on the routed database, one mode a session
 source $::env(FLOW_DIR)/common.tcl
 
-# The scan enable tree is held at 0 in the functional mode, so only the shift
-# mode's constraints let repair see its slew (1.6 ns at the tree's upper
-# buffers, sign-off's electrical check after the first ECO round).
-read_db $::env(DROUTE_DIR)/$::env(DESIGN_TOP).odb
+read_db $::env(ECO_INPUT)
 set ::clock_tree_built 1
-read_sdc $::env(SDC_SHIFT)
-load_parasitics
-dont_use_cells
+set mode $::env(ECO_MODE)
 set block [ord::get_db_block]
 set out $::env(ECO_DIR)
 
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock $::env(CLOCK_LAYERS)
 foreach {layer adjustment} $::env(ROUTE_ADJUSTMENT) {
   set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# The shift mode's constraints cannot follow the functional ones in one
+# session (their input delays name reference pins the first set has timed),
+# so each mode has a session of its own.
+if {$mode eq "shift"} {
+  read_sdc $::env(SDC_SHIFT)
+} else {
+  read_sdc $::env(SDC_FUNC)
+}
+load_parasitics
+dont_use_cells
+read_spef -corner slow $::env(ECO_SPEF)
+read_spef -corner fast $::env(ECO_SPEF)
+
+with_output_to_variable before {
+  report_worst_slack -max -digits 1
+  report_worst_slack -min -digits 1
+  report_tns -digits 1
 }
 
 # Cells that the repair leaves as they are keep their places, so only new
@@ -31,17 +45,25 @@ foreach net [$block getNets] {
 # Each constant input gets a tie cell of its own beside it, in place of one
 # tie net that runs across the die with 4 ns of slew (sign-off's electrical
 # check on droute_2).
-repair_tie_fanout -separation 1 [lindex $::env(TIELO_CELL) 0]/[lindex $::env(TIELO_CELL) 1]
-repair_tie_fanout -separation 1 [lindex $::env(TIEHI_CELL) 0]/[lindex $::env(TIEHI_CELL) 1]
+if {$mode eq "shift"} {
+  repair_tie_fanout -separation 1 [lindex $::env(TIELO_CELL) 0]/[lindex $::env(TIELO_CELL) 1]
+  repair_tie_fanout -separation 1 [lindex $::env(TIEHI_CELL) 0]/[lindex $::env(TIEHI_CELL) 1]
+}
 
-estimate_parasitics -placement
-repair_design
+# repair on extracted parasitics
+# New and changed nets are timed on wire load models (EST-0027) until they
+# are routed, which sign-off's run then measures.
+global_route -start_incremental
+if {$mode eq "func"} {
+  unset_case_analysis [get_ports {test_mode scan_en}]
+  repair_design
+  set_case_analysis 0 [get_ports {test_mode scan_en}]
+  repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -repair_tns 100
+} else {
+  repair_design
+}
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN_PS) -max_buffer_percent $::env(HOLD_BUFFER_PCT)
 
-# Timing repair is not done here. On the routed database it stopped on the
-# extracted parasitics mixed with estimates for the nets it changes
-# (EST-0104), under an incremental global route (RSZ-0074), and after a fresh
-# global route in repair_tie_fanout's legalizer (signal 8), so it is left for
-# a later round (eco_1).
 set unchanged {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -56,8 +78,6 @@ foreach inst $unchanged {
 }
 
 # Nets whose pins were added, removed, moved or resized lose their wires.
-# Global route then gives every net fresh guides, and the router keeps the
-# wires that are still there.
 set touched 0
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} continue
@@ -80,12 +100,14 @@ foreach net [$block getNets] {
     incr touched
   }
 }
-puts "eco: $touched nets to route again"
-global_route -guide_file $out/route.guide -congestion_iterations 100
-detailed_route -output_drc $out/drc.rpt -droute_end_iter $::env(DROUTE_END_ITER) -verbose 1
+puts "eco: $mode, $touched nets to route again"
+global_route -end_incremental -guide_file $out/$mode.guide
+detailed_route -output_drc $out/$mode.drc.rpt -droute_end_iter $::env(DROUTE_END_ITER) -verbose 1
 
-set handle [open $out/drc.rpt]
-puts "eco: [regexp -all {violation type} [read $handle]] violations left"
+set handle [open $out/$mode.drc.rpt]
+puts "eco: $mode, [regexp -all {violation type} [read $handle]] violations left"
 close $handle
-write_db $out/$::env(DESIGN_TOP).odb
-
+set report [open $out/$mode.timing.rpt w]
+puts $report "$mode mode on extracted parasitics before repair\n[string trim $before]"
+close $report
+write_db $::env(ECO_OUTPUT)

@@ -131,6 +131,7 @@ export ROUTE_ADJUSTMENT := M2 0.25 M3 0.25 M4 0.15 M5 0.10 M6 0.10 M7 0.10
 export DROUTE_END_ITER := 64
 export GROUTE_HOLD_REPAIR := 0
 export ECO_DIR := $(FLOW_BUILD)/eco
+export ECO_HOLD_MARGIN_PS := 15
 
 # fill and final views
 export FINAL_DIR := $(FLOW_BUILD)/final
@@ -295,9 +296,14 @@ flow-groute: flow-cts
 flow-droute: flow-groute
 	$(call stage,droute,$(GROUTE_DIR)/$(DESIGN_TOP).odb $(FLOW_DIR)/common.tcl $(FLOW_DIR)/detail_route.tcl,$(ROUTE_SETTINGS),$(OPENROAD) $(FLOW_DIR)/detail_route.tcl)
 
-# last timing fixes on the routed database
+# last timing fixes on the routed database: the shift mode, then the
+# functional mode, each on parasitics extracted from the database it starts from
+eco_round = EXTRACT_INPUT=$(2) EXTRACT_SPEF=$(ECO_DIR)/$(1).spef $(OPENROAD) $(FLOW_DIR)/extract.tcl && \
+  ECO_MODE=$(1) ECO_INPUT=$(2) ECO_SPEF=$(ECO_DIR)/$(1).spef ECO_OUTPUT=$(3) $(OPENROAD) $(FLOW_DIR)/eco.tcl
 flow-eco: flow-droute
-	$(call stage,eco,$(DROUTE_DIR)/$(DESIGN_TOP).odb $(FLOW_DIR)/common.tcl $(FLOW_DIR)/eco.tcl $(SDC_FUNC) $(SDC_SHIFT),$(ROUTE_SETTINGS) TIELO_CELL TIEHI_CELL,$(OPENROAD) $(FLOW_DIR)/eco.tcl)
+	$(call stage,eco,$(DROUTE_DIR)/$(DESIGN_TOP).odb $(FLOW_DIR)/common.tcl $(FLOW_DIR)/extract.tcl $(FLOW_DIR)/eco.tcl $(SDC_FUNC) $(SDC_SHIFT),$(ROUTE_SETTINGS) TIELO_CELL TIEHI_CELL ECO_HOLD_MARGIN_PS,\
+	  $(call eco_round,shift,$(DROUTE_DIR)/$(DESIGN_TOP).odb,$(ECO_DIR)/shift.odb) && \
+	  $(call eco_round,func,$(ECO_DIR)/shift.odb,$(ECO_DIR)/$(DESIGN_TOP).odb))
 
 # The GDS is streamed from the final folder, because the generated .lyt names
 # its LEF files relative to the DEF and KLayout drops vias it cannot find.

@@ -1,0 +1,2 @@
+run,commit,stage,wns_ss_ns,tns_ss_ns,hold_func_ss_ns,hold_func_tt_ns,hold_func_ff_ns,hold_shift_ss_ns,hold_shift_tt_ns,hold_shift_ff_ns,clk_skew_ss_ps,port_window_ss_ps,hold_buffers,cells,power_mw,drop_vdd_pct,drop_vss_pct,slew_items_ss,release_loop_ps,notes
+signoff_1,0b412b5,sign-off,-0.174,-27.49,-0.043,-0.046,-0.049,-0.505,-0.386,-0.317,253.2,120.4,11746,65145,147.6,7.53,4.96,161,-78.8,"base for the closure work; skew from check-clocks on sign-off's SS parasitics; release loop timed on the same parasitics (runs/calibration.rst); cells are sign-off's placed_cells"
