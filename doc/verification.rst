@@ -30,12 +30,17 @@ Testbench
      - AXI4-Lite master on ``csr_clk``
    * - ``tb/icb_scoreboard.sv``
      - Reference model and checks
+   * - ``tb/icb_probes.sv``
+     - Counts of rare internal cases, by name inside the RTL. Only
+       ``tb/bench.mk`` compiles it (with ``ICB_PROBES`` defined), because the
+       netlists that sign-off simulates have none of these names.
    * - ``tb/models/``
      - Behavioural SRAM and kit cell models for the project's own runs. Sign-off
        brings its own and does not list these files.
    * - ``tb/bench.mk``
      - ``make -f tb/bench.mk bench`` builds with Verilator and runs every run,
-       ``bench-one RUN=name`` runs one
+       then the listed misses, and prints the cover counts. ``bench-one
+       RUN=name`` runs one.
 
 ``clk`` runs at ``+period_ns`` (1 ns) and ``csr_clk`` at twice that, rising with
 every other ``clk`` edge. Both resets are synchronous and are driven a quarter
@@ -104,7 +109,10 @@ Runs
        entry. Re-key while a poisoned completion waits for a packet credit.
        Verdicts before and after a re-key, late failures of marked groups.
        Purged writes with two packet credits. ``IRQ_ENABLE`` against ``irq``.
-     - Containment, Registers
+       A re-key swept over 12 cycles across the failing verdict of a one-flit
+       group that opens marked and gets its verdict in the cycle of its
+       ``in_group_end`` (below).
+     - Containment, Registers, Requests that meet
      - R9, R10, R12, cases 3 and 4
    * - ``errors``
      - Over-long TLPs (flits 9 and 10 with ``in_eop`` and ``in_group_end``),
@@ -120,7 +128,10 @@ Runs
        Stream 0 alone reaching its four groups of 64 flits, then stream 0
        alone at the workload shape after every stream has collected its group
        credits, failing below 40% of the cycles. ``SLOT_LIMIT`` lowered to 8
-       and 0 and raised to 300 under traffic.
+       and 0 and raised to 300 under traffic. The stalls outside the rules at
+       full size: every stream waiting with a group open, ``SLOT_LIMIT`` below
+       a group, and limits that add up to more than the buffer. The only free
+       slots in one bank while flits arrive (below).
      - Slot credits, Group credits
      - R1, R4, P7, cases 1 and 5
    * - ``short``
@@ -130,8 +141,10 @@ Runs
      - R2
    * - ``order``
      - The next TLP of a stream arriving in each of 16 cycles around its
-       predecessor's release, for passed and for marked groups. Verdicts in the
-       cycle of ``in_group_end`` and one cycle later, with failures among them.
+       predecessor's release, for passed and for marked groups. A marked
+       two-flit TLP whose link waits in the register while one-flit TLPs start
+       from its bank, at 10 offsets. Verdicts in the cycle of ``in_group_end``
+       and one cycle later, with failures among them.
      - Release, Verdicts
      - R3, R5
    * - ``reset_core``
@@ -172,10 +185,323 @@ Runs
      - All
      - R1 to R5, R9, R10, R12
 
+``tb/bench.mk`` also runs ``one_bank``, which sign-off does not (its bench
+takes twelve runs at most). It is the one-bank phase of ``limits`` with TLPs of
+up to four flits on stream 3, and it fails on the frozen RTL, so it is listed
+in ``BENCH_MISSES`` (see Results). ``make bench`` prints its verdict and fails
+if it ever passes, so that the listing is removed.
+
 Where the specification leaves an outcome free (a ``REKEY`` or ``LOG_FREE``
 write caught by a reset, or the two ways of counting a first-cycle flit that
 has neither slot nor group credit), the bench reads the register, takes that
 value into the model, and checks that later traffic agrees with it.
+
+Directed phases
+---------------
+
+Three phases aim at cases that random traffic reaches seldom or never.
+
+Re-key against a marked group (``contain``). Stream 6 is Insecure, and a
+one-flit group opens on it with its failing verdict in the cycle of its
+``in_group_end``, while a ``REKEY`` write for stream 6 is in flight. Over 12
+trials the group moves by one cycle against the write. Where the re-key
+reaches the core first, the group opens unmarked, fails and contains again
+(Insecure, a new log entry with its header, ``IRQ_STATUS.CONTAIN``). Otherwise
+the group opens marked, its verdict only records its arrival, and the re-key
+leaves the stream Secure with no new log entry. The bench reads ``INSECURE``
+after each trial, takes that outcome into the model, and then compares the
+whole log and every status register. It fails on Insecure without the log
+entry, on a contained trial before a Secure one, and if the sweep does not
+show both outcomes. On the RTL the first 7 trials end Secure and the last 5
+contained.
+
+One free bank (``limits``). The write bank is chosen a cycle ahead, so
+writes that come back to back go to banks 0, 1, 2, 3 in turn, and the first
+write after an idle cycle repeats the bank of the write before. After a core
+reset, held 8-flit TLPs on streams 0, 4, 5, 6 and 7 fill the banks evenly.
+Between them, stream 1 sends 32 one-flit TLPs at every fourth write, between
+the 3-flit TLPs of stream 2, which puts all of stream 1 in bank 0 (slots 162
+to 193). The ``SLOT_LIMIT`` values add up to 1,006. Stream 1 then leaves and
+sends 16 held flits that take the last free slots of banks 1 to 3, and the
+Insecure stream 3 sends 16 groups of one-flit TLPs, which are written to bank
+0 and leave from it as soon as they are in. Bank 0 is then the only bank with
+room, so a read of bank 0 in the cycle of a write is skipped (R1).
+
+Link forwarding (``order``). After a core reset, 16 one-flit TLPs that each
+follow an idle cycle go to banks 0, 1, 2, 3 in turn, so those of streams 0 to
+3 lie in bank 0. Their verdicts are let go together, and they start back to
+back from bank 0. A two-flit completion of the Insecure stream 6, whose
+flits share a bank, arrives in one of 10 cycles against them. Where its
+second flit comes while bank 0 is read, the link waits in the register, and
+the TLP, marked, starts among them and takes its second address from the
+register.
+
+Cover points
+------------
+
+Each run prints a ``COVER`` line for each point at its end, and ``make bench``
+prints them as a table with the sums. The first two points are seen at the
+pins by the scoreboard and are printed in every build, sign-off's too. The
+others are counted by ``tb/icb_probes.sv`` from names inside the RTL. Sign-off
+builds the bench without it, so its logs print ``COVER internal points not
+counted in this build`` instead of numbers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 12 62
+
+   * - Point
+     - Seen at
+     - Counts
+   * - ``verdict_at_group_end``
+     - pins
+     - Verdicts that apply to a group closing in the same cycle
+   * - ``verdict_group_own_cycle``
+     - pins
+     - Of those, verdicts on a group that also opens in that cycle
+   * - ``read_bank_only_free``
+     - RTL
+     - Cycles in which the release wants the bank that the allocator blocks,
+       because a flit is due and only that bank has room (R1)
+   * - ``link_parked``
+     - RTL
+     - Links put in the writer's link register because their bank is read
+   * - ``link_forwarded``
+     - RTL
+     - Reads whose next address comes from the link register
+   * - ``header_queue_full``, ``descriptor_queue_full``
+     - RTL
+     - Cycles with the header or the descriptor write queue full
+   * - ``start_held_by_queue``
+     - RTL
+     - Cycles in which a TLP could start but a full queue holds it (R2)
+   * - ``copy_of_open_tail``
+     - RTL
+     - Heads copied from a stream's tail descriptor while that TLP is still
+       arriving (R3)
+
+Counts from ``make bench`` on the bench of 7a1dff9 (2026-12-26):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 13 9 9 9 10 9 9 9 10 13
+
+   * - Run
+     - verdict at group end
+     - own cycle
+     - R1 skip
+     - link parked
+     - link fwd
+     - header full
+     - desc. full
+     - start held
+     - copy of open tail
+   * - ``workload``
+     - 0
+     - 0
+     - 0
+     - 8,323
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+   * - ``latency``
+     - 5
+     - 2
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+   * - ``contain``
+     - 12
+     - 12
+     - 0
+     - 3
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+   * - ``errors``
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+   * - ``limits``
+     - 0
+     - 0
+     - 32
+     - 596
+     - 0
+     - 593
+     - 317
+     - 557
+     - 0
+   * - ``short``
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - 2,479
+     - 0
+     - 2,478
+     - 0
+   * - ``order``
+     - 58
+     - 2
+     - 0
+     - 128
+     - 1
+     - 0
+     - 0
+     - 0
+     - 8
+   * - ``reset_core``
+     - 2
+     - 1
+     - 0
+     - 1,081
+     - 0
+     - 10
+     - 9
+     - 14
+     - 118
+   * - ``reset_csr``
+     - 7
+     - 0
+     - 0
+     - 1,344
+     - 0
+     - 19
+     - 18
+     - 32
+     - 138
+   * - ``reset_both``
+     - 0
+     - 0
+     - 0
+     - 999
+     - 0
+     - 15
+     - 25
+     - 23
+     - 34
+   * - ``regs``
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+   * - ``random``
+     - 1
+     - 0
+     - 0
+     - 1,612
+     - 1
+     - 11
+     - 27
+     - 14
+     - 83
+   * - ``one_bank``
+     - 0
+     - 0
+     - 221
+     - 4
+     - 0
+     - 0
+     - 0
+     - 0
+     - 8
+   * - Total
+     - 85
+     - 17
+     - 253
+     - 14,090
+     - 2
+     - 3,127
+     - 396
+     - 3,118
+     - 389
+
+Every point is reached. R1 and a forwarded link are reached only by the
+directed phases above and, for the link, once in ``random`` with seed 1. The
+counts are reports, and no run fails on a count.
+
+Protocol model counterexamples
+------------------------------
+
+Each counterexample of ``model-bad`` ("Wicklow-ICB protocol models", Results)
+has a run or a directed phase that drives the block into the same situation at
+full size. Where the model's change lies outside the rules, the phase checks
+the behaviour that the rules give instead.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 30 50
+
+   * - Check
+     - Run, phase
+     - What the phase checks
+   * - ``msg_recontain``
+     - ``contain``, verdicts around a re-key on stream 2
+     - Late failing verdicts of marked groups after a re-key leave the stream
+       Secure, with no log entry
+   * - ``msg_early_free``
+     - ``contain``, failure behind a full tracker on stream 0
+     - A failure marks the 16 closed groups behind it, which drain by purge,
+       and their later verdicts are each matched (no ``ERR_VERDICT``)
+   * - ``msg_margin``
+     - ``limits``, TLP records
+     - One-flit TLPs with verdicts held reach 192 TLPs held, and held TLPs plus
+       unspent credits never exceed the 256 records
+   * - ``msg_no_cap``
+     - ``limits``, stream 0 alone
+     - Stream 0 alone gets its credits back while seven idle streams hold theirs
+   * - ``msg_no_reserve``
+     - ``limits``, stream 2 without packet credits
+     - Seven streams keep releasing while stream 2, held by the fabric, opens
+       17 groups
+   * - ``msg_few_records``
+     - ``limits``, every stream waiting for credits with a group open
+     - Every stream holds 15 one-flit TLPs, 7 of them in an open group, and
+       needs 8 credits for the group's last TLP. All 8 groups close.
+   * - ``msg_low_limit``
+     - ``limits``, ``SLOT_LIMIT[4]`` of 16 below a group of 24 flits
+     - Stream 4 stops with its group open and gets no slot credit, stream 5
+       keeps releasing, and the group finishes once the limit is 128 again
+   * - ``msg_hold_shared``
+     - ``limits``, stream 2 without packet credits and ``SLOT_LIMIT[2]`` of
+       1,024
+     - Stream 2 takes 896 slots, stream 5 cannot finish a group of 64 flits,
+       and both drain once the fabric returns stream 2's packet credits
+   * - ``pipe_stale_copy``, ``pipe_copy_next``
+     - ``order``, next TLP in each cycle of the release
+     - Order and content of every TLP. ``copy_of_open_tail`` counts 8 copies
+       of a tail that was still arriving.
+   * - ``pipe_no_skip``
+     - ``limits``, one free bank
+     - The release skips 32 reads of the only bank with room
+       (``read_bank_only_free``), and every TLP leaves whole and in order
+   * - ``pipe_queue``
+     - ``short``
+     - One-flit TLPs back to back; a full queue holds 2,478 starts
+   * - ``pipe_link``
+     - ``order``, link forwarded from the register
+     - One forwarded link, and every TLP leaves whole and in order
 
 Not checked
 -----------
@@ -196,10 +522,10 @@ Not checked
   which flits it then carries), ``in_sop`` inside a TLP, verdicts on a lost
   stream, and the lost flag after a core reset alone.
 - Packet credit counts above 255, and ``TRACKER_DEPTH`` other than 24.
-- Whether the rare internal cases are reached at all: the only free slots lying
-  in the bank being read (R1), a link waiting in its register, and a queue
-  full at a TLP start. The protocol models cover them, and the limits run's
-  whole-buffer phase aims at the first, but nothing in the bench counts them.
+- In sign-off's runs and at gate level, the internal cover points, which only
+  ``make bench`` counts (see Cover points).
+- Exact egress timing. A change that only moves the bank a flit is written to
+  shows at the pins as a release skip more or less, which no check judges.
 
 Results
 -------
@@ -216,44 +542,116 @@ changes the pulses on ``cr_group`` on purpose, so the RTL with the fix
 all twelve runs against it passes. The restructured free map (1bd6a24) was
 compared the same way against bf88c46, with no difference in any cycle.
 
-The mutants are drawn from the RTL, so each change to it draws a new set. On
-1bd6a24 with the current bench (``make signoff-ci``, 2026-12-26) sign-off's
-mutant check catches 27 of 30 mutants over all modules and 18 of 20 in control
-logic. The ``contain`` run now catches the mutant that leaves ``mark`` out of
-the clock-gate enable of tracker entry 16, because it fails the first of 17
-groups held on stream 0 and the 16 behind it are marked with no other update.
-The survivors and our reading of them:
+The ``one_bank`` run fails on the frozen RTL and is a listed miss. Stream 3's
+TLPs of up to four flits pass through bank 0 alone. When the release is inside
+a TLP and a flit is written to bank 0, R1 skips the read, the egress queue runs
+dry, and ``eg_valid`` falls inside the TLP (14 failures, the first in cycle
+1,905 of the run). The specification asks for a TLP to go out whole, one flit
+per cycle (Wicklow-ICB ports and registers, Release). The same phase with
+one-flit TLPs, in ``limits``, skips reads only at TLP starts and passes.
+
+Mutants
+-------
+
+The mutants are drawn from the RTL, so each change to it draws a new set. The
+RTL is frozen at 1bd6a24. We ran sign-off's mutant check before and after the
+bench changes of this page, with the same command::
+
+   signoff run signoff/wicklow_icb.toml -j 3 --only design,bench,mutants,coverage --out build/signoff/tests_mutants
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 60
+   :widths: 34 22 22 22
+
+   * - Run (2026-12-26)
+     - All modules
+     - Control logic
+     - Survivors
+   * - ``tests_mutants_base``, bench before
+     - 27 of 30 (90%)
+     - 18 of 20 (90%)
+     - 9, 20, 24, 93, 103
+   * - ``tests_mutants``, bench of 7a1dff9
+     - 27 of 30 (90%)
+     - 19 of 20 (95%)
+     - 9, 20, 24, 103
+
+The bars are 85% and 70%. The ``contain`` run's re-key sweep now catches
+mutant 93, which drops ``new_match && new_marked`` from ``matched_marked`` in
+the tracker. There, the verdict on a group that opens marked and closes in its
+own cycle contains again, so the trial whose re-key reaches the core one cycle
+after the verdict ends Insecure with no log entry. The same fault planted by
+hand in a copy of the RTL fails the run with ``IRQ_STATUS``, ``LOG_STATUS`` and
+``LOG_INFO[0]`` mismatches. The ``contain`` run also catches the mutant that
+leaves ``mark`` out of the clock-gate enable of tracker entry 16, as before.
+
+The four survivors stay listed. For two of them we give below why no input
+that keeps to the interface can change an output.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
 
    * - Survivor
      - Reading
-   * - Bank 0 free map, a word's clock gate on the inverted clock
-     - Updates that word half a cycle early, which the search registers seem
-       to hide
-   * - Bank 3 free map, one constant of the bit search inverted
+   * - 9: bank 0 free map, the clock gate of word 10 on the inverted clock
+     - A real fault: the word takes its update at the falling edge, which
+       leaves half a cycle from the word to the search registers. In
+       function, the search registers see a slot freed in that word one cycle
+       early. A pick also leaves the word before the next search, so the hit
+       flag stays low and the word offers its next free slot at once. No slot
+       is taken twice or lost. What changes is that bank 0 may count as having
+       room one cycle earlier, which moves one write to another bank. At the
+       pins that adds or removes one R1 skip, and only when bank 0 had no
+       other free slot and exactly one other bank had room. The one-free-bank
+       phase frees slots in words 10 to 12 of bank 0, but bank 0 still has
+       other free slots then. With the fault planted by hand in a copy of the
+       RTL, every allocator signal and every egress output of that phase is
+       the same as on the RTL in every cycle. A run that catches it needs that
+       state and a check of the skip's cycle, for example the same phase run
+       twice with the freed slots in word 10 and in another word, compared
+       cycle by cycle. No run does this yet, and it is a miss.
+   * - 20: bank 3 free map, bit 3 of a constant of the bit search inverted
      - In the netlist the flipped bit is merged with the found flag, so word
-       11 looks empty whenever its lowest free slot is bit 9. That hides at
-       most 7 free slots, which shows only when a flit finds every other slot
-       in use. Credits stop 16 slots short of full (Wicklow-ICB ports and
-       registers, Slot credits), and a fill phase tried in the limits run reached
-       1,009 slots in use and was dropped
-   * - TLP-record free map, one bit of a word's free never set
-     - The record margin of 16 keeps at least 15 records free, so losing one
-       record never shows at the pins
-   * - Tracker, a verdict on a marked group that opens and closes in its own
-       cycle
-     - Needs a one-flit group that opens marked on an Insecure stream, gets
-       its failing verdict in the cycle of ``in_group_end``, and a re-key that
-       reaches the core in that same cycle; otherwise the stream is Insecure
-       anyway and the outcome is the same. No run aligns a re-key that finely
-   * - Allocator, reset value of the bank rotation
-     - Changes only which bank takes the first write after reset
-
-None of these has a better test yet, and each stays listed as a weakness of
-the bench.
+       11 of bank 3 looks empty while its lowest free slot is bit 9. Only a
+       pick within bank 3 changes, unless the free slots of bank 3 are all in
+       bits 9 to 15 of that word and bank 3's room is needed. A flit is then
+       lost if no other bank has room, or an R1 skip moves if one has. Either
+       needs at most about 10 free slots in the buffer, which the credits
+       allow only when several streams get two credits each in the two cycles
+       before the margin count catches up. No run builds that state, and it is
+       a miss.
+   * - 24: TLP-record free map, record 225 never returned to the map
+     - Unreachable for inputs within the interface. A record is taken for
+       each TLP stored, and given back when the TLP starts to leave, or for a
+       group's first TLP when its tracker entry is freed. Every stored TLP
+       belongs to a group that holds one of the 24 entries, and a group has
+       at most 8 TLPs (Wicklow-ICB ports and registers, Ingress), so at
+       most 192 records are in use. The map gives the lowest free record, and
+       a record given back enters the search within three cycles, at most two
+       a cycle. With the candidate and the spare, no record above about 200 is
+       ever taken, so record 225 is never given back and the mutant changes
+       nothing. An engine that sends groups of 9 to 15 TLPs, which the block
+       does not reject, could reach record 225. The loss would then show only
+       when all 256 records are needed at once. No run sends such groups.
+   * - 103: allocator, bank rotation leaving reset as 1 instead of 0
+     - No input sequence changes an output. Let σ move every slot and bank
+       up by one bank (bank b to b + 1 mod 4, the index within the bank
+       unchanged). The four bank free maps, payload banks and next-pointer
+       banks are alike and leave reset alike. The write choice takes the
+       first bank with room in rotation order from the rotation count, so
+       starting from count + 1 with σ-moved room flags gives the σ-image of
+       the choice. Elsewhere a slot number is only stored, compared for
+       equality, or used to select its bank. So after every core reset, the
+       mutant under any inputs reaches the σ-image of the RTL's state, and
+       its memories hold the σ-image of every word written since that reset.
+       The release reads only slots and next pointers written since the
+       reset, or takes the next address from the link register, so older
+       memory contents never reach an output. No output carries a slot or a
+       bank number: the egress carries stored flits and the registers carry
+       counts. The outputs are therefore equal in every cycle. Sign-off's
+       proof cuts the memories out, which leaves their outputs free, so it
+       cannot close on this argument.
 
 Gate-level runs
 ---------------
@@ -266,8 +664,19 @@ pins' reset had passed the two-stage reset pipeline (Wicklow-ICB ports and
 registers, Clocks and resets). The bench now starts those checks only once its
 record of the pin holds four real samples, and turns the RTL's assertions on
 after the second ``csr_clk`` edge, for the same reason. From then on the
-checks are as strict as before. In signoff_1 all 24 gate-level items pass, and
-``make bench BENCH_RESET=2`` (Verilator random start) passes all 12 runs.
+checks are as strict as before. In signoff_1 all 24 gate-level items pass.
+
+With the bench of 7a1dff9 we ran the check again on the netlists of signoff_1,
+the final one from its preserved database::
+
+   signoff run signoff/wicklow_icb.toml -j 3 --only gatesim --out build/signoff/tests_gatesim -D final=/var/cache/wicklow/base1/final
+
+All 24 items pass (twelve runs on each netlist, each from three random starts
+and from all ones), in 185 s (run tests_gatesim, 2026-12-26). The synthesized
+netlist is taken from ``build/flow/synth``, which is identical to signoff_1's.
+At gate level the logs carry the two pin cover points only. ``make bench
+BENCH_RESET=2`` (Verilator random start) passes all twelve runs with this
+bench, and ``one_bank`` fails there as it does from zeros.
 
 Coverage
 --------
@@ -280,6 +689,8 @@ RTL with the restructured free-map pick (1bd6a24), and it passed with the bench
 unchanged::
 
    signoff run signoff/wicklow_icb.toml -j 4 --only coverage --out build/signoff/coverage
+
+The run tests_mutants (bench of 7a1dff9, same day) gives the same figures.
 
 .. list-table::
    :header-rows: 1
@@ -312,3 +723,38 @@ be reached from the ports, and no exclusion is configured for them.
      - Log entry holding its value, after ``else if (log_free_pulse[i])``
    * - ``rtl/release_scheduler.sv``, line 404
      - Stream head holding its value, after ``else if (append)``
+
+Simulation time
+---------------
+
+The phases added on this page lengthen the bench by 15%. CI runs the groups
+design, bench, mutants and coverage, which repeat the bench many times.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Measure (2026-12-26)
+     - Bench before
+     - Bench of 7a1dff9
+   * - Cycles of the twelve runs
+     - 183,714
+     - 212,002
+   * - Sign-off's RTL simulation time
+     - 2.13 s
+     - 2.18 s
+   * - Sign-off bench check, with its build
+     - 86 s
+     - 73 s
+   * - Design, bench, mutants and coverage (``-j 3``)
+     - 4 min 33 s
+     - 4 min 17 s
+   * - ``make bench``, build and runs
+     - 28 s
+     - 38 s
+
+The first four rows come from the runs tests_mutants_base and tests_mutants.
+The sign-off times are dominated by builds, so they vary more between runs
+than the bench changed. ``make bench`` also runs ``one_bank`` and prints the
+cover table.
+
