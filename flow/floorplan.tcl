@@ -22,17 +22,16 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-set utilization $::env(CORE_UTILIZATION)
-set aspect $::env(CORE_ASPECT)
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
+# The outline was fixed at RTL freeze, when the netlist (6,634 um2 of cells
+# with scan flops and 14,396 um2 of macros) filled the core to 52% at an
+# aspect of 4, and it stays for later changes of the logic.
+set core_width $::env(CORE_WIDTH)
+set core_height $::env(CORE_HEIGHT)
+set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
+if {$utilization > $::env(CORE_UTILIZATION_MAX)} {
+  error [format "floorplan: %.1f%% of the frozen core is taken, over %.0f%%" [expr {100.0 * $utilization}] [expr {100.0 * $::env(CORE_UTILIZATION_MAX)}]]
+}
 
-# Rows come in groups of eight (2.16 um), so that a macro flush with the north
-# edge keeps its M4 pins on the M4 tracks, like one flush with the south edge.
-set row_height 0.27
-set site_width 0.054
-set row_group [expr {8 * $row_height}]
-set core_height [expr {$row_group * round(sqrt($core_area / $aspect) / $row_group)}]
-set core_width [expr {$site_width * round($core_area / $core_height / $site_width)}]
 set margin $::env(CORE_MARGIN)
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]

@@ -43,19 +43,17 @@ foreach inst [$block getInsts] {
   set area [expr {$area + [$master getWidth] * double([$master getHeight]) / ($dbu * $dbu)}]
 }
 set utilization [expr {$area / ($core_width * $core_height)}]
-if {abs($utilization - $::env(CORE_UTILIZATION)) > 0.01} {
-  fail [format "floorplan utilization %.1f%%, target %.1f%% within 1 point" [expr {100 * $utilization}] [expr {100 * $::env(CORE_UTILIZATION)}]]
+if {$utilization > $::env(CORE_UTILIZATION_MAX)} {
+  fail [format "floorplan utilization %.1f%%, over %.0f%%" [expr {100 * $utilization}] [expr {100 * $::env(CORE_UTILIZATION_MAX)}]]
 } else {
   pass [format "floorplan utilization %.1f%%" [expr {100 * $utilization}]]
 }
 
-# The core height moves in steps of eight rows (2.16 um), 2% of a 100 um core,
-# so the ratio may be off by up to that. 3% leaves room for the site rounding.
-set aspect [expr {$core_width / $core_height}]
-if {abs($aspect / $::env(CORE_ASPECT) - 1.0) > 0.03} {
-  fail [format "core aspect ratio %.3f, target %.1f within 3%%" $aspect $::env(CORE_ASPECT)]
+# outline frozen at RTL freeze
+if {abs($core_width - $::env(CORE_WIDTH)) > 0.001 || abs($core_height - $::env(CORE_HEIGHT)) > 0.001} {
+  fail [format "core %.3f x %.3f um, the frozen outline is %.3f x %.3f um" $core_width $core_height $::env(CORE_WIDTH) $::env(CORE_HEIGHT)]
 } else {
-  pass [format "core %.2f x %.2f um, aspect ratio %.3f" $core_width $core_height $aspect]
+  pass [format "core %.2f x %.2f um, aspect ratio %.3f" $core_width $core_height [expr {$core_width / $core_height}]]
 }
 
 # macros: inside the core, on the site and M4 track grids, apart, and turned
