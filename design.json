@@ -68,7 +68,8 @@
       "+test=reset_csr",
       "+test=reset_both",
       "+test=regs",
-      "+test=random +seed=1"
+      "+test=random +seed=1",
+      "+test=one_bank"
     ]
   },
   "spec": "doc/interface.rst",

@@ -25,7 +25,15 @@ pass yet say so.
      - serious
      - The write takes that bank and the release skips its read for the
        cycle, using registered per-bank flags.
-     - ``+test=limits``, ``make model``. The bench fills the buffer only to about 952 slots, where the tracker runs out, and so never reaches the only-free-bank case itself; the pipeline model's cover does
+     - ``+test=limits`` and ``+test=one_bank`` reach the case at the pins, and
+       the second revision's reserve runs reach it under load. Those runs
+       showed that the skip, when the TLP is in flight and the egress is
+       moving, leaves ``eg_valid`` low inside the TLP. The specification had
+       promised one flit per cycle there. It now allows that pause, only
+       while 768 or more slots are in use and within 8 cycles of a flit, and
+       the bench checks both bounds. A write park that keeps the TLP whole
+       was built and passed the bench, but it adds 2,234 flops (55,599 cells
+       against 48,845 in synthesis), so it was not taken
    * - R2
      - Back-to-back one-flit TLPs need a header and a descriptor access every
        cycle on single-port macros, and the writes overflow.

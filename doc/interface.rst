@@ -331,7 +331,13 @@ The head TLP of a stream may go out when
   non-posted request, which needs none.
 
 Among the streams whose head TLP may go, the block picks round robin. A TLP goes
-out whole, one flit per cycle, and TLPs never interleave on the egress. TLPs of
+out whole and TLPs never interleave on the egress. Its flits follow one per
+cycle, with one exception. When every free slot lies in the bank that the TLP in
+flight reads next and a flit arrives, the flit is written to that bank and the
+TLP's read waits a cycle, so ``eg_valid`` is low for one cycle between two of
+its flits, once for each such flit. This can happen only while at least 768
+slots are in use, within 8 cycles of a flit on ``in_valid``, and a receiver must
+accept it as it accepts ``eg_ready`` stalls. TLPs of
 one stream leave in the order in which they arrived. The order between streams
 is free. Consecutive TLPs go out back to back when they belong to different
 streams or are three flits or longer. A stream's next TLP can start three cycles

@@ -9,13 +9,11 @@ BENCH_MODELS := tb/models/fakeram_models.sv tb/models/asap7_cells.sv
 
 # internal cover points, RTL only
 BENCH_PROBES := tb/icb_probes.sv
-BENCH_RUNS := workload latency contain errors limits short order reset_core reset_csr reset_both regs random
+BENCH_RUNS := workload latency contain errors limits short order reset_core reset_csr reset_both regs random one_bank
 
 # Runs that fail on the frozen RTL. Each still runs and prints its verdict, and
 # make bench fails if one of them passes, so that the listing is removed.
-# one_bank: eg_valid falls inside a TLP while the release skips reads of the
-# only bank with free slots (R1)
-BENCH_MISSES := one_bank
+BENCH_MISSES :=
 BENCH_SEED ?= 1
 
 # BENCH_RESET=2 starts every variable and memory from random values

@@ -90,6 +90,10 @@ module icb_scoreboard
   int released [STREAMS];
   int dropped_seen [STREAMS];
 
+  // Pauses inside a TLP, allowed only where the release skips a read
+  longint unsigned last_flit_cycle;
+  int tlp_pauses;
+
   // Slot limits, with a lower limit held back until the stream is below it
   int slot_limit [STREAMS];
   int check_limit [STREAMS];
@@ -651,7 +655,10 @@ module icb_scoreboard
       fail("cr_slot, cr_group or eg_valid high while the core is in reset");
 
     if (core_accept) begin
-      if (in_valid) take_flit();
+      if (in_valid) begin
+        take_flit();
+        last_flit_cycle = cycle;
+      end
       if (vd_valid) take_verdict();
       if (!$onehot0(cr_group)) fail($sformatf("cr_group %08b pulses more than one stream", cr_group));
       for (int stream = 0; stream < STREAMS; stream++) begin
@@ -672,7 +679,16 @@ module icb_scoreboard
     if (core_accept && rst_n) begin
       if (hold_previous && (!eg_valid || egress_now !== egress_previous))
         fail("egress outputs changed while eg_valid was high and eg_ready low");
-      if (egress_in_tlp && !eg_valid) fail("eg_valid fell inside a TLP");
+      // The release skips a read of the TLP in flight when every free slot is
+      // in the bank it reads and a flit arrives, so eg_valid may fall inside a
+      // TLP then. That needs at least 768 slots in use (no free slot in the
+      // other three banks) and a flit taken within the last SKIP_WINDOW cycles.
+      if (egress_in_tlp && !eg_valid) begin
+        tlp_pauses++;
+        if (occupancy_high() < SKIP_MIN_IN_USE || cycle - last_flit_cycle > SKIP_WINDOW)
+          fail($sformatf("eg_valid fell inside a TLP with %0d slots in use at most and the last flit %0d cycles ago",
+                         occupancy_high(), cycle - last_flit_cycle));
+      end
       if (eg_valid && (!egress_valid_previous || egress_transfer_previous)) present_start = cycle;
       if (eg_valid && eg_ready) take_egress();
       hold_previous = eg_valid && !eg_ready;

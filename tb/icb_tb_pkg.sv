@@ -13,6 +13,8 @@ package icb_tb_pkg;
   // Flits that the block may have freed ahead of the egress pins. The release
   // path holds fewer than this, so the credit checks at the pins stay sound.
   localparam int EGRESS_SLACK = 8;
+  localparam int SKIP_MIN_IN_USE = 768;
+  localparam int SKIP_WINDOW = 8;
 
   // Register offsets
   localparam logic [11:0] REG_ID = 12'h000;
