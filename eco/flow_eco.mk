@@ -43,10 +43,10 @@ $(ECO_FINAL_DIR)/$(DESIGN_TOP).gds: $(ECO_STAGE_DIR)/$(DESIGN_TOP).odb $(FLOW_DI
 	  --output $(ECO_FINAL_DIR)/$(DESIGN_TOP).lyt --lef-files $(CELL_LEFS) --reference-dir $(ECO_FINAL_DIR)
 	GDS_ALLOW_EMPTY='fakeram.*' $(KLAYOUT) -zz -rd design_name=$(DESIGN_TOP) -rd in_def=$(ECO_FINAL_DIR)/$(DESIGN_TOP).def \
 	  -rd in_files="$(GDS_FILES)" -rd seal_file="" \
-	  -rd out_file=$(ECO_FINAL_DIR)/$(DESIGN_TOP).gds.part -rd tech_file=$(ECO_FINAL_DIR)/$(DESIGN_TOP).lyt -rd layer_map="" \
+	  -rd out_file=$(ECO_FINAL_DIR)/streaming.gds -rd tech_file=$(ECO_FINAL_DIR)/$(DESIGN_TOP).lyt -rd layer_map="" \
 	  -r $(FLOW_HOME)/util/def2stream.py > $(ECO_FINAL_DIR)/gds.log 2>&1 \
 	  || { tail -30 $(ECO_FINAL_DIR)/gds.log; echo "flow-eco-revision: FAILED, see $(ECO_FINAL_DIR)/gds.log"; exit 1; }
-	@mv $(ECO_FINAL_DIR)/$(DESIGN_TOP).gds.part $@
+	@mv $(ECO_FINAL_DIR)/streaming.gds $@
 
 flow-eco-revision: $(ECO_FINAL_DIR)/$(DESIGN_TOP).gds
 	@echo "flow-eco-revision: $(ECO_FINAL_DIR)/$(DESIGN_TOP).{odb,def,v,gds} from $(ECO_BASE_ODB)"
@@ -57,11 +57,13 @@ flow-eco-revision: $(ECO_FINAL_DIR)/$(DESIGN_TOP).gds
 ECO_BASE_SPEF ?=
 ECO_TIMING_DIR := $(ECO_FLOW_DIR)/timing
 eco_timing = FLOW_CORNERS=slow TIMING_ODB=$(1) TIMING_SPEF=$(2) TIMING_REPORT=$(ECO_TIMING_DIR)/$(3).rpt TIMING_THROUGH="$(4)" \
+  TIMING_GRANTS="$$(cat $(ECO_STAGE_DIR)/grant_pins.txt)" \
   $(ECO_OPENROAD) $(FLOW_DIR)/eco_timing.tcl > $(ECO_TIMING_DIR)/$(3).log 2>&1 \
   || { tail -20 $(ECO_TIMING_DIR)/$(3).log; echo "eco-revision-timing: FAILED on $(3)"; exit 1; }
 
 eco-revision-timing: $(ECO_FINAL_DIR)/$(DESIGN_TOP).gds $(FLOW_DIR)/eco_timing.tcl
 	@rm -rf $(ECO_TIMING_DIR) && mkdir -p $(ECO_TIMING_DIR)
+	@test -s $(ECO_STAGE_DIR)/grant_pins.txt || { echo "eco-revision-timing: FAILED, no grant pins from the ECO stage"; exit 1; }
 	$(call eco_timing,$(ECO_BASE_ODB),$(ECO_BASE_SPEF),base,)
-	$(call eco_timing,$(ECO_FINAL_DIR)/$(DESIGN_TOP).odb,,revision,eco_grant_*/Y)
+	$(call eco_timing,$(ECO_FINAL_DIR)/$(DESIGN_TOP).odb,,revision,eco_*/Y)
 	@for name in base revision; do echo "== $$name"; cat $(ECO_TIMING_DIR)/$$name.rpt; done

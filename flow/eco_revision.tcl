@@ -259,6 +259,15 @@ for {set stream 0} {$stream < 8} {incr stream} {
   dict set grants $stream $grant
 }
 
+# The grant drivers are base cells that stay, so the timing of both
+# databases can be taken through them.
+set grant_file [open $out/grant_pins.txt w]
+dict for {stream grant} $grants {
+  set iterm [driver $grant]
+  puts $grant_file "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+close $grant_file
+
 # reserve_stop per stream
 # held_small is held[s] <= 256: bits 10 and 9 clear, and bit 8 clear or every
 # lower bit clear. The new grant is the old one with reserve_idle or held_small.

@@ -48,14 +48,18 @@ if {[llength $credit_pins] != 8} {
 }
 puts $report [slack_line "credit path" [find_timing_paths -path_delay max -corner slow -to $credit_pins]]
 
-# paths through the late change's own gates, on its database only
+# Grant to the credit registers and to the counters, through the base's grant
+# drivers, which stay in the revision ahead of its new AND.
+if {[info exists ::env(TIMING_GRANTS)] && $::env(TIMING_GRANTS) ne ""} {
+  set grants [get_pins $::env(TIMING_GRANTS)]
+  puts $report [slack_line "grant to credit" [find_timing_paths -path_delay max -corner slow -through $grants -to $credit_pins]]
+  puts $report [slack_line "grant to counters" [find_timing_paths -path_delay max -corner slow -through $grants]]
+}
+
+# anything through the revision's own gates
 if {[info exists ::env(TIMING_THROUGH)] && $::env(TIMING_THROUGH) ne ""} {
-  set through [get_pins -quiet $::env(TIMING_THROUGH)]
-  if {![llength $through]} {
-    error "eco_timing: no pin matches $::env(TIMING_THROUGH)"
-  }
+  set through [get_pins $::env(TIMING_THROUGH)]
   puts $report [slack_line "through new gates" [find_timing_paths -path_delay max -corner slow -through $through]]
-  puts $report [slack_line "new gates to credit" [find_timing_paths -path_delay max -corner slow -through $through -to $credit_pins]]
 }
 
 with_output_to_variable summary {
@@ -65,5 +69,8 @@ with_output_to_variable summary {
 puts $report [string trim $summary]
 close $report
 
-report_checks -path_delay max -corner slow -to $credit_pins -fields {slew cap fanout} -digits 1 \
-  > [file rootname $::env(TIMING_REPORT)]_credit.rpt
+set detail [file rootname $::env(TIMING_REPORT)]
+report_checks -path_delay max -corner slow -to $credit_pins -fields {slew cap fanout} -digits 1 > ${detail}_credit.rpt
+if {[info exists grants]} {
+  report_checks -path_delay max -corner slow -through $grants -fields {slew cap fanout} -digits 1 > ${detail}_grant.rpt
+}
