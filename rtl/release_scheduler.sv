@@ -290,24 +290,67 @@ module release_scheduler #(
   end
 
   // round-robin pick
-  logic [7:0] candidates;
-  logic [7:0] pick;
-  logic [2:0] pick_stream;
+  // The arbiter and the record select are built twice, for the candidates with
+  // and without the stream that may start now, and start chooses between the
+  // two results at the end. Start carries the egress ready, the bank blocks and
+  // the log hold, which all arrive late, so it must stay out of the arbiter.
+  logic [7:0] candidates_idle;
+  logic [7:0] candidates_start;
+  logic [7:0] pick_idle;
+  logic [7:0] pick_start;
+  logic [2:0] stream_idle;
+  logic [2:0] stream_start;
 
-  assign candidates = eligible_q & ~pop;
+  assign candidates_idle = eligible_q;
+  assign candidates_start = eligible_q & ~pick_onehot_q;
+
+  // first candidate at or after the priority stream, wrapping around
+  function automatic logic [7:0] round_robin(input logic [7:0] candidates, input logic [2:0] first);
+    logic [7:0] upper;
+    logic [7:0] pool;
+    logic [7:0] found;
+    upper = candidates & (8'hff << first);
+    pool = (upper != 8'd0) ? upper : candidates;
+    for (int s = 0; s < 8; s++) begin
+      found[s] = pool[s] && ((pool & ~(8'hff << s)) == 8'd0);
+    end
+    return found;
+  endfunction
+
+  // stream number of a one-hot pick
+  function automatic logic [2:0] stream_of(input logic [7:0] onehot);
+    logic [2:0] stream;
+    stream = '0;
+    for (int s = 0; s < 8; s++) begin
+      stream = stream | (onehot[s] ? 3'(s) : 3'd0);
+    end
+    return stream;
+  endfunction
+
+  assign pick_idle = round_robin(candidates_idle, priority_q);
+  assign pick_start = round_robin(candidates_start, priority_q);
+  assign stream_idle = stream_of(pick_idle);
+  assign stream_start = stream_of(pick_start);
+
+  // head of each stream as the pick registers take it
+  localparam int OFFER_BITS = 8 + 4 + 30;
+
+  logic [7:0][OFFER_BITS-1:0] offer;
+  logic [OFFER_BITS-1:0]      offer_idle;
+  logic [OFFER_BITS-1:0]      offer_start;
+  logic [OFFER_BITS-1:0]      chosen;
 
   always_comb begin
-    pick = '0;
-    pick_stream = '0;
-    for (int k = 7; k >= 0; k--) begin
-      logic [2:0] s;
-      s = priority_q + 3'(k);
-      if (candidates[s]) begin
-        pick = 8'd1 << s;
-        pick_stream = s;
-      end
+    offer_idle = '0;
+    offer_start = '0;
+    for (int s = 0; s < 8; s++) begin
+      offer[s] = {head_record_q[s], purge[s] && !completion[s], purge[s] && completion[s], needs_credit[s], !head_tail_q[s], view[s]};
+      offer_idle = offer_idle | (pick_idle[s] ? offer[s] : '0);
+      offer_start = offer_start | (pick_start[s] ? offer[s] : '0);
     end
   end
+
+  assign chosen = start ? offer_start : offer_idle;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -315,8 +358,8 @@ module release_scheduler #(
       pick_onehot_q <= '0;
       priority_q <= '0;
     end else begin
-      pick_valid_q <= |candidates;
-      pick_onehot_q <= pick;
+      pick_valid_q <= start ? |candidates_start : |candidates_idle;
+      pick_onehot_q <= start ? pick_start : pick_idle;
       if (start) begin
         priority_q <= pick_stream_q + 3'd1;
       end
@@ -324,31 +367,13 @@ module release_scheduler #(
   end
 
   always_ff @(posedge clk) begin
-    pick_stream_q <= pick_stream;
-    pick_record_q <= '0;
-    pick_slot_q <= '0;
-    pick_flits_q <= '0;
-    pick_group_q <= '0;
-    pick_first_q <= 1'b0;
-    pick_drop_q <= 1'b0;
-    pick_poison_q <= 1'b0;
-    pick_credit_q <= 1'b0;
-    pick_next_valid_q <= 1'b0;
-    pick_next_q <= '0;
-    for (int s = 0; s < 8; s++) begin
-      if (pick[s]) begin
-        pick_record_q <= head_record_q[s];
-        pick_slot_q <= view[s][SLOT +: 10];
-        pick_flits_q <= view[s][FLITS +: 3];
-        pick_group_q <= view[s][GROUP +: 6];
-        pick_first_q <= view[s][FIRST];
-        pick_drop_q <= purge[s] && !completion[s];
-        pick_poison_q <= purge[s] && completion[s];
-        pick_credit_q <= needs_credit[s];
-        pick_next_valid_q <= !head_tail_q[s];
-        pick_next_q <= view[s][7:0];
-      end
-    end
+    pick_stream_q <= start ? stream_start : stream_idle;
+    {pick_record_q, pick_drop_q, pick_poison_q, pick_credit_q, pick_next_valid_q} <= chosen[OFFER_BITS-1:30];
+    pick_first_q <= chosen[FIRST];
+    pick_flits_q <= chosen[FLITS +: 3];
+    pick_group_q <= chosen[GROUP +: 6];
+    pick_slot_q <= chosen[SLOT +: 10];
+    pick_next_q <= chosen[7:0];
   end
 
   // stream heads and packet credits
