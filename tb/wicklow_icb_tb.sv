@@ -1303,6 +1303,7 @@ module wicklow_icb_tb;
     check_quiet("end of limits");
     limits_rule_cases();
     limits_one_free_bank();
+    limits_word_ten();
   endtask
 
   // The stalls that the protocol models show outside the rules, at full size
@@ -1380,6 +1381,147 @@ module wicklow_icb_tb;
   // slots stay free in each bank. Stream 1 leaves and refills banks 1 to 3, and
   // stream 3, Insecure so that its TLPs leave as soon as they are in, runs
   // through bank 0 alone.
+  // The allocator treats every word of a bank alike, so moving stream 1's
+  // slots from word 10 of bank 0 to word 12 must leave the egress unchanged in
+  // every cycle. Each layout is built from a core reset aligned to csr_clk,
+  // with every write scripted: back to back after one idle cycle, write n
+  // (n >= 1) goes to bank (n - 1) mod 4, and the first write to bank 0.
+  task automatic limits_word_layout(int ahead, int offset, output longint unsigned events [$]);
+    int fillers [4] = '{0, 4, 5, 6};
+    int totals [STREAMS];
+    engine_tlp item;
+    engine_tlp group [$];
+    engine_tlp script [$];
+    engine_tlp later [$];
+    longint unsigned at;
+    int tlp;
+    int stream;
+    events = {};
+    reg_write(REG_SLOT_LIMIT + 12'd28, 32'd0);
+    @(posedge csr_clk);
+    core_reset(4);
+    wait_cycles(300);
+    hold_verdicts(1);
+    u_engine.verdict_hold[7] = 0;
+
+    // one flit of stream 3, 8-flit fillers, the block, fillers
+    at = cycle + 200;
+    tlp = 0;
+    for (int part = 0; part < 2; part++) begin
+      int count;
+      count = (part == 0) ? ahead : 111 - ahead;
+      for (int index = 0; index < count; index++) begin
+        item = make_tlp((tlp == 0) ? 3 : fillers[((tlp - 1) / 8) % 4], (index % 2) ? TLP_CPLD : TLP_MWR, (tlp == 0) ? 1 : 8);
+        item.start_at = at;
+        script.push_back(item);
+        at += item.flits;
+        tlp++;
+      end
+
+      // stream 1 on bank 0, stream 2 on banks 1 to 3
+      if (part == 0) begin
+        for (int period = 0; period < 16; period++) begin
+          item = make_tlp(1, (period % 2) ? TLP_CPLD : TLP_MWR, 1);
+          item.start_at = at;
+          script.push_back(item);
+          item = make_tlp(2, TLP_MWR, 3);
+          item.start_at = at + 1;
+          script.push_back(item);
+          at += 4;
+        end
+      end
+    end
+
+    // Stream 3 then fills banks 1, 3 and 0 and leaves bank 2 alone: a 2-flit
+    // TLP to bank 1, then 4-flit TLPs, each after an idle cycle, to banks 3,
+    // 3, 0 and 1 while those have room.
+    at += 60;
+    for (int index = 0; index < 15; index++) begin
+      item = make_tlp(3, TLP_MWR, (index == 0) ? 2 : 4);
+      item.start_at = at;
+      later.push_back(item);
+      at += 6;
+    end
+
+    // SLOT_LIMIT of each stream exactly its flits, so that no credit stays unspent
+    for (stream = 0; stream < STREAMS; stream++) totals[stream] = 0;
+    foreach (script[index]) totals[script[index].stream] += script[index].flits;
+    foreach (later[index]) totals[later[index].stream] += later[index].flits;
+    for (stream = 0; stream < 7; stream++) reg_write(REG_SLOT_LIMIT + 12'(4 * stream), 32'(totals[stream]));
+    foreach (later[index]) script.push_back(later[index]);
+
+    // groups of 8 TLPs per stream, in script order
+    for (stream = 0; stream < STREAMS; stream++) begin
+      group = {};
+      foreach (script[index]) begin
+        if (script[index].stream != stream) continue;
+        group.push_back(script[index]);
+        if (group.size() == 8) begin
+          send_group(group, 1'b1, 5);
+          group = {};
+        end
+      end
+      if (group.size() != 0) send_group(group, 1'b1, 5);
+    end
+    wait_all_sent();
+    foreach (script[index]) begin
+      if (script[index].first_cycle != script[index].start_at) begin
+        fail($sformatf("word layout: TLP %0d of stream %0d sent in cycle %0d, not %0d", index, script[index].stream,
+                       script[index].first_cycle, script[index].start_at));
+        break;
+      end
+    end
+    wait_cycles(40);
+
+    // The Insecure stream 7 writes bank 2 in every cycle and leaves at once,
+    // and stream 1's verdicts are let go so that bank 0 gets room meanwhile.
+    reg_write(REG_SLOT_LIMIT + 12'd28, 32'd128);
+    wait_cycles(40);
+    at = cycle + 10;
+    group = {};
+    for (int index = 0; index < 8; index++) begin
+      item = make_tlp(7, TLP_CPLD, 1);
+      item.start_at = at + longint'(index);
+      group.push_back(item);
+    end
+    send_group(group, 1'b1, 1);
+    while (cycle + 20 < at + longint'(offset)) @(posedge clk);
+    u_engine.verdict_hold[1] = 0;
+    while (cycle < at + 200) begin
+      @(posedge clk);
+      if (eg_valid && eg_ready) events.push_back(((cycle - at) << 8) | (longint'(eg_stream) << 1) | longint'(eg_sop));
+    end
+    hold_verdicts(0);
+    for (int index = 0; index < 8; index++) reg_write(REG_SLOT_LIMIT + 12'(4 * index), 32'd128);
+    drain("word layout");
+  endtask
+
+  task automatic limits_word_ten();
+    int offsets [3] = '{11, 14, 16};
+    longint unsigned word_ten [$];
+    longint unsigned word_twelve [$];
+    engine_tlp item;
+    note("stream 1 in word 10 or word 12 of bank 0");
+    item = send_simple(7, 1, 1, TLP_CPL, 1'b0, 5);
+    drain("stream 7 failure");
+    foreach (offsets[index]) begin
+      limits_word_layout(80, offsets[index], word_ten);
+      limits_word_layout(96, offsets[index], word_twelve);
+      if (word_ten.size() == 0) fail("word layout: nothing left in the window");
+      for (int flit = 0; flit < word_ten.size() || flit < word_twelve.size(); flit++) begin
+        if (flit >= word_ten.size() || flit >= word_twelve.size() || word_ten[flit] != word_twelve[flit]) begin
+          fail($sformatf("word layout, offset %0d: egress flit %0d differs between words 10 and 12", offsets[index], flit));
+          break;
+        end
+      end
+      note($sformatf("offset %0d: %0d egress flits in the window", offsets[index], word_ten.size()));
+    end
+    rekey(7);
+    while (valid_entry() >= 0) log_free(valid_entry());
+    clear_status();
+    check_quiet("end of the word layouts");
+  endtask
+
   task automatic wait_all_sent(int limit = 20000);
     int waited;
     bit busy;
