@@ -46,14 +46,16 @@
   "bench": {
     "top": "wicklow_icb_tb",
     "files": [
-      "tb/icb_tb_pkg.sv",
-      "tb/icb_engine.sv",
-      "tb/icb_fabric.sv",
-      "tb/icb_axil_master.sv",
-      "tb/icb_scoreboard.sv",
-      "tb/wicklow_icb_tb.sv"
+      "build/eco/tb/icb_tb_pkg.sv",
+      "build/eco/tb/icb_engine.sv",
+      "build/eco/tb/icb_fabric.sv",
+      "build/eco/tb/icb_axil_master.sv",
+      "build/eco/tb/icb_scoreboard.sv",
+      "build/eco/tb/wicklow_icb_tb.sv"
     ],
-    "inc": [],
+    "inc": [
+      "build/eco/tb"
+    ],
     "data": [],
     "seconds": 40,
     "plusargs": [
@@ -68,7 +70,16 @@
       "+test=reset_csr",
       "+test=reset_both",
       "+test=regs",
-      "+test=random +seed=1"
+      "+test=random +seed=1",
+      "+test=one_bank",
+      "+test=reserve_off",
+      "+test=reserve_on",
+      "+test=reserve_free",
+      "+test=reserve_held",
+      "+test=reserve_toggle",
+      "+test=reserve_reset_core",
+      "+test=reserve_reset_csr",
+      "+test=reserve_workload"
     ]
   },
   "spec": "doc/interface.rst",

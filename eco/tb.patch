@@ -395,7 +395,7 @@ diff -ruN a/tb/icb_reserve_runs.svh b/tb/icb_reserve_runs.svh
 diff -ruN a/tb/icb_scoreboard.sv b/tb/icb_scoreboard.sv
 --- a/tb/icb_scoreboard.sv
 +++ b/tb/icb_scoreboard.sv
-@@ -183,6 +183,7 @@
+@@ -187,6 +187,7 @@
      write_data_seen = 0;
      writes_open = 0;
      reads_open = 0;
@@ -403,7 +403,7 @@ diff -ruN a/tb/icb_scoreboard.sv b/tb/icb_scoreboard.sv
    endfunction
  
    function automatic void clear_secure();
-@@ -563,6 +564,7 @@
+@@ -567,6 +568,7 @@
      logic [11:0] word;
      int stream;
      word = {addr[11:2], 2'b00};
@@ -411,7 +411,7 @@ diff -ruN a/tb/icb_scoreboard.sv b/tb/icb_scoreboard.sv
      if (word == REG_IRQ_STATUS && strobe[0]) irq_status &= ~data[3:0];
      if (word == REG_IRQ_ENABLE && strobe[0]) irq_enable = data[3:0];
      if (word == REG_REKEY && strobe[0]) begin
-@@ -666,6 +668,7 @@
+@@ -673,6 +675,7 @@
        end
        check_credits();
      end
@@ -419,7 +419,7 @@ diff -ruN a/tb/icb_scoreboard.sv b/tb/icb_scoreboard.sv
  
      // Egress, while both the core and the fabric are out of reset
      egress_now = {eg_sop, eg_eop, eg_stream, eg_poison, eg_hdr, eg_data};
-@@ -690,6 +693,8 @@
+@@ -706,6 +709,8 @@
      end
    end
  
@@ -428,7 +428,7 @@ diff -ruN a/tb/icb_scoreboard.sv b/tb/icb_scoreboard.sv
    // Queries for the tests
    function automatic bit drained();
      if (current != null || egress_in_tlp) return 0;
-@@ -745,6 +750,7 @@
+@@ -761,6 +766,7 @@
      value = 32'h0;
      mask = 32'hFFFF_FFFF;
      if (word == REG_ID) value = ID_VALUE;
@@ -439,7 +439,7 @@ diff -ruN a/tb/icb_scoreboard.sv b/tb/icb_scoreboard.sv
 diff -ruN a/tb/wicklow_icb_tb.sv b/tb/wicklow_icb_tb.sv
 --- a/tb/wicklow_icb_tb.sv
 +++ b/tb/wicklow_icb_tb.sv
-@@ -1899,6 +1899,8 @@
+@@ -2280,6 +2280,8 @@
  
    // ---------------------------------------------------------------------
  
@@ -448,10 +448,10 @@ diff -ruN a/tb/wicklow_icb_tb.sv b/tb/wicklow_icb_tb.sv
    // Design assertions off until the reset pins have passed both pipelines,
    // because the internal resets that disable them start from any value.
    initial begin
-@@ -1929,6 +1931,14 @@
-       "reset_both": test_reset_both();
+@@ -2311,6 +2313,14 @@
        "regs": test_regs();
        "random": test_random();
+       "one_bank": test_one_bank();
 +      "reserve_off": test_reserve_off();
 +      "reserve_on": test_reserve_on();
 +      "reserve_free": test_reserve_free();
