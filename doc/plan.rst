@@ -679,8 +679,8 @@ The builder treats the gates' clock pins as a separate group from the free
 flops and builds two balanced trees that meet at the root, so the leaves come
 out about 120 ps apart. The timing stage then balances leaf by leaf. Each net
 of the tree that clocks registers is measured by the mean arrival of the
-registers below it (through a gate where there is one), the 95th percentile of
-those means is the target, and an early leaf gets a ``BUFx12f`` in front of all
+registers below it (through a gate where there is one), the latest of those
+means is the target, and an early leaf gets a ``BUFx12f`` in front of all
 its sinks, pass by pass, until it is within 15 ps of the target. The SRAM
 clock pins are disconnected while the tree is built, and each is then joined
 to the net that drives the nearest register leaf, through a buffer of its own
