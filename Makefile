@@ -28,19 +28,33 @@ signoff-ci:
 check-floorplan-chains check-floorplan-chains-bad: flow-place
 ci-flow: ci-place check-floorplan-chains check-floorplan-chains-bad
 
-# Every result from the RTL to GDS, the sign-off command on it, then the
-# project's own checks, each with the bad input it must fail on. The checks
-# all run however the command ends, and the target fails if any of them did.
+# Both revisions from the RTL to GDS, the sign-off command on each, the
+# hand-off views, then the project's own checks, each with the bad input it
+# must fail on. The late-change revision is an ECO on the base's routed
+# database. Everything runs however the commands end, and the target fails if
+# either revision or any check did.
 SIGNOFF_DIR := build/signoff/$(DESIGN_TOP)
+ECO_CONFIG := signoff/$(DESIGN_TOP)_eco.toml
+ECO_SIGNOFF_DIR := build/signoff/$(DESIGN_TOP)_eco
 SIGNOFF_FLAGS ?=
 OWN_CHECKS := check-power-sources check-floorplan check-floorplan-chains check-floorplan-chains-bad \
   scan-shift scan-shift-bad four-state four-state-bad check-vt check-vt-bad check-clocks check-clocks-bad \
-  compare-original compare-original-bad
-signoff: flow-gds flow-handoff flow-pictures
+  compare-original compare-original-bad eco-rtl-bad eco-tb-bad handoff check-liberty check-liberty-bad
+signoff: flow-gds flow-pictures
 	@mkdir -p build/signoff
 	-signoff run $(CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR) 2>&1 | tee build/signoff/run.log
+	-$(MAKE) --no-print-directory signoff-eco
 	@$(MAKE) --no-print-directory signoff-checks
-	@tail -1 build/signoff/run.log | grep -q '^SIGNOFF PASS' || { echo "signoff: the command did not pass"; exit 1; }
+	@tail -1 build/signoff/run.log | grep -q '^SIGNOFF PASS' || { echo "signoff: the base revision did not pass"; exit 1; }
+	@tail -1 build/signoff/run_eco.log | grep -q '^SIGNOFF PASS' || { echo "signoff: the late-change revision did not pass"; exit 1; }
+
+# the late-change revision alone, on the base's routed database
+.PHONY: signoff-eco
+signoff-eco:
+	@mkdir -p build/signoff
+	@echo "signoff-eco: the revision was not built" > build/signoff/run_eco.log
+	$(MAKE) --no-print-directory flow-eco-revision eco-tb
+	-signoff run $(ECO_CONFIG) -j $(SIGNOFF_CORES) --out $(ECO_SIGNOFF_DIR) 2>&1 | tee build/signoff/run_eco.log
 
 signoff-checks:
 	@failed=""; for check in $(OWN_CHECKS); do \
