@@ -330,18 +330,18 @@ flow-handoff: flow-final
 	  cp $(SDC_FUNC) $(SDC_SHIFT) $(FINAL_DIR)/$(DESIGN_TOP).v $(FINAL_DIR)/$(DESIGN_TOP).gds $(HANDOFF_DIR)/)
 
 # Pictures of the placed design (after the tree) and the routed one, for the
-# documents. Each DEF gets a .lyt of its own, whose LEF paths count from it.
+# documents, with the cells coloured by unit and the routing drawn faintly.
+# Each DEF gets a .lyt of its own, whose LEF paths count from it.
 picture_lyt = python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
   --output $(1)/picture.lyt --lef-files $(CELL_LEFS) --reference-dir $(1)
-picture = $(KLAYOUT) -zz -rd tech_file=$(1)/picture.lyt -rd in_def=$(1)/$(DESIGN_TOP).def \
-  -rd layer_properties=$(PLATFORM_DIR)/KLayout/asap7.lyp -rd shown_layers="$(2)" \
-  -rd out_file=$(3) -rd width=1200 -rd height=330 -r $(FLOW_DIR)/pictures.py > $(3).log 2>&1
+picture = $(KLAYOUT) -zz -rd tech_file=$(1)/picture.lyt -rd in_def=$(1)/$(DESIGN_TOP).def -rd shown_layers="$(2)" \
+  -rd out_file=$(3) -rd width=1200 -r $(FLOW_DIR)/pictures.py > $(3).log 2>&1
 PICTURE_LIMIT_BYTES := 300000
 
 flow-pictures: flow-final
 	$(call picture_lyt,$(CTS_DIR))
 	$(call picture_lyt,$(FINAL_DIR))
-	$(call picture,$(CTS_DIR),19 40,$(FINAL_DIR)/layout_placed.png)
+	$(call picture,$(CTS_DIR),,$(FINAL_DIR)/layout_placed.png)
 	$(call picture,$(FINAL_DIR),20 30 40 50 60 70,$(FINAL_DIR)/layout_routed.png)
 	@for name in placed routed; do \
 	  size=$$(stat -c %s $(FINAL_DIR)/layout_$$name.png); \
