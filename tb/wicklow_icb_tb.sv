@@ -1302,7 +1302,7 @@ module wicklow_icb_tb;
     check_reg(REG_SLOT_LIMIT + 12'd16, "SLOT_LIMIT[4]");
     check_quiet("end of limits");
     limits_rule_cases();
-    limits_one_free_bank();
+    limits_one_free_bank(4);
     limits_word_ten();
   endtask
 
