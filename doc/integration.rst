@@ -396,9 +396,11 @@ For integration this means:
 - With the bit at 0, which is its state after power-up, the second revision
   behaves as the first at every port, cycle for cycle.
 - With the bit at 1, ``cr_slot[s]`` pulses can stop for a stream that holds
-  many slots while others still get credits. The engine already waits for
-  credits, so it needs no change, but an engine model in the SoC testbench
-  must not assume that a stream under its ``SLOT_LIMIT`` always gets credits.
+  many slots while others still get credits. The engine must start a TLP
+  only when it holds credits for all of its flits, as the port specification
+  requires of both revisions ("Wicklow-ICB ports and registers", Slot
+  credits). An engine model in the SoC testbench must not assume that a
+  stream under its ``SLOT_LIMIT`` always gets credits.
 - Both revisions have the same ``ID`` value, so software that must know the
   revision writes 1 to ``CTRL`` bit 0 and reads it back.
 - The bit adds no port and changes no port budget.

@@ -252,7 +252,10 @@ Slot credits
 Every flit needs one slot credit of its stream. The block gives slot credits by
 pulses on ``cr_slot[s]``, at most one per stream per cycle. The engine may send
 a flit of stream s once it holds an unspent credit of s, and spends it with the
-flit.
+flit. Because TLPs never interleave on the ingress, the engine must start a TLP
+only when it holds credits for all of its flits. An engine that starts on part
+of them holds the link for every stream until the block gives the rest, which
+rules 2 to 4 can delay for as long as a verdict takes.
 
 The block keeps, for each stream, its unspent credits (given and not yet spent)
 and its slots in use (flits stored and not yet released or dropped). It gives
@@ -286,8 +289,8 @@ the 1,024 slots and 256 records.
 A slot is freed when the release reads it, which is two to four cycles before
 its flit is transferred on the egress, and a dropped flit frees its slot when it
 is dropped. Seen from the ports, the flits held can therefore exceed the slots
-in use by the flits waiting in the egress pipeline, at most 6. A slot freed in
-cycle n counts as free from cycle n + 1. The ``SLOT_LIMIT``
+in use by the flits waiting in the egress pipeline, at most 6. A slot read by
+the release in cycle n counts as free from cycle n + 2. The ``SLOT_LIMIT``
 values may add up to more than 1,024. A lower limit written while a stream holds
 more only stops new credits until the stream drops below it.
 
@@ -559,9 +562,9 @@ Requests that meet
    * - Case
      - Outcome
    * - A slot freed and a credit due in one cycle
-     - The credit decision uses the counts from the start of the cycle, so the
-       freed slot can be given from the next cycle. Which stream gets it is
-       free.
+     - The credit decision uses the counts from the start of the cycle, and the
+       freed slot counts as free two cycles after the read that frees it.
+       Which stream gets it is free.
    * - A verdict in the same cycle as its group's ``in_group_end``
      - The verdict applies to that group.
    * - A verdict and a failing verdict's purge on one stream in one cycle
@@ -639,7 +642,7 @@ cycle n + 1.
 "Free slots" are the count of rule 3, 1,024 less the slots in use (the value
 that ``OCCUPANCY`` reads). An unspent credit does not make a slot less free. A
 flit taken at the ingress in cycle n and stored is in use from cycle n + 2, and
-a slot freed in cycle n is free from cycle n + 1.
+a slot read by the release in cycle n is free from cycle n + 2.
 
 "Holds" means the count of rule 2, the slots in use of stream s plus its
 unspent credits. Credits in flight therefore count. A credit is held from the
