@@ -175,3 +175,77 @@ pass yet say so.
        hold 7 entries as credits and the stream alone may use the other 17.
      - ``+test=limits`` (stream 0 alone after a burst on every stream, 81.4%
        against 4.8% with the old cap), ``model/test_icb_model.py``
+
+Late change
+-----------
+
+The slot reserve of the second revision (its specification and ``eco/rtl.patch``)
+was reviewed against the requirements and the plan by a reviewer who had no
+part in it, working cases through the RTL in simulation. The findings:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 31 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - Near full (about 995 slots in use), the allocator blocks the bank that
+       a TLP in flight reads, its reads are skipped three cycles running, and
+       ``eg_valid`` falls inside the TLP. The first revision does the same.
+     - high
+     - The skip is the architecture's own (R1), so the specification now
+       allows the pause, bounded to 768 or more slots in use and 8 cycles
+       from a flit, and the scoreboard checks both bounds. The write park
+       that would keep the TLP whole costs 2,234 flops and was not taken.
+       The reviewer's second point, that the block fires while other banks
+       still hold one free slot each, stands as a cause of extra pauses
+       within the same bounds.
+     - ``+test=one_bank``, ``+test=limits``, the reserve runs of
+       ``make eco-bench``
+   * - E2
+     - At exactly 64 free the reserve is off, so large streams can take up to
+       16 credits each from the last 64 slots before it acts. With limits
+       {288, 288, 64 x 6} at 960 in use, the small streams got 20 credits
+       where a reserve on rule 3's margin gives them 50.
+     - medium
+     - None in this revision. The rule counts free slots as the requirement
+       words it, and the specification states that credits already given are
+       kept. Basing it on rule 3's margin is cheaper and is offered for the
+       customer's approval, which the rule is still waiting for.
+     - ``+test=reserve_free``, ``+test=reserve_held``
+   * - E3
+     - An engine that starts a TLP on part of its credits holds the link for
+       every stream while the reserve withholds the rest, up to a verdict
+       delay.
+     - medium
+     - The port specification now requires the engine to start a TLP only
+       with credits for all of its flits, in both revisions, and the
+       integration notes say so. The bench's engine already does.
+     - the engine model of the testbench
+   * - E4
+     - A slot read in cycle n showed as free in cycle n + 2, not n + 1 as
+       the text said in three places.
+     - low
+     - Text corrected to n + 2.
+     - ``+test=reserve_free`` (its checks use bounds that hold for both)
+   * - E5
+     - A ``CTRL`` write whose response is cut off by a CSR reset still sets
+       the bit for two ``csr_clk`` cycles. The base revision has the same
+       race for ``REKEY``, ``LOG_FREE`` and ``SLOT_LIMIT``.
+     - low
+     - None. The CSR reset clears the bit two edges later, and the
+       specification lets software treat a write cut off by a reset as not
+       made. Noted for the next RTL change of the CSR block.
+     - ``+test=reserve_reset_csr``
+   * - E6
+     - ``ID`` is the same in both revisions, so software can only tell them
+       apart by writing the bit, which turns the unapproved rule on.
+     - low
+     - None. A new ``ID`` would make the second revision differ from the
+       first with the bit at 0, which the change must not. The integration
+       notes say how to probe the bit with traffic stopped.
+     - ``+test=reserve_on`` (read-back of ``CTRL``)
