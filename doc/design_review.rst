@@ -237,9 +237,9 @@ part in it, working cases through the RTL in simulation. The findings:
        the bit for two ``csr_clk`` cycles. The base revision has the same
        race for ``REKEY``, ``LOG_FREE`` and ``SLOT_LIMIT``.
      - low
-     - None. The CSR reset clears the bit two edges later, and the
-       specification lets software treat a write cut off by a reset as not
-       made. Noted for the next RTL change of the CSR block.
+     - None in this revision. The CSR reset clears the bit two edges later.
+       The race is listed for the next RTL change of the CSR block, for all
+       four registers.
      - ``+test=reserve_reset_csr``
    * - E6
      - ``ID`` is the same in both revisions, so software can only tell them
@@ -247,5 +247,5 @@ part in it, working cases through the RTL in simulation. The findings:
      - low
      - None. A new ``ID`` would make the second revision differ from the
        first with the bit at 0, which the change must not. The integration
-       notes say how to probe the bit with traffic stopped.
+       notes say that software probes the bit by writing and reading it back.
      - ``+test=reserve_on`` (read-back of ``CTRL``)
