@@ -38,9 +38,9 @@ Testbench
      - Behavioural SRAM and kit cell models for the project's own runs. Sign-off
        brings its own and does not list these files.
    * - ``tb/bench.mk``
-     - ``make -f tb/bench.mk bench`` builds with Verilator and runs every run,
-       then the listed misses, and prints the cover counts. ``bench-one
-       RUN=name`` runs one.
+     - ``make -f tb/bench.mk bench`` builds with Verilator, runs every run and
+       then any run listed in ``BENCH_MISSES``, and prints the cover counts.
+       ``bench-one RUN=name`` runs one.
 
 ``clk`` runs at ``+period_ns`` (1 ns) and ``csr_clk`` at twice that, rising with
 every other ``clk`` edge. Both resets are synchronous and are driven a quarter
@@ -66,8 +66,10 @@ cycle of every run:
   or fewer, and ``cr_group`` has at most one bit high.
 - Slots in use plus unspent slot credits stay within ``SLOT_LIMIT`` per stream
   and within 1,024 in total, and TLPs held plus unspent slot credits within 256.
-- Egress outputs hold while ``eg_valid`` is high and ``eg_ready`` low, framing is
-  whole, and ``eg_valid`` does not fall inside a TLP.
+- Egress outputs hold while ``eg_valid`` is high and ``eg_ready`` low, and
+  framing is whole. ``eg_valid`` falls inside a TLP only where the release may
+  skip a read (R1): with at least 768 slots in use and a flit taken in the last
+  8 cycles (Wicklow-ICB ports and registers, Release).
 - ``cr_slot``, ``cr_group`` and ``eg_valid`` are low while the core is in reset,
   and the AXI ready and response outputs are low while the CSR logic is.
 
@@ -131,7 +133,8 @@ Runs
        and 0 and raised to 300 under traffic. The stalls outside the rules at
        full size: every stream waiting with a group open, ``SLOT_LIMIT`` below
        a group, and limits that add up to more than the buffer. The only free
-       slots in one bank while flits arrive (below).
+       slots in one bank while flits arrive, and stream 1 in word 10 or word
+       12 of bank 0 (below).
      - Slot credits, Group credits
      - R1, R4, P7, cases 1 and 5
    * - ``short``
@@ -185,11 +188,12 @@ Runs
      - All
      - R1 to R5, R9, R10, R12
 
-``tb/bench.mk`` also runs ``one_bank``, which sign-off does not (its bench
-takes twelve runs at most). It is the one-bank phase of ``limits`` with TLPs of
-up to four flits on stream 3, and it fails on the frozen RTL, so it is listed
-in ``BENCH_MISSES`` (see Results). ``make bench`` prints its verdict and fails
-if it ever passes, so that the listing is removed.
+``one_bank`` runs the one-free-bank phase of ``limits`` alone, from power-up.
+``limits`` runs the same phase, so ``one_bank`` adds nothing to sign-off's
+runs, and design.json, which lists it as a thirteenth run, fails sign-off's
+design check until it is dropped there (see Results). ``BENCH_MISSES`` in
+``tb/bench.mk`` is empty. A run listed there still runs and prints its verdict,
+and ``make bench`` fails if it passes, so that the listing is removed.
 
 Where the specification leaves an outcome free (a ``REKEY`` or ``LOG_FREE``
 write caught by a reset, or the two ways of counting a first-cycle flit that
@@ -223,9 +227,27 @@ Between them, stream 1 sends 32 one-flit TLPs at every fourth write, between
 the 3-flit TLPs of stream 2, which puts all of stream 1 in bank 0 (slots 162
 to 193). The ``SLOT_LIMIT`` values add up to 1,006. Stream 1 then leaves and
 sends 16 held flits that take the last free slots of banks 1 to 3, and the
-Insecure stream 3 sends 16 groups of one-flit TLPs, which are written to bank
-0 and leave from it as soon as they are in. Bank 0 is then the only bank with
-room, so a read of bank 0 in the cycle of a write is skipped (R1).
+Insecure stream 3 sends 16 groups of TLPs of one to four flits, which are
+written to bank 0 and leave from it as soon as they are in. Bank 0 is then the
+only bank with room, so a read of bank 0 in the cycle of a write is skipped
+(R1), also inside a TLP.
+
+Word 10 against word 12 (``limits``). The allocator treats every word of a
+bank alike, so where in a bank a stream's slots lie must not change any output.
+After a core reset aligned to ``csr_clk``, every write is scripted back to back
+from one idle cycle: a one-flit TLP of stream 3, 8-flit fillers on streams 0,
+4, 5 and 6, the same block of streams 1 and 2 as above, and more fillers, with
+verdicts held. The block comes after 79 fillers in one layout and after 95 in
+the other, so stream 1 holds slots 159 to 174 of bank 0 (word 10) or 191 to
+206 (word 12). Stream 3 then fills banks 0, 1 and 3 with 4-flit TLPs that each
+follow an idle cycle (banks 3, 3, 0, 1). The Insecure stream 7 writes eight
+one-flit TLPs to bank 2 in eight cycles, and stream 1's verdicts are let go 9,
+6 or 4 cycles before, so that bank 0 gets room while the release skips reads of
+bank 2. The bench records every egress transfer for 200 cycles and fails if the
+two layouts differ in any cycle, stream or ``eg_sop``. On the RTL they agree at
+all three offsets, 24 flits each. A free-map word clocked on the inverted clock
+(mutant 9, below) makes bank 0 count as having room a cycle early in word 10
+only, and changes the egress at all three offsets.
 
 Link forwarding (``order``). After a core reset, 16 one-flit TLPs that each
 follow an idle cycle go to banks 0, 1, 2, 3 in turn, so those of streams 0 to
@@ -280,7 +302,7 @@ counted in this build`` instead of numbers.
      - Heads copied from a stream's tail descriptor while that TLP is still
        arriving (R3)
 
-Counts from ``make bench`` on the bench of 7a1dff9 (2026-12-26):
+Counts from ``make bench`` on the bench of fe28868 (2026-12-26):
 
 .. list-table::
    :header-rows: 1
@@ -339,13 +361,13 @@ Counts from ``make bench`` on the bench of 7a1dff9 (2026-12-26):
    * - ``limits``
      - 0
      - 0
-     - 32
-     - 596
+     - 227
+     - 600
      - 0
-     - 593
-     - 317
-     - 557
-     - 0
+     - 601
+     - 325
+     - 565
+     - 8
    * - ``short``
      - 0
      - 0
@@ -429,13 +451,13 @@ Counts from ``make bench`` on the bench of 7a1dff9 (2026-12-26):
    * - Total
      - 85
      - 17
-     - 253
-     - 14,090
+     - 448
+     - 14,094
      - 2
-     - 3,127
-     - 396
-     - 3,118
-     - 389
+     - 3,135
+     - 404
+     - 3,126
+     - 397
 
 Every point is reached. R1 and a forwarded link are reached only by the
 directed phases above and, for the link, once in ``random`` with seed 1. The
@@ -494,7 +516,7 @@ the behaviour that the rules give instead.
        of a tail that was still arriving.
    * - ``pipe_no_skip``
      - ``limits``, one free bank
-     - The release skips 32 reads of the only bank with room
+     - The release skips 227 reads of the only bank with room
        (``read_bank_only_free``), and every TLP leaves whole and in order
    * - ``pipe_queue``
      - ``short``
@@ -542,51 +564,81 @@ changes the pulses on ``cr_group`` on purpose, so the RTL with the fix
 all twelve runs against it passes. The restructured free map (1bd6a24) was
 compared the same way against bf88c46, with no difference in any cycle.
 
-The ``one_bank`` run fails on the frozen RTL and is a listed miss. Stream 3's
-TLPs of up to four flits pass through bank 0 alone. When the release is inside
-a TLP and a flit is written to bank 0, R1 skips the read, the egress queue runs
-dry, and ``eg_valid`` falls inside the TLP (14 failures, the first in cycle
-1,905 of the run). The specification asks for a TLP to go out whole, one flit
-per cycle (Wicklow-ICB ports and registers, Release). The same phase with
-one-flit TLPs, in ``limits``, skips reads only at TLP starts and passes.
+The one-free-bank phase first failed on the RTL: when the release is inside a
+TLP and a flit is written to the only bank with room, R1 skips the read, the
+egress queue runs dry, and ``eg_valid`` fell inside the TLP (14 failures in
+``one_bank``, the first in cycle 1,905), against the one flit per cycle that the
+specification then promised. The specification now allows that pause only
+while 768 or more slots are in use and within 8 cycles of a flit (Wicklow-ICB
+ports and registers, Release), the scoreboard checks both bounds, and
+``limits`` and ``one_bank`` pass.
+
+With the bench of fe28868 all thirteen runs of design.json pass on the RTL of
+758fdc9, in ``make bench`` and in sign-off's bench check (run
+tests_mutants_3), with the same figures. Sign-off's design check fails in that
+run on one item, because design.json lists thirteen runs and the check takes
+twelve at most. ``one_bank`` repeats a phase of ``limits``, so dropping it from
+design.json loses no case.
 
 Mutants
 -------
 
-The mutants are drawn from the RTL, so each change to it draws a new set. The
-RTL is frozen at 1bd6a24. We ran sign-off's mutant check before and after the
-bench changes of this page, with the same command::
+The mutants are drawn from the RTL, so each change to it draws a new set. We
+ran sign-off's mutant check before the bench changes of this page, after the
+first of them, and on the bench of fe28868, with the same command (the last
+one with ``--out build/signoff/tests_mutants_3``)::
 
    signoff run signoff/wicklow_icb.toml -j 3 --only design,bench,mutants,coverage --out build/signoff/tests_mutants
+
+The release pick was restructured in between (758fdc9, proved equal to the
+RTL before it and compared cycle by cycle on the bench), which renumbered the
+mutants of ``release_scheduler`` and moved the bank 3 mutant from 20 to 19.
 
 .. list-table::
    :header-rows: 1
    :widths: 34 22 22 22
 
-   * - Run (2026-12-26)
+   * - Run (2026-12-26), RTL, bench
      - All modules
      - Control logic
      - Survivors
-   * - ``tests_mutants_base``, bench before
+   * - ``tests_mutants_base``, 1bd6a24, bench before
      - 27 of 30 (90%)
      - 18 of 20 (90%)
      - 9, 20, 24, 93, 103
-   * - ``tests_mutants``, bench of 7a1dff9
+   * - ``tests_mutants``, 1bd6a24, 7a1dff9
      - 27 of 30 (90%)
      - 19 of 20 (95%)
      - 9, 20, 24, 103
+   * - ``tests_mutants_3``, 758fdc9, fe28868
+     - 28 of 30 (93.3%)
+     - 19 of 20 (95%)
+     - 19, 24, 103
 
-The bars are 85% and 70%. The ``contain`` run's re-key sweep now catches
-mutant 93, which drops ``new_match && new_marked`` from ``matched_marked`` in
-the tracker. There, the verdict on a group that opens marked and closes in its
-own cycle contains again, so the trial whose re-key reaches the core one cycle
-after the verdict ends Insecure with no log entry. The same fault planted by
-hand in a copy of the RTL fails the run with ``IRQ_STATUS``, ``LOG_STATUS`` and
-``LOG_INFO[0]`` mismatches. The ``contain`` run also catches the mutant that
-leaves ``mark`` out of the clock-gate enable of tracker entry 16, as before.
+The bars are 85% and 70%. Two survivors now have a run that catches them.
 
-The four survivors stay listed. For two of them we give below why no input
-that keeps to the interface can change an output.
+- Mutant 93 drops ``new_match && new_marked`` from ``matched_marked`` in the
+  tracker, so the failing verdict of a group that opens marked and closes in
+  its own cycle contains again. The ``contain`` run's re-key sweep catches it:
+  the trial whose re-key reaches the core one cycle after the verdict ends
+  Insecure with no log entry. Planted by hand in a copy of the RTL, the fault
+  fails the run with ``IRQ_STATUS``, ``LOG_STATUS`` and ``LOG_INFO[0]``
+  mismatches.
+- Mutant 9 puts the clock gate of word 10 of bank 0's free map on the
+  inverted clock. That is a real fault: the word takes its update at the
+  falling edge, which leaves half a cycle from the word to the search
+  registers. In function, a slot freed in that word reaches the search one
+  cycle early, so bank 0 may count as having room a cycle early. No slot is
+  taken twice or lost, and the outputs change only where that moves the bank
+  of a write while the release skips reads (R1). The ``limits`` run's word
+  layouts catch it (above). Planted by hand, the fault changes the egress at
+  all three offsets, while the one-free-bank phase alone, with bank 0 never
+  full, gives the same outputs as the RTL in every cycle.
+
+The ``contain`` run also catches the mutant that leaves ``mark`` out of the
+clock-gate enable of tracker entry 16, as before. The three survivors stay
+listed. For two of them we give below why no input that keeps to the
+interface can change an output.
 
 .. list-table::
    :header-rows: 1
@@ -594,33 +646,19 @@ that keeps to the interface can change an output.
 
    * - Survivor
      - Reading
-   * - 9: bank 0 free map, the clock gate of word 10 on the inverted clock
-     - A real fault: the word takes its update at the falling edge, which
-       leaves half a cycle from the word to the search registers. In
-       function, the search registers see a slot freed in that word one cycle
-       early. A pick also leaves the word before the next search, so the hit
-       flag stays low and the word offers its next free slot at once. No slot
-       is taken twice or lost. What changes is that bank 0 may count as having
-       room one cycle earlier, which moves one write to another bank. At the
-       pins that adds or removes one R1 skip, and only when bank 0 had no
-       other free slot and exactly one other bank had room. The one-free-bank
-       phase frees slots in words 10 to 12 of bank 0, but bank 0 still has
-       other free slots then. With the fault planted by hand in a copy of the
-       RTL, every allocator signal and every egress output of that phase is
-       the same as on the RTL in every cycle. A run that catches it needs that
-       state and a check of the skip's cycle, for example the same phase run
-       twice with the freed slots in word 10 and in another word, compared
-       cycle by cycle. No run does this yet, and it is a miss.
-   * - 20: bank 3 free map, bit 3 of a constant of the bit search inverted
+   * - 19: bank 3 free map, bit 3 of a constant of the bit search inverted
      - In the netlist the flipped bit is merged with the found flag, so word
-       11 of bank 3 looks empty while its lowest free slot is bit 9. Only a
-       pick within bank 3 changes, unless the free slots of bank 3 are all in
-       bits 9 to 15 of that word and bank 3's room is needed. A flit is then
-       lost if no other bank has room, or an R1 skip moves if one has. Either
-       needs at most about 10 free slots in the buffer, which the credits
-       allow only when several streams get two credits each in the two cycles
-       before the margin count catches up. No run builds that state, and it is
-       a miss.
+       11 of bank 3 looks empty while its lowest free slot is bit 9. Filling
+       bank 3 in order then skips slots 185 to 191 for good, and bank 3 holds
+       249 slots instead of 256. That shows at the pins only when bank 3's last
+       free slots are needed: a flit is lost if no other bank has room, or an
+       R1 skip moves if one other bank has. Either needs the buffer within
+       about 10 slots of full, which the credits allow only when five or more
+       streams get two credits each in the two cycles before the margin count
+       catches up. We tried the word layouts with stream 1 in bank 3 from slot
+       185, and with this reading planted by hand in a copy of the RTL the
+       egress was the same as on the RTL at every offset tried. No run builds
+       the nearly full state, and it is a miss.
    * - 24: TLP-record free map, record 225 never returned to the map
      - Unreachable for inputs within the interface. A record is taken for
        each TLP stored, and given back when the TLP starts to leave, or for a
@@ -666,17 +704,36 @@ record of the pin holds four real samples, and turns the RTL's assertions on
 after the second ``csr_clk`` edge, for the same reason. From then on the
 checks are as strict as before. In signoff_1 all 24 gate-level items pass.
 
-With the bench of 7a1dff9 we ran the check again on the netlists of signoff_1,
-the final one from its preserved database::
+We ran the check again on the netlists of signoff_1, the final one from its
+preserved database, first with the bench of 7a1dff9 (run tests_gatesim) and
+then with the bench of fe28868 (run tests_gatesim_2)::
 
-   signoff run signoff/wicklow_icb.toml -j 3 --only gatesim --out build/signoff/tests_gatesim -D final=/var/cache/wicklow/base1/final
+   signoff run signoff/wicklow_icb.toml -j 3 --only gatesim --out build/signoff/tests_gatesim_2 -D final=/var/cache/wicklow/base1/final
 
-All 24 items pass (twelve runs on each netlist, each from three random starts
-and from all ones), in 185 s (run tests_gatesim, 2026-12-26). The synthesized
-netlist is taken from ``build/flow/synth``, which is identical to signoff_1's.
-At gate level the logs carry the two pin cover points only. ``make bench
-BENCH_RESET=2`` (Verilator random start) passes all twelve runs with this
-bench, and ``one_bank`` fails there as it does from zeros.
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Run (2026-12-26)
+     - Bench
+     - Items
+     - Time
+   * - ``tests_gatesim``
+     - 7a1dff9, 12 runs
+     - 24 of 24 pass
+     - 185 s
+   * - ``tests_gatesim_2``
+     - fe28868, 13 runs
+     - 26 of 26 pass
+     - 230 s
+
+Each item is one run on one netlist from three random starts and from all
+ones. The synthesized netlist is taken from ``build/flow/synth``, which is
+identical to signoff_1's. Both netlists come from the RTL before the
+restructured release pick (758fdc9), so these runs do not cover that change at
+gate level. At gate level the logs carry the two pin cover points only.
+``make bench BENCH_RESET=2`` (Verilator random start) passed all runs with the
+bench of 7a1dff9 and was not repeated on fe28868.
 
 Coverage
 --------
@@ -691,6 +748,9 @@ unchanged::
    signoff run signoff/wicklow_icb.toml -j 4 --only coverage --out build/signoff/coverage
 
 The run tests_mutants (bench of 7a1dff9, same day) gives the same figures.
+On the restructured release pick (758fdc9) with the bench of fe28868, run
+tests_mutants_3 covers 769 of 769 lines and 289 of 291 branches (99.3%), with
+the same two branches left (the second now at line 429).
 
 .. list-table::
    :header-rows: 1
@@ -721,13 +781,13 @@ be reached from the ports, and no exclusion is configured for them.
      - Branch
    * - ``rtl/containment_unit.sv``, line 205
      - Log entry holding its value, after ``else if (log_free_pulse[i])``
-   * - ``rtl/release_scheduler.sv``, line 404
+   * - ``rtl/release_scheduler.sv``, line 429 (404 before 758fdc9)
      - Stream head holding its value, after ``else if (append)``
 
 Simulation time
 ---------------
 
-The phases added on this page lengthen the bench by 15%. CI runs the groups
+The phases added on this page lengthen the bench by 28%. CI runs the groups
 design, bench, mutants and coverage, which repeat the bench many times.
 
 .. list-table::
@@ -736,25 +796,30 @@ design, bench, mutants and coverage, which repeat the bench many times.
 
    * - Measure (2026-12-26)
      - Bench before
-     - Bench of 7a1dff9
-   * - Cycles of the twelve runs
+     - Bench of fe28868
+   * - Runs in design.json
+     - 12
+     - 13
+   * - Cycles of those runs
      - 183,714
-     - 212,002
+     - 234,701
    * - Sign-off's RTL simulation time
      - 2.13 s
-     - 2.18 s
+     - 2.43 s
    * - Sign-off bench check, with its build
      - 86 s
-     - 73 s
+     - 92 s
    * - Design, bench, mutants and coverage (``-j 3``)
      - 4 min 33 s
-     - 4 min 17 s
+     - 4 min 13 s
+   * - Gate-level check (``-j 3``)
+     - not run
+     - 3 min 52 s
    * - ``make bench``, build and runs
      - 28 s
-     - 38 s
+     - 43 s
 
-The first four rows come from the runs tests_mutants_base and tests_mutants.
-The sign-off times are dominated by builds, so they vary more between runs
-than the bench changed. ``make bench`` also runs ``one_bank`` and prints the
-cover table.
-
+The sign-off rows come from the runs tests_mutants_base, tests_mutants_3 and
+tests_gatesim_2. The sign-off times are dominated by builds and vary more
+between runs than the bench changed. Of the 51,000 added cycles, the
+``limits`` run's word layouts take 18,000 and ``one_bank`` 4,200.
