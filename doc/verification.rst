@@ -203,7 +203,7 @@ value into the model, and checks that later traffic agrees with it.
 Directed phases
 ---------------
 
-Three phases aim at cases that random traffic reaches seldom or never.
+Four phases aim at cases that random traffic reaches seldom or never.
 
 Re-key against a marked group (``contain``). Stream 6 is Insecure, and a
 one-flit group opens on it with its failing verdict in the cycle of its
@@ -219,9 +219,9 @@ entry, on a contained trial before a Secure one, and if the sweep does not
 show both outcomes. On the RTL the first 7 trials end Secure and the last 5
 contained.
 
-One free bank (``limits``). The write bank is chosen a cycle ahead, so
-writes that come back to back go to banks 0, 1, 2, 3 in turn, and the first
-write after an idle cycle repeats the bank of the write before. After a core
+One free bank (``limits``). The write bank is chosen a cycle ahead from a
+count of the writes, so writes that come back to back go to banks 0, 1, 2, 3
+in turn, and the first two writes after an idle cycle share a bank. After a core
 reset, held 8-flit TLPs on streams 0, 4, 5, 6 and 7 fill the banks evenly.
 Between them, stream 1 sends 32 one-flit TLPs at every fourth write, between
 the 3-flit TLPs of stream 2, which puts all of stream 1 in bank 0 (slots 162
@@ -236,10 +236,10 @@ Word 10 against word 12 (``limits``). The allocator treats every word of a
 bank alike, so where in a bank a stream's slots lie must not change any output.
 After a core reset aligned to ``csr_clk``, every write is scripted back to back
 from one idle cycle: a one-flit TLP of stream 3, 8-flit fillers on streams 0,
-4, 5 and 6, the same block of streams 1 and 2 as above, and more fillers, with
-verdicts held. The block comes after 79 fillers in one layout and after 95 in
-the other, so stream 1 holds slots 159 to 174 of bank 0 (word 10) or 191 to
-206 (word 12). Stream 3 then fills banks 0, 1 and 3 with 4-flit TLPs that each
+4, 5 and 6, a block like the one above with 16 one-flit TLPs of stream 1, and
+more fillers, with verdicts held. The block comes after 79 fillers in one
+layout and after 95 in the other, so stream 1 holds slots 159 to 174 of bank
+0, 15 of them in word 10, or slots 191 to 206, none in word 10. Stream 3 then fills banks 0, 1 and 3 with 4-flit TLPs that each
 follow an idle cycle (banks 3, 3, 0, 1). The Insecure stream 7 writes eight
 one-flit TLPs to bank 2 in eight cycles, and stream 1's verdicts are let go 9,
 6 or 4 cycles before, so that bank 0 gets room while the release skips reads of
@@ -302,7 +302,8 @@ counted in this build`` instead of numbers.
      - Heads copied from a stream's tail descriptor while that TLP is still
        arriving (R3)
 
-Counts from ``make bench`` on the bench of fe28868 (2026-12-26):
+Counts from ``make bench`` on the bench of fe28868 and the RTL of 758fdc9
+(2026-12-26):
 
 .. list-table::
    :header-rows: 1
@@ -535,9 +536,11 @@ Not checked
   the release between streams. Credits are checked as bounds, and back-to-back
   release only through the workload and one-flit rates.
 - Requests that meet across the clock crossing in one cycle: a re-key in the
-  cycle of a failing verdict, ``LOG_FREE`` in the cycle a failure is logged, and
-  a log read during logging. The bench holds verdicts back around these writes
-  because their arrival cycle in the core is not visible at the pins. For an
+  cycle of a failing verdict on an unmarked group, ``LOG_FREE`` in the cycle a
+  failure is logged, and a log read during logging. The bench holds verdicts
+  back around these writes because their arrival cycle in the core is not
+  visible at the pins. The ``contain`` run's sweep meets a re-key only with the
+  verdict of a marked group, whose outcome it reads back. For an
   error counter cleared against an error, only a value of 0 or 1 and the order
   over the 21 offsets are checked.
 - A flit without credit inside a completion (the specification does not say
@@ -546,8 +549,11 @@ Not checked
 - Packet credit counts above 255, and ``TRACKER_DEPTH`` other than 24.
 - In sign-off's runs and at gate level, the internal cover points, which only
   ``make bench`` counts (see Cover points).
-- Exact egress timing. A change that only moves the bank a flit is written to
-  shows at the pins as a release skip more or less, which no check judges.
+- Exact egress timing against a reference. Only the word layouts of
+  ``limits`` compare egress cycles, and only between two layouts of one RTL.
+  A change that moves the bank a flit is written to, in a state that those
+  layouts do not build, shows at the pins as a release skip more or less,
+  which no check judges.
 
 Results
 -------
