@@ -586,6 +586,30 @@ run on one item, because design.json lists thirteen runs and the check takes
 twelve at most. ``one_bank`` repeats a phase of ``limits``, so dropping it from
 design.json loses no case.
 
+Each new check was run once against a fault planted by hand in a copy of the
+RTL (never committed), to see it fail:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 40 26
+
+   * - Check
+     - Planted fault
+     - Result
+   * - ``contain``, re-key against a marked group
+     - ``new_match && new_marked`` left out of ``matched_marked``
+     - fails at offset 5 (log and ``IRQ_STATUS``)
+   * - ``limits``, word 10 against word 12
+     - word 10 of bank 0's free map clocked on the inverted clock
+     - fails at all three offsets
+   * - ``limits``, every stream waiting with a group open
+     - rule 4 tested against 128 free records instead of 16
+     - fails for streams 0 and 1
+   * - ``limits``, ``SLOT_LIMIT`` below a group, and limits over the buffer
+     - rule 2 left out, and rule 3 left out for stream 5
+     - the run fails, but on the scoreboard's credit checks first, so these
+       two checks were not seen to fail on their own
+
 Mutants
 -------
 
