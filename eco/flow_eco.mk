@@ -6,13 +6,13 @@ ECO_BASE_ODB ?= $(ECO_DIR)/$(DESIGN_TOP).odb
 ECO_FLOW_DIR := build/flow_eco
 ECO_STAGE_DIR := $(ECO_FLOW_DIR)/eco
 ECO_FINAL_DIR := $(ECO_FLOW_DIR)/final
-ECO_SYNTH_NETLIST := $(ECO_SYNTH_DIR)/$(DESIGN_TOP).v
+ECO_SYNTH_NETLIST ?= $(ECO_SYNTH_DIR)/$(DESIGN_TOP).v
 ECO_CELL_BUDGET := 300
 
 # Rules on files only, so that nothing here rebuilds a stage of the base.
 ECO_SYNTH_INPUTS := $(ECO_PATCH) $(RTL_FILES) $(FLOW_DIR)/synth.tcl $(FLOW_DIR)/abc_delay.script
 ECO_STAGE_INPUTS := $(ECO_BASE_ODB) $(ECO_SYNTH_NETLIST) $(ECO_LIB_DIR)/libs.done $(FLOW_DIR)/common.tcl \
-  $(FLOW_DIR)/eco_revision.tcl $(SDC_FUNC) eco/flow_eco.mk
+  $(FLOW_DIR)/eco_revision.tcl $(SDC_FUNC)
 ECO_OPENROAD = LIB_DIR=$(ECO_LIB_DIR) $(OPENROAD)
 
 .PHONY: flow-eco-revision eco-revision-timing

@@ -103,6 +103,8 @@ proc fanin {net depth} {
 }
 
 # new cells
+# Each output net is named after its cell with _out added, because Yosys
+# reads no netlist in which a cell and a net share a name.
 set new_cells {}
 set targets {}
 proc add_cell {master name inputs} {
@@ -111,7 +113,7 @@ proc add_cell {master name inputs} {
   foreach {pin net} $inputs {
     [$cell findITerm $pin] connect $net
   }
-  set output [odb::dbNet_create $block $name]
+  set output [odb::dbNet_create $block ${name}_out]
   [$cell findITerm [expr {[string match SDFH* $master] ? "QN" : "Y"}]] connect $output
   lappend new_cells $cell
   return $output

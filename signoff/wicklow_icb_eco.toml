@@ -10,9 +10,10 @@ related_clocks = [["clk", "csr_clk"]]
 [vars]
 final = "build/flow_eco/final"
 base = "build/flow/eco/wicklow_icb.odb"
+synth = "build/eco/synth/wicklow_icb.v"
 
 [files]
-synth = "build/eco/synth/wicklow_icb.v"
+synth = "$synth"
 odb = "$final/wicklow_icb.odb"
 gds = "$final/wicklow_icb.gds"
 
