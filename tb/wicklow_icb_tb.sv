@@ -1381,12 +1381,14 @@ module wicklow_icb_tb;
   // slots stay free in each bank. Stream 1 leaves and refills banks 1 to 3, and
   // stream 3, Insecure so that its TLPs leave as soon as they are in, runs
   // through bank 0 alone.
-  // The allocator treats every word of a bank alike, so moving stream 1's
-  // slots from word 10 of bank 0 to word 12 must leave the egress unchanged in
-  // every cycle. Each layout is built from a core reset aligned to csr_clk,
-  // with every write scripted: back to back after one idle cycle, write n
-  // (n >= 1) goes to bank (n - 1) mod 4, and the first write to bank 0.
-  task automatic limits_word_layout(int ahead, int offset, output longint unsigned events [$]);
+  // The allocator treats every word of a bank alike, and every bank alike, so
+  // moving stream 1's slots from word 10 of bank 0 to word 12, or turning the
+  // whole layout by one bank, must leave the egress unchanged in every cycle.
+  // Each layout is built from a core reset aligned to csr_clk, with every
+  // write scripted: back to back after one idle cycle, write n (n >= 1) goes
+  // to bank (n - 1) mod 4, and the first write to bank 0. One TLP sent and
+  // released after the reset turns every later write one bank up.
+  task automatic limits_word_layout(int ahead, int offset, output longint unsigned events [$], input int turn = 0);
     int fillers [4] = '{0, 4, 5, 6};
     int totals [STREAMS];
     engine_tlp item;
@@ -1401,6 +1403,15 @@ module wicklow_icb_tb;
     @(posedge csr_clk);
     core_reset(4);
     wait_cycles(300);
+    // turn by one bank
+    if (turn != 0) begin
+      reg_write(REG_SLOT_LIMIT + 12'd28, 32'd1);
+      item = send_simple(7, 1, 1, TLP_CPLD, 1'b1, 5);
+      drain("turn");
+      reg_write(REG_SLOT_LIMIT + 12'd28, 32'd0);
+      wait_cycles(20);
+      @(posedge csr_clk);
+    end
     hold_verdicts(1);
     u_engine.verdict_hold[7] = 0;
 
@@ -1496,24 +1507,31 @@ module wicklow_icb_tb;
     drain("word layout");
   endtask
 
+  task automatic compare_layouts(longint unsigned first [$], longint unsigned second [$], string what);
+    for (int flit = 0; flit < first.size() || flit < second.size(); flit++) begin
+      if (flit >= first.size() || flit >= second.size() || first[flit] != second[flit]) begin
+        fail($sformatf("word layout: egress flit %0d differs %s", flit, what));
+        return;
+      end
+    end
+  endtask
+
   task automatic limits_word_ten();
     int offsets [3] = '{11, 14, 16};
     longint unsigned word_ten [$];
     longint unsigned word_twelve [$];
+    longint unsigned turned [$];
     engine_tlp item;
-    note("stream 1 in word 10 or word 12 of bank 0");
+    note("stream 1 in word 10 or word 12 of bank 0, and turned by one bank");
     item = send_simple(7, 1, 1, TLP_CPL, 1'b0, 5);
     drain("stream 7 failure");
     foreach (offsets[index]) begin
       limits_word_layout(80, offsets[index], word_ten);
       limits_word_layout(96, offsets[index], word_twelve);
+      limits_word_layout(80, offsets[index], turned, 1);
       if (word_ten.size() == 0) fail("word layout: nothing left in the window");
-      for (int flit = 0; flit < word_ten.size() || flit < word_twelve.size(); flit++) begin
-        if (flit >= word_ten.size() || flit >= word_twelve.size() || word_ten[flit] != word_twelve[flit]) begin
-          fail($sformatf("word layout, offset %0d: egress flit %0d differs between words 10 and 12", offsets[index], flit));
-          break;
-        end
-      end
+      compare_layouts(word_ten, word_twelve, $sformatf("between words 10 and 12 at offset %0d", offsets[index]));
+      compare_layouts(word_ten, turned, $sformatf("between banks 0 and 1 at offset %0d", offsets[index]));
       note($sformatf("offset %0d: %0d egress flits in the window", offsets[index], word_ten.size()));
     end
     rekey(7);
