@@ -134,7 +134,7 @@ Runs
        full size: every stream waiting with a group open, ``SLOT_LIMIT`` below
        a group, and limits that add up to more than the buffer. The only free
        slots in one bank while flits arrive, and stream 1 in word 10 or word
-       12 of bank 0 (below).
+       12 of bank 0 or turned by one bank (below).
      - Slot credits, Group credits
      - R1, R4, P7, cases 1 and 5
    * - ``short``
@@ -232,22 +232,26 @@ written to bank 0 and leave from it as soon as they are in. Bank 0 is then the
 only bank with room, so a read of bank 0 in the cycle of a write is skipped
 (R1), also inside a TLP.
 
-Word 10 against word 12 (``limits``). The allocator treats every word of a
-bank alike, so where in a bank a stream's slots lie must not change any output.
-After a core reset aligned to ``csr_clk``, every write is scripted back to back
-from one idle cycle: a one-flit TLP of stream 3, 8-flit fillers on streams 0,
-4, 5 and 6, a block like the one above with 16 one-flit TLPs of stream 1, and
-more fillers, with verdicts held. The block comes after 79 fillers in one
-layout and after 95 in the other, so stream 1 holds slots 159 to 174 of bank
-0, 15 of them in word 10, or slots 191 to 206, none in word 10. Stream 3 then fills banks 0, 1 and 3 with 4-flit TLPs that each
-follow an idle cycle (banks 3, 3, 0, 1). The Insecure stream 7 writes eight
-one-flit TLPs to bank 2 in eight cycles, and stream 1's verdicts are let go 9,
-6 or 4 cycles before, so that bank 0 gets room while the release skips reads of
-bank 2. The bench records every egress transfer for 200 cycles and fails if the
-two layouts differ in any cycle, stream or ``eg_sop``. On the RTL they agree at
-all three offsets, 24 flits each. A free-map word clocked on the inverted clock
-(mutant 9, below) makes bank 0 count as having room a cycle early in word 10
-only, and changes the egress at all three offsets.
+Word 10, word 12 and turned (``limits``). The allocator treats every word of
+a bank alike and every bank alike, so neither where in a bank a stream's slots
+lie nor a turn of the whole layout by one bank may change any output. After a
+core reset aligned to ``csr_clk``, every write is scripted back to back from
+one idle cycle: a one-flit TLP of stream 3, 8-flit fillers on streams 0, 4, 5
+and 6, a block like the one above with 16 one-flit TLPs of stream 1, and more
+fillers, with verdicts held. The block comes after 79 fillers or after 95, so
+stream 1 holds slots 159 to 174 of bank 0, 15 of them in word 10, or slots 191
+to 206, none in word 10. In the turned layout, one TLP of stream 7 is sent and
+released after the reset, which moves every later write one bank up. Stream 3
+then fills three banks with 4-flit TLPs that each follow an idle cycle (banks
+3, 3, 0, 1 before the turn). The Insecure stream 7 writes eight one-flit TLPs
+to the fourth bank in eight cycles, and stream 1's verdicts are let go 9, 6 or
+4 cycles before, so that stream 1's bank gets room while the release skips
+reads of the other. The bench records every egress transfer for 200 cycles and
+fails if the word 12 layout or the turned layout differs from the word 10
+layout in any cycle, stream or ``eg_sop``. On the RTL all three agree at all
+three offsets, 24 flits each. The first two layouts catch a fault that touches
+one word, the turned one a fault that touches one bank (mutants 9 and 19,
+below).
 
 Link forwarding (``order``). After a core reset, 16 one-flit TLPs that each
 follow an idle cycle go to banks 0, 1, 2, 3 in turn, so those of streams 0 to
@@ -302,7 +306,7 @@ counted in this build`` instead of numbers.
      - Heads copied from a stream's tail descriptor while that TLP is still
        arriving (R3)
 
-Counts from ``make bench`` on the bench of fe28868 and the RTL of 758fdc9
+Counts from ``make bench`` on the bench of 811f62a and the RTL of 758fdc9
 (2026-12-26):
 
 .. list-table::
@@ -362,12 +366,12 @@ Counts from ``make bench`` on the bench of fe28868 and the RTL of 758fdc9
    * - ``limits``
      - 0
      - 0
-     - 227
+     - 230
      - 600
      - 0
-     - 601
-     - 325
-     - 565
+     - 605
+     - 329
+     - 569
      - 8
    * - ``short``
      - 0
@@ -452,12 +456,12 @@ Counts from ``make bench`` on the bench of fe28868 and the RTL of 758fdc9
    * - Total
      - 85
      - 17
-     - 448
+     - 451
      - 14,094
      - 2
-     - 3,135
-     - 404
-     - 3,126
+     - 3,139
+     - 408
+     - 3,130
      - 397
 
 Every point is reached. R1 and a forwarded link are reached only by the
@@ -517,8 +521,9 @@ the behaviour that the rules give instead.
        of a tail that was still arriving.
    * - ``pipe_no_skip``
      - ``limits``, one free bank
-     - The release skips 227 reads of the only bank with room
-       (``read_bank_only_free``), and every TLP leaves whole and in order
+     - The release skips 221 reads of the only bank with room in this phase
+       (``read_bank_only_free``, 230 in the whole run), and every TLP leaves
+       whole and in order
    * - ``pipe_queue``
      - ``short``
      - One-flit TLPs back to back; a full queue holds 2,478 starts
@@ -550,7 +555,7 @@ Not checked
 - In sign-off's runs and at gate level, the internal cover points, which only
   ``make bench`` counts (see Cover points).
 - Exact egress timing against a reference. Only the word layouts of
-  ``limits`` compare egress cycles, and only between two layouts of one RTL.
+  ``limits`` compare egress cycles, and only between layouts on one RTL.
   A change that moves the bank a flit is written to, in a state that those
   layouts do not build, shows at the pins as a release skip more or less,
   which no check judges.
@@ -579,9 +584,9 @@ while 768 or more slots are in use and within 8 cycles of a flit (Wicklow-ICB
 ports and registers, Release), the scoreboard checks both bounds, and
 ``limits`` and ``one_bank`` pass.
 
-With the bench of fe28868 all thirteen runs of design.json pass on the RTL of
+With the bench of 811f62a all thirteen runs of design.json pass on the RTL of
 758fdc9, in ``make bench`` and in sign-off's bench check (run
-tests_mutants_3), with the same figures. Sign-off's design check fails in that
+tests_mutants_4), with the same figures. Sign-off's design check fails in that
 run on one item, because design.json lists thirteen runs and the check takes
 twelve at most. ``one_bank`` repeats a phase of ``limits``, so dropping it from
 design.json loses no case.
@@ -599,9 +604,12 @@ RTL (never committed), to see it fail:
    * - ``contain``, re-key against a marked group
      - ``new_match && new_marked`` left out of ``matched_marked``
      - fails at offset 5 (log and ``IRQ_STATUS``)
-   * - ``limits``, word 10 against word 12
+   * - ``limits``, word 10 against word 12 and turned
      - word 10 of bank 0's free map clocked on the inverted clock
-     - fails at all three offsets
+     - both comparisons fail at all three offsets
+   * - ``limits``, word 10 against turned
+     - word 11 of bank 3 reading empty while its lowest free slot is bit 9
+     - fails at offset 11
    * - ``limits``, every stream waiting with a group open
      - rule 4 tested against 128 free records instead of 16
      - fails for streams 0 and 1
@@ -614,9 +622,9 @@ Mutants
 -------
 
 The mutants are drawn from the RTL, so each change to it draws a new set. We
-ran sign-off's mutant check before the bench changes of this page, after the
-first of them, and on the bench of fe28868, with the same command (the last
-one with ``--out build/signoff/tests_mutants_3``)::
+ran sign-off's mutant check before the bench changes of this page and after
+several of them, with the same command (the last one with ``--out
+build/signoff/tests_mutants_4``)::
 
    signoff run signoff/wicklow_icb.toml -j 3 --only design,bench,mutants,coverage --out build/signoff/tests_mutants
 
@@ -644,8 +652,12 @@ mutants of ``release_scheduler`` and moved the bank 3 mutant from 20 to 19.
      - 28 of 30 (93.3%)
      - 19 of 20 (95%)
      - 19, 24, 103
+   * - ``tests_mutants_4``, 758fdc9, 811f62a
+     - 29 of 30 (96.7%)
+     - 19 of 20 (95%)
+     - 24, 103
 
-The bars are 85% and 70%. Two survivors now have a run that catches them.
+The bars are 85% and 70%. Three survivors now have a run that catches them.
 
 - Mutant 93 drops ``new_match && new_marked`` from ``matched_marked`` in the
   tracker, so the failing verdict of a group that opens marked and closes in
@@ -664,11 +676,19 @@ The bars are 85% and 70%. Two survivors now have a run that catches them.
   layouts catch it (above). Planted by hand, the fault changes the egress at
   all three offsets, while the one-free-bank phase alone, with bank 0 never
   full, gives the same outputs as the RTL in every cycle.
+- Mutant 19 (20 before 758fdc9) inverts bit 3 of a constant of the bit search
+  in bank 3's free map. In the netlist the flipped bit is merged with the
+  found flag, so word 11 of bank 3 looks empty while its lowest free slot is
+  bit 9. Filling bank 3 in order then skips slots 185 to 191 for good, and
+  bank 3 holds 249 slots instead of 256. That changes where the word layouts'
+  fillers and stream 3's flits go in bank 3, and the turned layout, where bank
+  3 plays another part, differs from the word 10 layout at offset 11. The
+  same reading planted by hand fails there too.
 
 The ``contain`` run also catches the mutant that leaves ``mark`` out of the
-clock-gate enable of tracker entry 16, as before. The three survivors stay
-listed. For two of them we give below why no input that keeps to the
-interface can change an output.
+clock-gate enable of tracker entry 16, as before. The two survivors stay
+listed, with the reason why no input that keeps to the interface can change
+an output.
 
 .. list-table::
    :header-rows: 1
@@ -676,19 +696,6 @@ interface can change an output.
 
    * - Survivor
      - Reading
-   * - 19: bank 3 free map, bit 3 of a constant of the bit search inverted
-     - In the netlist the flipped bit is merged with the found flag, so word
-       11 of bank 3 looks empty while its lowest free slot is bit 9. Filling
-       bank 3 in order then skips slots 185 to 191 for good, and bank 3 holds
-       249 slots instead of 256. That shows at the pins only when bank 3's last
-       free slots are needed: a flit is lost if no other bank has room, or an
-       R1 skip moves if one other bank has. Either needs the buffer within
-       about 10 slots of full, which the credits allow only when five or more
-       streams get two credits each in the two cycles before the margin count
-       catches up. We tried the word layouts with stream 1 in bank 3 from slot
-       185, and with this reading planted by hand in a copy of the RTL the
-       egress was the same as on the RTL at every offset tried. No run builds
-       the nearly full state, and it is a miss.
    * - 24: TLP-record free map, record 225 never returned to the map
      - Unreachable for inputs within the interface. A record is taken for
        each TLP stored, and given back when the TLP starts to leave, or for a
@@ -778,9 +785,10 @@ unchanged::
    signoff run signoff/wicklow_icb.toml -j 4 --only coverage --out build/signoff/coverage
 
 The run tests_mutants (bench of 7a1dff9, same day) gives the same figures.
-On the restructured release pick (758fdc9) with the bench of fe28868, run
-tests_mutants_3 covers 769 of 769 lines and 289 of 291 branches (99.3%), with
-the same two branches left (the second now at line 429).
+On the restructured release pick (758fdc9), runs tests_mutants_3 (bench of
+fe28868) and tests_mutants_4 (bench of 811f62a) cover 769 of 769 lines and 289
+of 291 branches (99.3%), with the same two branches left (the second now at
+line 429).
 
 .. list-table::
    :header-rows: 1
