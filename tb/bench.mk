@@ -54,7 +54,9 @@ bench: $(BENCH_BIN)
 .PHONY: bench-cover
 bench-cover:
 	@for run in $(BENCH_RUNS) $(BENCH_MISSES); do \
-	  grep -q '^COVER read_bank_only_free ' $(BENCH_DIR)/$$run.log || { echo "bench-cover: no cover counts in $$run.log"; exit 1; }; \
+	  grep -q '^COVER read_bank_only_free [0-9]' $(BENCH_DIR)/$$run.log || { echo "bench-cover: no cover counts in $$run.log"; exit 1; }; \
+	done
+	@for run in $(BENCH_RUNS) $(BENCH_MISSES); do \
 	  grep '^COVER ' $(BENCH_DIR)/$$run.log | sed "s/^/$$run /"; \
 	done | awk '{ count[$$1, $$3] = $$4; total[$$3] += $$4; if (!($$3 in seen)) { seen[$$3] = 1; names[++n] = $$3 } \
 	              if (!($$1 in runseen)) { runseen[$$1] = 1; runs[++r] = $$1 } } \
