@@ -742,10 +742,10 @@ after the second ``csr_clk`` edge, for the same reason. From then on the
 checks are as strict as before. In signoff_1 all 24 gate-level items pass.
 
 We ran the check again on the netlists of signoff_1, the final one from its
-preserved database, first with the bench of 7a1dff9 (run tests_gatesim) and
-then with the bench of fe28868 (run tests_gatesim_2)::
+preserved database, with three states of the bench (the last run with ``--out
+build/signoff/tests_gatesim_3``)::
 
-   signoff run signoff/wicklow_icb.toml -j 3 --only gatesim --out build/signoff/tests_gatesim_2 -D final=/var/cache/wicklow/base1/final
+   signoff run signoff/wicklow_icb.toml -j 3 --only gatesim --out build/signoff/tests_gatesim -D final=/var/cache/wicklow/base1/final
 
 .. list-table::
    :header-rows: 1
@@ -763,14 +763,18 @@ then with the bench of fe28868 (run tests_gatesim_2)::
      - fe28868, 13 runs
      - 26 of 26 pass
      - 230 s
+   * - ``tests_gatesim_3``
+     - 811f62a, 13 runs
+     - 26 of 26 pass
+     - 196 s
 
 Each item is one run on one netlist from three random starts and from all
 ones. The synthesized netlist is taken from ``build/flow/synth``, which is
 identical to signoff_1's. Both netlists come from the RTL before the
 restructured release pick (758fdc9), so these runs do not cover that change at
-gate level. At gate level the logs carry the two pin cover points only.
-``make bench BENCH_RESET=2`` (Verilator random start) passed all runs with the
-bench of 7a1dff9 and was not repeated on fe28868.
+gate level. At gate level the logs carry the two pin cover points only, and the word
+layouts of ``limits`` agree on both netlists. ``make bench BENCH_RESET=2``
+(Verilator random start) passes all thirteen runs with the bench of 811f62a.
 
 Coverage
 --------
@@ -825,7 +829,7 @@ be reached from the ports, and no exclusion is configured for them.
 Simulation time
 ---------------
 
-The phases added on this page lengthen the bench by 28%. CI runs the groups
+The phases added on this page lengthen the bench by a third. CI runs the groups
 design, bench, mutants and coverage, which repeat the bench many times.
 
 .. list-table::
@@ -834,30 +838,30 @@ design, bench, mutants and coverage, which repeat the bench many times.
 
    * - Measure (2026-12-26)
      - Bench before
-     - Bench of fe28868
+     - Bench of 811f62a
    * - Runs in design.json
      - 12
      - 13
    * - Cycles of those runs
      - 183,714
-     - 234,701
+     - 243,899
    * - Sign-off's RTL simulation time
      - 2.13 s
-     - 2.43 s
+     - 2.88 s
    * - Sign-off bench check, with its build
      - 86 s
-     - 92 s
+     - 79 s
    * - Design, bench, mutants and coverage (``-j 3``)
      - 4 min 33 s
      - 4 min 13 s
    * - Gate-level check (``-j 3``)
      - not run
-     - 3 min 52 s
+     - 3 min 19 s
    * - ``make bench``, build and runs
      - 28 s
-     - 43 s
+     - 50 s
 
-The sign-off rows come from the runs tests_mutants_base, tests_mutants_3 and
-tests_gatesim_2. The sign-off times are dominated by builds and vary more
-between runs than the bench changed. Of the 51,000 added cycles, the
-``limits`` run's word layouts take 18,000 and ``one_bank`` 4,200.
+The sign-off rows come from the runs tests_mutants_base, tests_mutants_4 and
+tests_gatesim_3. The sign-off times are dominated by builds and vary more
+between runs than the bench changed. Of the 60,000 added cycles, the
+``limits`` run's word layouts take 27,000 and ``one_bank`` 4,200.
