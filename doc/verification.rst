@@ -203,7 +203,9 @@ value into the model, and checks that later traffic agrees with it.
 Directed phases
 ---------------
 
-Four phases aim at cases that random traffic reaches seldom or never.
+Four phases aim at cases that random traffic reaches seldom or never. The
+figures in this section and the next two come from ``make bench`` on the bench
+of 811f62a and the RTL of 758fdc9 (2026-12-26).
 
 Re-key against a marked group (``contain``). Stream 6 is Insecure, and a
 one-flit group opens on it with its failing verdict in the cycle of its
