@@ -1403,11 +1403,12 @@ module wicklow_icb_tb;
     @(posedge csr_clk);
     core_reset(4);
     wait_cycles(300);
+
     // turn by one bank
     if (turn != 0) begin
       reg_write(REG_SLOT_LIMIT + 12'd28, 32'd1);
       item = send_simple(7, 1, 1, TLP_CPLD, 1'b1, 5);
-      drain("turn");
+      drain("turn by one bank");
       reg_write(REG_SLOT_LIMIT + 12'd28, 32'd0);
       wait_cycles(20);
       @(posedge csr_clk);
