@@ -39,7 +39,7 @@ ECO_SIGNOFF_DIR := build/signoff/$(DESIGN_TOP)_eco
 SIGNOFF_FLAGS ?=
 OWN_CHECKS := check-power-sources check-floorplan check-floorplan-chains check-floorplan-chains-bad \
   scan-shift scan-shift-bad four-state four-state-bad check-vt check-vt-bad check-clocks check-clocks-bad \
-  compare-original compare-original-bad eco-rtl-bad eco-tb-bad handoff check-liberty check-liberty-bad
+  compare-original compare-original-bad eco-rtl-bad eco-tb-bad eco-bench handoff check-liberty check-liberty-bad
 signoff: flow-gds flow-pictures
 	@mkdir -p build/signoff
 	-signoff run $(CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR) 2>&1 | tee build/signoff/run.log

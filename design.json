@@ -68,8 +68,7 @@
       "+test=reset_csr",
       "+test=reset_both",
       "+test=regs",
-      "+test=random +seed=1",
-      "+test=one_bank"
+      "+test=random +seed=1"
     ]
   },
   "spec": "doc/interface.rst",

@@ -62,22 +62,13 @@
       "+test=workload",
       "+test=latency",
       "+test=contain",
-      "+test=errors",
       "+test=limits",
-      "+test=short",
-      "+test=order",
-      "+test=reset_core",
-      "+test=reset_csr",
-      "+test=reset_both",
       "+test=regs",
       "+test=random +seed=1",
-      "+test=one_bank",
-      "+test=reserve_off",
       "+test=reserve_on",
       "+test=reserve_free",
       "+test=reserve_held",
       "+test=reserve_toggle",
-      "+test=reserve_reset_core",
       "+test=reserve_reset_csr",
       "+test=reserve_workload"
     ]

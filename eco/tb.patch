@@ -439,7 +439,7 @@ diff -ruN a/tb/icb_scoreboard.sv b/tb/icb_scoreboard.sv
 diff -ruN a/tb/wicklow_icb_tb.sv b/tb/wicklow_icb_tb.sv
 --- a/tb/wicklow_icb_tb.sv
 +++ b/tb/wicklow_icb_tb.sv
-@@ -2280,6 +2280,8 @@
+@@ -2299,6 +2299,8 @@
  
    // ---------------------------------------------------------------------
  
@@ -448,7 +448,7 @@ diff -ruN a/tb/wicklow_icb_tb.sv b/tb/wicklow_icb_tb.sv
    // Design assertions off until the reset pins have passed both pipelines,
    // because the internal resets that disable them start from any value.
    initial begin
-@@ -2311,6 +2313,14 @@
+@@ -2330,6 +2332,14 @@
        "regs": test_regs();
        "random": test_random();
        "one_bank": test_one_bank();
