@@ -190,8 +190,7 @@ Runs
 
 ``one_bank`` runs the one-free-bank phase of ``limits`` alone, from power-up.
 ``limits`` runs the same phase, so ``one_bank`` adds nothing to sign-off's
-runs, and design.json, which lists it as a thirteenth run, fails sign-off's
-design check until it is dropped there (see Results). ``BENCH_MISSES`` in
+twelve runs and is run by ``make bench`` only. ``BENCH_MISSES`` in
 ``tb/bench.mk`` is empty. A run listed there still runs and prints its verdict,
 and ``make bench`` fails if it passes, so that the listing is removed.
 
@@ -586,12 +585,12 @@ while 768 or more slots are in use and within 8 cycles of a flit (Wicklow-ICB
 ports and registers, Release), the scoreboard checks both bounds, and
 ``limits`` and ``one_bank`` pass.
 
-With the bench of 811f62a all thirteen runs of design.json pass on the RTL of
-758fdc9, in ``make bench`` and in sign-off's bench check (run
-tests_mutants_4), with the same figures. Sign-off's design check fails in that
-run on one item, because design.json lists thirteen runs and the check takes
-twelve at most. ``one_bank`` repeats a phase of ``limits``, so dropping it from
-design.json loses no case.
+With the bench of 811f62a all thirteen runs pass on the RTL of 758fdc9, in
+``make bench`` and in sign-off's bench check (run tests_mutants_4), with the
+same figures. Sign-off's design check failed in that run on one item, because
+design.json then listed ``one_bank`` as a thirteenth run and the check takes
+twelve at most. It was dropped from design.json, since it repeats a phase of
+``limits``.
 
 Each new check was run once against a fault planted by hand in a copy of the
 RTL (never committed), to see it fail:
@@ -867,3 +866,58 @@ The sign-off rows come from the runs tests_mutants_base, tests_mutants_4 and
 tests_gatesim_3. The sign-off times are dominated by builds and vary more
 between runs than the bench changed. Of the 60,000 added cycles, the
 ``limits`` run's word layouts take 27,000 and ``one_bank`` 4,200.
+
+Second revision
+---------------
+
+The second revision's bench is the first revision's with ``eco/tb.patch``
+applied to a copy (``make eco-tb``). The patch adds a check of the slot
+reserve at the pins to the scoreboard, which runs in every cycle of every run:
+no ``cr_slot[s]`` pulse may be decided while the bit is set, with certainly
+fewer than 64 slots free and stream s certainly holding more than 256
+("Wicklow-ICB ports and registers", Second revision: slot reserve). It also
+adds eight runs. The reference model has the rule behind an enable that is
+off by default (``model/icb_model.py``, tests in ``model/test_icb_model.py``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Run
+     - What it does
+   * - ``reserve_off``
+     - The bit clear. At 63 free and 257 held, stream 0 still gets 16 credits,
+       under a near-full load (streams 0 and 1 at ``SLOT_LIMIT`` 600, the rest
+       at 64, verdicts 800 to 1,600 cycles late)
+   * - ``reserve_on``
+     - ``CTRL`` written 0xFFFF_FFFF reads 1, a write without byte 0 is ignored,
+       and under the same load no credit is given inside the rule's region
+   * - ``reserve_free``
+     - 64 free and 257 held gives 16 credits, 63 free and 257 held gives none
+   * - ``reserve_held``
+     - 63 free and 256 held gives exactly one credit, 257 held gives none
+   * - ``reserve_toggle``
+     - The bit cleared and set, with pulses exactly from the cycle after the
+       clear's first ``axil_bvalid`` cycle to the set's, then toggled every
+       600 to 1,500 cycles under load
+   * - ``reserve_reset_core``
+     - A core reset keeps the bit, and the rule still acts after it
+   * - ``reserve_reset_csr``
+     - A CSR reset under load clears the bit, and the rule no longer acts
+   * - ``reserve_workload``
+     - The sustained workload with the bit set from the start
+
+``make eco-bench`` runs the thirteen first-revision runs and the eight
+reserve runs on the patched RTL and bench. All 21 passed on the bench of
+b7b1937, with ``FIGURE throughput_pct 100.00`` in both workload runs. With the
+default limits of 128 the reserve can never act in ``reserve_workload``, so
+that figure says only that the bit itself costs nothing. ``make
+eco-bench-bad`` runs the seven reserve runs other than ``reserve_off`` on the
+first revision, where each must fail, and they do. Sign-off's bench of the
+second revision takes twelve of the runs (``eco/design.json``).
+
+Under load the check only forbids: that a credit must come is checked in the
+exact static cases and in the toggle timing, and within a few slots of the
+boundary the 8-flit egress slack leaves it blind. The reserve runs are built
+without the internal cover points.
+
