@@ -201,8 +201,18 @@ set occupancy_mid [add_cell AND3x1_ASAP7_75t_L eco_occupancy_mid \
 set occupancy_high [add_cell OR4x1_ASAP7_75t_L eco_occupancy_high \
   [list A [lindex $occupancy_n 6] B [lindex $occupancy_n 7] C [lindex $occupancy_n 8] D [lindex $occupancy_n 9]]]
 set occupancy_ok [add_cell AO21x1_ASAP7_75t_L eco_occupancy_ok [list A1 $occupancy_low A2 $occupancy_mid B $occupancy_high]]
-set reserve_idle [add_cell AO21x2_ASAP7_75t_L eco_reserve_idle [list A1 [lindex $occupancy_n 10] A2 $occupancy_ok B $reserve_n]]
-set occupancy_place [place_near [lrange $new_cells end-4 end] [lmap bit {0 1 2 3 4 5 6 7 8 9 10} {register occupancy\[$bit\]}]]
+
+# At the fast corner the CSR flops are clocked about 130 ps ahead of the
+# allocator's, and the reserve bit reached the counters 16 ps too early for
+# hold on the first try (eco_rev_1). Four buffers, about 40 ps there, go
+# between the register and the credit logic, which has hundreds of ps of
+# setup to spare on that path.
+set reserve_delayed $reserve_n
+for {set step 1} {$step <= 4} {incr step} {
+  set reserve_delayed [add_cell BUFx2_ASAP7_75t_L eco_reserve_delay_$step [list A $reserve_delayed]]
+}
+set reserve_idle [add_cell AO21x2_ASAP7_75t_L eco_reserve_idle [list A1 [lindex $occupancy_n 10] A2 $occupancy_ok B $reserve_delayed]]
+set occupancy_place [place_near [lrange $new_cells end-8 end] [lmap bit {0 1 2 3 4 5 6 7 8 9 10} {register occupancy\[$bit\]}]]
 
 # grant of each stream
 # The grant net is the one net that lies within two gates of both the stream's
