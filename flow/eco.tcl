@@ -102,7 +102,32 @@ foreach net [$block getNets] {
 }
 puts "eco: $mode, $touched nets to route again"
 global_route -end_incremental -guide_file $out/$mode.guide
-detailed_route -output_drc $out/$mode.drc.rpt -droute_end_iter $::env(DROUTE_END_ITER) -verbose 1
+
+# every signal net on the guides
+# The router can stop with DRT-1231 on a pin of an untouched net beside the
+# new cells (closure_1, shift round, after 7,485 hold buffers). When a round
+# changes many nets, every signal wire other than the clock tree's goes, and
+# the router works from the guides of the global route.
+proc drop_signal_wires {block} {
+  set dropped 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND CLOCK}} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr dropped
+    }
+  }
+  return $dropped
+}
+if {$touched > $::env(ECO_REROUTE_ALL_NETS)} {
+  puts "eco: $mode, [drop_signal_wires $block] signal nets routed again from the guides"
+}
+
+if {[catch {detailed_route -output_drc $out/$mode.drc.rpt -droute_end_iter $::env(DROUTE_END_ITER) -verbose 1} message]} {
+  puts "eco: $mode, detailed route stopped ($message), [drop_signal_wires $block] signal nets routed again from the guides"
+  detailed_route -output_drc $out/$mode.drc.rpt -droute_end_iter $::env(DROUTE_END_ITER) -verbose 1
+}
 
 set handle [open $out/$mode.drc.rpt]
 puts "eco: $mode, [regexp -all {violation type} [read $handle]] violations left"

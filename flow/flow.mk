@@ -133,6 +133,7 @@ export DROUTE_END_ITER := 64
 export GROUTE_HOLD_REPAIR := 0
 export ECO_DIR := $(FLOW_BUILD)/eco
 export ECO_HOLD_MARGIN_PS := 15
+export ECO_REROUTE_ALL_NETS := 2000
 
 # fill and final views
 export FINAL_DIR := $(FLOW_BUILD)/final
@@ -302,7 +303,7 @@ flow-droute: flow-groute
 eco_round = EXTRACT_INPUT=$(2) EXTRACT_SPEF=$(ECO_DIR)/$(1).spef $(OPENROAD) $(FLOW_DIR)/extract.tcl && \
   ECO_MODE=$(1) ECO_INPUT=$(2) ECO_SPEF=$(ECO_DIR)/$(1).spef ECO_OUTPUT=$(3) $(OPENROAD) $(FLOW_DIR)/eco.tcl
 flow-eco: flow-droute
-	$(call stage,eco,$(DROUTE_DIR)/$(DESIGN_TOP).odb $(FLOW_DIR)/common.tcl $(FLOW_DIR)/extract.tcl $(FLOW_DIR)/eco.tcl $(SDC_FUNC) $(SDC_SHIFT),$(ROUTE_SETTINGS) TIELO_CELL TIEHI_CELL ECO_HOLD_MARGIN_PS,\
+	$(call stage,eco,$(DROUTE_DIR)/$(DESIGN_TOP).odb $(FLOW_DIR)/common.tcl $(FLOW_DIR)/extract.tcl $(FLOW_DIR)/eco.tcl $(SDC_FUNC) $(SDC_SHIFT),$(ROUTE_SETTINGS) TIELO_CELL TIEHI_CELL ECO_HOLD_MARGIN_PS ECO_REROUTE_ALL_NETS,\
 	  $(call eco_round,shift,$(DROUTE_DIR)/$(DESIGN_TOP).odb,$(ECO_DIR)/shift.odb) && \
 	  $(call eco_round,func,$(ECO_DIR)/shift.odb,$(ECO_DIR)/$(DESIGN_TOP).odb))
 
