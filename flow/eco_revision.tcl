@@ -114,7 +114,7 @@ proc add_cell {master name inputs} {
     [$cell findITerm $pin] connect $net
   }
   set output [odb::dbNet_create $block ${name}_out]
-  [$cell findITerm [expr {[string match SDFH* $master] ? "QN" : "Y"}]] connect $output
+  [$cell findITerm Y] connect $output
   lappend new_cells $cell
   return $output
 }
