@@ -42,18 +42,37 @@ foreach net [$block getNets] {
   dict set pin_counts [$net getName] [llength [$net getITerms]]
 }
 
+# repair on extracted parasitics
+# New and changed nets are timed on wire load models (EST-0027) until they
+# are routed, which sign-off's run then measures.
+global_route -start_incremental
+
 # Each constant input gets a tie cell of its own beside it, in place of one
 # tie net that runs across the die with 4 ns of slew (sign-off's electrical
-# check on droute_2).
+# check on droute_2). The ties come after the incremental route has started,
+# since a net made before it gets no guide and is never routed (release_1,
+# one open tie net).
 if {$mode eq "shift"} {
   repair_tie_fanout -separation 1 [lindex $::env(TIELO_CELL) 0]/[lindex $::env(TIELO_CELL) 1]
   repair_tie_fanout -separation 1 [lindex $::env(TIEHI_CELL) 0]/[lindex $::env(TIEHI_CELL) 1]
 }
 
-# repair on extracted parasitics
-# New and changed nets are timed on wire load models (EST-0027) until they
-# are routed, which sign-off's run then measures.
-global_route -start_incremental
+# A net with pins and no wire is touched, so that the route gives it a guide.
+proc unrouted_nets {block} {
+  set nets {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [llength [$net getITerms]] < 2} continue
+    if {[$net getWire] eq "NULL"} {
+      lappend nets $net
+    }
+  }
+  return $nets
+}
+foreach net [unrouted_nets $block] {
+  set iterm [lindex [$net getITerms] end]
+  $iterm disconnect
+  $iterm connect $net
+}
 if {$mode eq "func"} {
   unset_case_analysis [get_ports {test_mode scan_en}]
   repair_design
@@ -127,6 +146,11 @@ if {$touched > $::env(ECO_REROUTE_ALL_NETS)} {
 if {[catch {detailed_route -output_drc $out/$mode.drc.rpt -droute_end_iter $::env(DROUTE_END_ITER) -verbose 1} message]} {
   puts "eco: $mode, detailed route stopped ($message), [drop_signal_wires $block] signal nets routed again from the guides"
   detailed_route -output_drc $out/$mode.drc.rpt -droute_end_iter $::env(DROUTE_END_ITER) -verbose 1
+}
+
+set open [unrouted_nets $block]
+if {[llength $open]} {
+  error "eco: $mode, [llength $open] nets with pins have no wire, [[lindex $open 0] getName] first"
 }
 
 set handle [open $out/$mode.drc.rpt]
