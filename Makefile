@@ -40,13 +40,21 @@ SIGNOFF_FLAGS ?=
 OWN_CHECKS := check-power-sources check-floorplan check-floorplan-chains check-floorplan-chains-bad \
   scan-shift scan-shift-bad four-state four-state-bad check-vt check-vt-bad check-clocks check-clocks-bad \
   compare-original compare-original-bad eco-rtl-bad eco-tb-bad eco-bench handoff check-liberty check-liberty-bad
+# The base's sign-off run and the late-change revision (its ECO, then its own
+# sign-off run) go side by side; the project's checks follow, since
+# check-clocks reads the base run's extracted parasitics.
 signoff: flow-gds flow-pictures
 	@mkdir -p build/signoff
-	-signoff run $(CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR) 2>&1 | tee build/signoff/run.log
-	-$(MAKE) --no-print-directory signoff-eco
+	-$(MAKE) --no-print-directory -j2 signoff-base signoff-eco
 	@$(MAKE) --no-print-directory signoff-checks
 	@tail -1 build/signoff/run.log | grep -q '^SIGNOFF PASS' || { echo "signoff: the base revision did not pass"; exit 1; }
 	@tail -1 build/signoff/run_eco.log | grep -q '^SIGNOFF PASS' || { echo "signoff: the late-change revision did not pass"; exit 1; }
+
+# the base revision's sign-off run alone
+.PHONY: signoff-base
+signoff-base:
+	@mkdir -p build/signoff
+	-signoff run $(CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR) 2>&1 | tee build/signoff/run.log
 
 # the late-change revision alone, on the base's routed database
 .PHONY: signoff-eco
@@ -54,7 +62,7 @@ signoff-eco:
 	@mkdir -p build/signoff
 	@echo "signoff-eco: the revision was not built" > build/signoff/run_eco.log
 	$(MAKE) --no-print-directory flow-eco-revision eco-tb
-	-signoff run $(ECO_CONFIG) -j $(SIGNOFF_CORES) --out $(ECO_SIGNOFF_DIR) 2>&1 | tee build/signoff/run_eco.log
+	-signoff run $(ECO_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(ECO_SIGNOFF_DIR) 2>&1 | tee build/signoff/run_eco.log
 
 signoff-checks:
 	@failed=""; for check in $(OWN_CHECKS); do \

@@ -4,6 +4,9 @@ source $::env(FLOW_DIR)/common.tcl
 read_db $::env(ECO_INPUT)
 set ::clock_tree_built 1
 set mode $::env(ECO_MODE)
+# a round's name for its reports: the mode, or the mode and its number
+set round [expr {[info exists ::env(ECO_NAME)] ? $::env(ECO_NAME) : $mode}]
+set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN_PS)] ? $::env(ECO_SETUP_MARGIN_PS) : $::env(SETUP_MARGIN_PS)}]
 set block [ord::get_db_block]
 set out $::env(ECO_DIR)
 
@@ -77,7 +80,7 @@ if {$mode eq "func"} {
   unset_case_analysis [get_ports {test_mode scan_en}]
   repair_design
   set_case_analysis 0 [get_ports {test_mode scan_en}]
-  repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -repair_tns 100
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 } else {
   repair_design
 }
@@ -119,8 +122,8 @@ foreach net [$block getNets] {
     incr touched
   }
 }
-puts "eco: $mode, $touched nets to route again"
-global_route -end_incremental -guide_file $out/$mode.guide
+puts "eco: $round, $touched nets to route again"
+global_route -end_incremental -guide_file $out/$round.guide
 
 # every signal net on the guides
 # The router can stop with DRT-1231 on a pin of an untouched net beside the
@@ -140,23 +143,23 @@ proc drop_signal_wires {block} {
   return $dropped
 }
 if {$touched > $::env(ECO_REROUTE_ALL_NETS)} {
-  puts "eco: $mode, [drop_signal_wires $block] signal nets routed again from the guides"
+  puts "eco: $round, [drop_signal_wires $block] signal nets routed again from the guides"
 }
 
-if {[catch {detailed_route -output_drc $out/$mode.drc.rpt -droute_end_iter $::env(DROUTE_END_ITER) -verbose 1} message]} {
-  puts "eco: $mode, detailed route stopped ($message), [drop_signal_wires $block] signal nets routed again from the guides"
-  detailed_route -output_drc $out/$mode.drc.rpt -droute_end_iter $::env(DROUTE_END_ITER) -verbose 1
+if {[catch {detailed_route -output_drc $out/$round.drc.rpt -droute_end_iter $::env(DROUTE_END_ITER) -verbose 1} message]} {
+  puts "eco: $round, detailed route stopped ($message), [drop_signal_wires $block] signal nets routed again from the guides"
+  detailed_route -output_drc $out/$round.drc.rpt -droute_end_iter $::env(DROUTE_END_ITER) -verbose 1
 }
 
 set open [unrouted_nets $block]
 if {[llength $open]} {
-  error "eco: $mode, [llength $open] nets with pins have no wire, [[lindex $open 0] getName] first"
+  error "eco: $round, [llength $open] nets with pins have no wire, [[lindex $open 0] getName] first"
 }
 
-set handle [open $out/$mode.drc.rpt]
-puts "eco: $mode, [regexp -all {violation type} [read $handle]] violations left"
+set handle [open $out/$round.drc.rpt]
+puts "eco: $round, [regexp -all {violation type} [read $handle]] violations left"
 close $handle
-set report [open $out/$mode.timing.rpt w]
-puts $report "$mode mode on extracted parasitics before repair\n[string trim $before]"
+set report [open $out/$round.timing.rpt w]
+puts $report "$round: $mode mode on extracted parasitics before repair\n[string trim $before]"
 close $report
 write_db $::env(ECO_OUTPUT)
