@@ -1,2 +1,4 @@
 run,commit,stage,wns_ss_ns,tns_ss_ns,hold_func_ss_ns,hold_func_tt_ns,hold_func_ff_ns,hold_shift_ss_ns,hold_shift_tt_ns,hold_shift_ff_ns,clk_skew_ss_ps,port_window_ss_ps,hold_buffers,cells,power_mw,drop_vdd_pct,drop_vss_pct,slew_items_ss,release_loop_ps,notes
 signoff_1,0b412b5,sign-off,-0.174,-27.49,-0.043,-0.046,-0.049,-0.505,-0.386,-0.317,253.2,120.4,11746,65145,147.6,7.53,4.96,161,-78.8,"base for the closure work; skew from check-clocks on sign-off's SS parasitics; release loop timed on the same parasitics (runs/calibration.rst); cells are sign-off's placed_cells"
+closure_1,790fa3f,global route,-0.1203,-16.8,-0.0846,,,,,,,,6610,,,,,,-59.2,"old RTL (1bd6a24) with cloned gates, balanced leaves, calibrated wire figures and the new grid; hold is the global-route estimate (both corners loaded); the shift round later read -73.7 ps shift hold and stopped in detailed route (DRT-1231); no sign-off"
+release_1,951c42b,sign-off,-0.0812,,,,-0.0024,,,-0.0025,,,10318,,,,,32,,"clean clone; hold buffers 6,289 at the tree and 3,707 plus 322 after routing; SS and TT hold passed in both modes (blank figures were not read before the machine stopped, as were drop, clocks and power); one open tie net failed lvs and parasitics; release loop -9.3 ps at global route"

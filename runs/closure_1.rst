@@ -59,3 +59,15 @@ over its flops. At global route the worst were the bank 3 payload SRAMs'
 ``ce_in``, launched from the bank 0 next-pointer SRAM clocked at 507.9 ps and
 caught at a payload SRAM clocked at 420.0 ps: the SRAM leaves above the
 target were left late. The next run therefore balances to the latest leaf.
+
+Detailed route and the post-route round
+---------------------------------------
+
+Detailed route ended with no violation. The shift round of the post-route
+stage read -73.7 ps of shift-mode hold on extracted parasitics before its
+repair (signoff_1: -505 ps, so the test clock of the CSR flops now matches
+the core's), and added 7,485 hold buffers. Its detailed route then stopped
+with DRT-1231 on a pin of a net it had not touched. The stage was changed to
+route every signal net again from the guides when a round changes over 2,000
+nets or the router stops so (e63ed51); the run went no further, and its
+sign-off was not made.

@@ -29,3 +29,5 @@ droute_2,6b8e84c,2026-12-26,detailed route,,,,,0,,,"0 violations after 22 min at
 eco_1,642dd25+wt,2026-12-26,ECO,,,,,0,,,"95 tie cells for the constant net with 4 ns slew, repair_design in the shift mode (5 buffers on scan_en), 217 nets routed again; timing repair on the routed database failed three ways (RSZ-0074, EST-0104, signal 8)"
 signoff_1,0b412b5,2026-12-26,sign-off,-0.1741,-27.49,-0.505,,0,8244.1,,"whole run, both modes, three corners: SIGNOFF FAIL, 24 passed; ir (VDD 7.53%, VSS 4.96%), slack, clocks (port window 120 ps at SS), electrical (161 slew pins) fail; gate-level, DRC, LVS, routing pass; 147.6 mW"
 eco_rev_1,27afb9e,2026-12-26,ECO (second revision),-0.1741,-27.47,-0.505,,0,8250.5,,"slot reserve on the base1 routed database before fill: 61 cells added (57 for the change, 4 hold buffers), 0 resized or moved, 204 nets rerouted, 0 router violations; equiv and frozen pass against the patched synthesis of the signoff_1 RTL; release loop -79.0 ps (-78.8 before), grant to cr_slot +391.8 ps (+406.1); DRC deck not finished"
+closure_1,790fa3f,2026-12-26,global route,-0.1203,-16.8,-0.0846,0,,,,"cloned gates, balanced leaves, calibrated estimate, new grid, on the frozen RTL; detailed route 0 violations; the post-route shift round stopped on DRT-1231 (runs/closure_1.rst)"
+release_1,951c42b,2026-12-26,sign-off,-0.0812,,-0.0025,0,,,,"clean clone, restructured RTL; SIGNOFF FAIL on slack (setup -81.2 ps, fast-corner hold -2.4 and -2.5 ps), 32 slew pins and one open tie net; the machine stopped before the rest was read (runs/release_1.rst)"
