@@ -52,13 +52,11 @@ global_route -start_incremental
 
 # Each constant input gets a tie cell of its own beside it, in place of one
 # tie net that runs across the die with 4 ns of slew (sign-off's electrical
-# check on droute_2). The ties come after the incremental route has started,
+# check on droute_2), in the first round that runs. The ties come after the incremental route has started,
 # since a net made before it gets no guide and is never routed (release_1,
 # one open tie net).
-if {$mode eq "shift"} {
-  repair_tie_fanout -separation 1 [lindex $::env(TIELO_CELL) 0]/[lindex $::env(TIELO_CELL) 1]
-  repair_tie_fanout -separation 1 [lindex $::env(TIEHI_CELL) 0]/[lindex $::env(TIEHI_CELL) 1]
-}
+repair_tie_fanout -separation 1 [lindex $::env(TIELO_CELL) 0]/[lindex $::env(TIELO_CELL) 1]
+repair_tie_fanout -separation 1 [lindex $::env(TIEHI_CELL) 0]/[lindex $::env(TIEHI_CELL) 1]
 
 # A net with pins and no wire is touched, so that the route gives it a guide.
 proc unrouted_nets {block} {
