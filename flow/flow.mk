@@ -298,23 +298,32 @@ flow-groute: flow-cts
 flow-droute: flow-groute
 	$(call stage,droute,$(GROUTE_DIR)/$(DESIGN_TOP).odb $(FLOW_DIR)/common.tcl $(FLOW_DIR)/detail_route.tcl,$(ROUTE_SETTINGS),$(OPENROAD) $(FLOW_DIR)/detail_route.tcl)
 
-# last timing fixes on the routed database: two functional rounds, then the
+# last timing fixes on the routed database: the functional round, then the
 # shift mode, each on parasitics extracted from the database it starts from.
-# On release_1 one functional round left -81.2 ps at sign-off where its own
-# estimate read -23.8 ps, since the nets it changes are timed on wire load
-# models until routed; the second round starts from the routed and extracted
-# result, with a wider setup margin. The shift round comes last because the
-# functional round after it moved shift-mode hold by 17.5 ps (release_1),
-# and a wider shift margin instead took 13,058 hold buffers for 25 ps
-# (release_2's first try).
-export ECO2_SETUP_MARGIN_PS := 40
-eco_round = EXTRACT_INPUT=$(3) EXTRACT_SPEF=$(ECO_DIR)/$(1).spef $(OPENROAD) $(FLOW_DIR)/extract.tcl && \
-  $(5) ECO_NAME=$(1) ECO_MODE=$(2) ECO_INPUT=$(3) ECO_SPEF=$(ECO_DIR)/$(1).spef ECO_OUTPUT=$(4) $(OPENROAD) $(FLOW_DIR)/eco.tcl
+# The shift round comes last because a functional round after it moved
+# shift-mode hold by 17.5 ps (release_1), and a wider shift margin instead
+# took 13,058 hold buffers for 25 ps (release_2's first start). A second
+# functional round was tried and dropped (release_2): its estimate is as
+# kind as the first's for the nets it changes, and its route stopped on
+# DRT-1231 and then held 111 violations from every net's guides.
+# Each round has a stamp of its own over its input and settings, so that a
+# stopped stage starts again at the round that did not finish.
+ECO_ROUND_SETTINGS := $(ROUTE_SETTINGS) TIELO_CELL TIEHI_CELL ECO_HOLD_MARGIN_PS ECO_REROUTE_ALL_NETS
+eco_round_hash = { sha256sum $(3) $(FLOW_DIR)/common.tcl $(FLOW_DIR)/extract.tcl $(FLOW_DIR)/eco.tcl $(SDC_FUNC) $(SDC_SHIFT); \
+  printf '%s\n' 'round=$(1) mode=$(2)' $(foreach v,$(ECO_ROUND_SETTINGS),'$(v)=$($(v))'); } | sha256sum | cut -c1-64
+eco_round = round_hash=$$($(call eco_round_hash,$(1),$(2),$(3))); \
+  if [ -s $(4) ] && [ "$$(cat $(4).stamp 2>/dev/null)" = "$$round_hash" ]; then \
+    echo "eco: $(1), up to date"; \
+  else \
+    rm -f $(4).stamp && \
+    EXTRACT_INPUT=$(3) EXTRACT_SPEF=$(ECO_DIR)/$(1).spef $(OPENROAD) $(FLOW_DIR)/extract.tcl && \
+    ECO_NAME=$(1) ECO_MODE=$(2) ECO_INPUT=$(3) ECO_SPEF=$(ECO_DIR)/$(1).spef ECO_OUTPUT=$(4) $(OPENROAD) $(FLOW_DIR)/eco.tcl && \
+    echo $$round_hash > $(4).stamp; \
+  fi
 flow-eco: flow-droute
-	$(call stage,eco,$(DROUTE_DIR)/$(DESIGN_TOP).odb $(FLOW_DIR)/common.tcl $(FLOW_DIR)/extract.tcl $(FLOW_DIR)/eco.tcl $(SDC_FUNC) $(SDC_SHIFT),$(ROUTE_SETTINGS) TIELO_CELL TIEHI_CELL ECO_HOLD_MARGIN_PS ECO2_SETUP_MARGIN_PS ECO_REROUTE_ALL_NETS,\
-	  $(call eco_round,func,func,$(DROUTE_DIR)/$(DESIGN_TOP).odb,$(ECO_DIR)/func.odb,) && \
-	  $(call eco_round,func2,func,$(ECO_DIR)/func.odb,$(ECO_DIR)/func2.odb,ECO_SETUP_MARGIN_PS=$(ECO2_SETUP_MARGIN_PS)) && \
-	  $(call eco_round,shift,shift,$(ECO_DIR)/func2.odb,$(ECO_DIR)/$(DESIGN_TOP).odb,))
+	$(call stage,eco,$(DROUTE_DIR)/$(DESIGN_TOP).odb $(FLOW_DIR)/common.tcl $(FLOW_DIR)/extract.tcl $(FLOW_DIR)/eco.tcl $(SDC_FUNC) $(SDC_SHIFT),$(ECO_ROUND_SETTINGS),\
+	  $(call eco_round,func,func,$(DROUTE_DIR)/$(DESIGN_TOP).odb,$(ECO_DIR)/func.odb) && \
+	  $(call eco_round,shift,shift,$(ECO_DIR)/func.odb,$(ECO_DIR)/$(DESIGN_TOP).odb))
 
 # The GDS is streamed from the final folder, because the generated .lyt names
 # its LEF files relative to the DEF and KLayout drops vias it cannot find.
