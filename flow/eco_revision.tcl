@@ -67,6 +67,32 @@ proc is_buffer {inst} {
   return [regexp {^(BUF|HB)} [[$inst getMaster] getName]]
 }
 
+# gates that read a net, through any buffers, sorted by name
+proc load_gates {net} {
+  set gates {}
+  set front [list $net]
+  while {[llength $front]} {
+    set next {}
+    foreach net $front {
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {[is_buffer $inst]} {
+          lappend next [[$inst findITerm Y] getNet]
+        } else {
+          lappend gates [$inst getName]
+        }
+      }
+    }
+    set front $next
+  }
+  return [lsort -unique $gates]
+}
+
+proc compare_names {a b} {
+  return [string compare [$a getName] [$b getName]]
+}
+
 # the net ahead of any buffers
 proc source_net {net} {
   while 1 {
@@ -215,10 +241,10 @@ set reserve_idle [add_cell AO21x2_ASAP7_75t_L eco_reserve_idle [list A1 [lindex 
 set occupancy_place [place_near [lrange $new_cells end-8 end] [lmap bit {0 1 2 3 4 5 6 7 8 9 10} {register occupancy\[$bit\]}]]
 
 # grant of each stream
-# The grant net is the one net that lies within two gates of both the stream's
-# cr_slot register D input and its count gate enable, and ahead of no other
-# stream's cr_slot register. It feeds the credit register, the count gate and
-# both counters, and all of them move to the new grant.
+# The grant net is the nearest net that lies within two gates of both the
+# stream's cr_slot register D input and its count gate enable, and ahead of no
+# other stream's cr_slot register. It feeds the credit register, the count
+# gate and both counters, and all of them move to the new grant.
 proc credit_register {stream} {
   set net [[[ord::get_db_block] findBTerm "cr_slot\[$stream\]"] getNet]
   while 1 {
@@ -263,10 +289,27 @@ for {set stream 0} {$stream < 8} {incr stream} {
     }
   }
   set candidates [lsort -integer -index 0 $candidates]
-  if {![llength $candidates] || ([llength $candidates] > 1 && [lindex $candidates 0 0] == [lindex $candidates 1 0])} {
-    error "eco: stream $stream has [llength $candidates] grant candidates"
+  if {![llength $candidates]} {
+    error "eco: stream $stream has no grant candidate"
   }
-  set grant [lindex $candidates 0 1]
+  set nearest {}
+  foreach candidate $candidates {
+    if {[lindex $candidate 0] == [lindex $candidates 0 0]} {
+      lappend nearest [lindex $candidate 1]
+    }
+  }
+  set nearest [lsort -command compare_names $nearest]
+
+  # Synthesis can leave the grant as two nets that only ever meet in one
+  # product (the limit compare and the margin terms). Gating either factor
+  # then gates the grant in every gate that reads it.
+  set loads [load_gates [lindex $nearest 0]]
+  foreach net [lrange $nearest 1 end] {
+    if {[load_gates $net] ne $loads} {
+      error "eco: stream $stream has [llength $nearest] grant candidates that feed different gates"
+    }
+  }
+  set grant [lindex $nearest 0]
   puts "eco: stream $stream grant [$grant getName], driven by [[[driver $grant] getInst] getName]"
   dict set grants $stream $grant
 }
