@@ -242,9 +242,10 @@ set occupancy_place [place_near [lrange $new_cells end-8 end] [lmap bit {0 1 2 3
 
 # grant of each stream
 # The grant net is the nearest net that lies within two gates of both the
-# stream's cr_slot register D input and its count gate enable, and ahead of no
-# other stream's cr_slot register. It feeds the credit register, the count
-# gate and both counters, and all of them move to the new grant.
+# stream's cr_slot register D input and its count gate enable, is driven by
+# no register and lies ahead of no other stream's cr_slot register. It feeds
+# the credit register, the count gate and both counters, and all of them move
+# to the new grant.
 proc credit_register {stream} {
   set net [[[ord::get_db_block] findBTerm "cr_slot\[$stream\]"] getNet]
   while 1 {
@@ -283,6 +284,10 @@ for {set stream 0} {$stream < 8} {incr stream} {
       if {$other != $stream && [dict exists [dict get $credit_cones $other] $net]} {
         set shared 1
       }
+    }
+    set source [driver $net]
+    if {$source ne "" && [[$source getInst] findITerm SI] ne "NULL"} {
+      set shared 1
     }
     if {!$shared} {
       lappend candidates [list $depth $net]
