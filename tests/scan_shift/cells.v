@@ -12,6 +12,18 @@ module ICGx1_ASAP7_75t_L (GCLK, ENA, SE, CLK);
   assign GCLK = CLK & enable;
 endmodule
 
+// the larger gate that the tree stage places beside its flops
+module ICGx3_ASAP7_75t_L (GCLK, ENA, SE, CLK);
+  output GCLK;
+  input ENA, SE, CLK;
+  reg enable;
+
+  always @(*)
+    if (!CLK) enable = ENA | SE;
+
+  assign GCLK = CLK & enable;
+endmodule
+
 // physical only
 module TAPCELL_ASAP7_75t_L ();
 endmodule
