@@ -176,6 +176,98 @@ pass yet say so.
      - ``+test=limits`` (stream 0 alone after a burst on every stream, 81.4%
        against 4.8% with the old cap), ``model/test_icb_model.py``
 
+Closure after signoff_1
+-----------------------
+
+Run signoff_1 missed setup, hold, the port window, slew and the static drop.
+Read together, the misses came from a few causes, and each class below was
+worked at its cause. The runs are recorded in ``runs/`` and tabled in
+``runs/closure.csv``. "Open" means that the class still misses in the last
+run, with its best figure in ``signoff/pending``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 34 22 12
+
+   * - ID
+     - Failing case (signoff_1)
+     - Fix
+     - Covered by
+     - Result
+   * - C1
+     - ``clk`` skew 253 ps at SS over register and SRAM clock pins, port
+       window 120 ps, clock-gate enables losing the gated branch's 238 ps,
+       11,746 hold buffers.
+     - Gates cloned beside their flops (at most 16 flops within 30 um a
+       copy), the tree builder given only ``clk`` and the CSR clock, leaves
+       balanced one by one to the latest with ``BUFx12f``, SRAM clock buffers
+       at the macro pins (the plan, Clocks and scan). A trunk with taps was
+       not built.
+     - closure_1, release_1, release_2 (tree stage, sign-off clocks,
+       ``make check-clocks``)
+     - Closed but for 1.2 ps: port window 29.5 ps at SS, ``clk`` skew 83.9 ps at SS, 6,289 hold buffers at the tree stage; the ``csr_clk`` mean is 51.2 ps before ``clk``'s at FF against 50 ps (release_2)
+   * - C2
+     - Shift-mode hold -505 ps at SS on 381 scan inputs of CSR flops.
+     - The mux's ``clk`` input is joined to the tree net whose arrival plus
+       the CSR subtree's latency matches the core's mean, and ``csr_clk`` is
+       delayed ahead of the mux to the same mean. No lockup latch was needed.
+     - closure_1 (shift round: -73.7 ps before repair), release_1, release_2
+       (sign-off hold in the shift mode), ``make scan-shift``
+     - Closed: shift-mode hold met at every corner (+11.7 ps at worst), ``make scan-shift`` passes (release_2)
+   * - C3
+     - The tree stage read -23 ps and global route -285 ps on one database.
+     - Wire figures calibrated against sign-off's extraction on 60 endpoints
+       and every clock pin: the mean gap fell from 74.8 to 24.2 ps, and the
+       clock's to -13.0 ps. The long nets were not given layers by rule.
+     - runs/calibration.rst
+     - Closed for the mean gap (24.2 ps against 30 ps). The post-route
+       round's own estimate stays kinder than sign-off for the nets it
+       changes (57 ps in release_1).
+   * - C4
+     - Release loop +17.7 ps placed, -85.1 ps at global route.
+     - The loop's RTL cycle restructured (the slot pick), checked cycle for
+       cycle by ``make compare-original``.
+     - restructure_2, release_1, release_2
+     - Open: -57.4 ps at sign-off, the worst path (release_2; -38.6 ps placed, -43.9 ps at global route)
+   * - C5
+     - Setup -174 ps at SS on 851 endpoints, ``cr_slot[0]`` output setup
+       -83 ps.
+     - C1, C3 and C4, then two functional rounds after routing, the second
+       from the routed and extracted result with a 40 ps margin.
+     - release_1, release_2 (sign-off slack)
+     - Open: -57.4 ps on 120 endpoints; output setup met (release_2)
+   * - C6
+     - Hold -49 ps at FF on 1,154 endpoints and -12 ps on ``scan_out[1]``.
+       Repair after routing failed three ways (eco_1).
+     - A post-route stage (flow/eco.tcl): extraction, incremental global
+       route, repair of design, setup and hold, incremental detailed route,
+       one mode a session, with tie cells made after the incremental route
+       starts.
+     - release_1, release_2 (sign-off hold in both modes)
+     - Hold closed in both modes (release_2). The round's estimate after repair (-7.0 ps) was 51 ps kinder than its routed result (-58.1 ps), against the 50 ps asked.
+   * - C7
+     - 161 slew pins at SS, worst 869 ps on ``test_mode``.
+     - ``test_mode`` and ``scan_en`` released from case analysis for
+       ``repair_design``, tie cells one per constant input, and
+       ``repair_design`` in every post-route round.
+     - release_1, release_2 (sign-off electrical)
+     - Open: 13 slew pins at SS, 8 at TT (release_2)
+   * - C8
+     - Static drop 7.53% on VDD and 4.96% on VSS at 147.6 mW.
+     - Grid derived again from the measured power (the plan, Power grid):
+       rails reach the macro-edge halos, denser M8 and M9 mesh, four feed
+       points a bump.
+     - grid_2 (2.38% and 2.61% on signoff_1's power), release_2 (sign-off
+       ir)
+     - Closed: VDD 1.87%, VSS 2.01% at 153.0 mW (release_2, estimate)
+   * - C9
+     - Five mutants survive, rare internal cases uncounted.
+     - Three survivors caught by new runs, the other two argued unreachable
+       (Wicklow-ICB verification, Mutants). Cover points counted by
+       ``make bench``. Gate-level runs with the current bench in sign-off.
+     - ``tests_mutants_4``, ``make bench``, release_2 (sign-off gatesim)
+     - Mutants 29 of 30 and 19 of 20, the two survivors listed with their reading; gate level 24 of 24 items on the current bench (release_2)
+
 Late change
 -----------
 

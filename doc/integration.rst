@@ -5,7 +5,7 @@ Wicklow-ICB is one hardened block, ``wicklow_icb``, placed once per x8 root
 port between the IDE decrypt engine on its west edge and the root complex
 fabric on its east edge. Its long north and south edges abut the sibling ports
 and carry no pins. There are two revisions of it. The first, ``wicklow_icb``,
-is the block as signed off so far. The second, ``wicklow_icb_eco``, adds the
+is the base block. The second, ``wicklow_icb_eco``, adds the
 slot reserve behind bit 0 of ``CTRL`` as an ECO on the first revision's routed
 database, so both have the same outline, pins, clocks and supplies. The views
 name the cell after the routed database's block, ``wicklow_icb``, so the two
@@ -18,8 +18,9 @@ gives what the SoC must provide at the boundary and the views it gets.
 Sign-off figures
 ----------------
 
-Figures on this page come from the sign-off run signoff_1 on the first
-revision unless a table names another run. Sign-off judges power, the static
+Figures on this page come from release 1.0, the sign-off run release_2 on
+the first revision, unless a table names another run. Neither revision is
+signed off: setup misses by 57.4 ps at SS (see the README for what is open). Sign-off judges power, the static
 drop and every path through an SRAM on the typical-only SRAM models, so those
 figures are estimates at every corner. They are marked so below.
 
@@ -29,29 +30,28 @@ figures are estimates at every corner. They are marked so below.
 
    * - Figure
      - signoff_1 (``wicklow_icb``)
-     - Release run (both revisions)
+     - release_2 (``wicklow_icb``)
    * - Die
      - 402.678 x 105.84 um
-     - not yet run
+     - 402.678 x 105.84 um
    * - Placed cells, SRAM macros
      - 65,145, 22
-     - not yet run
+     - 66,890, 22
    * - Worst setup slack, function, SS
      - -174 ps (through an SRAM, estimate)
-     - not yet run
-   * - Worst hold slack, function, FF
-     - -48.5 ps
-     - not yet run
+     - -57.4 ps (SRAM to SRAM, estimate)
+   * - Worst hold slack, both modes, every corner
+     - -505 ps (shift, SS)
+     - +11.7 ps (shift, FF)
    * - Power, typical workload (estimate)
      - 147.6 mW, of which 124.5 mW in the SRAMs
-     - not yet run
+     - 153.0 mW, of which 123.7 mW in the SRAMs
    * - Static drop, VDD and VSS (estimate)
      - 7.53% and 4.96%
-     - not yet run
+     - 1.87% and 2.01%
 
-**Release run figures go in the last column.** The release run has not been
-made for either revision, and every figure of the second revision is still
-open.
+The second revision's figures are in its own run record (runs/release_2.rst,
+Second revision).
 
 Outline and pins
 ----------------
@@ -130,22 +130,26 @@ insertion delay.
    :header-rows: 1
    :widths: 46 18 18 18
 
-   * - Insertion delay, pin to registers (ps, signoff_1)
+   * - Insertion delay, pin to registers (ps, release_2)
      - SS
      - TT
      - FF
    * - ``clk``, mean over all registers
-     - 470.6
-     - 364.8
-     - 306.2
-   * - ``clk``, latest port register (``u_core_reset.stage_n[0]``)
-     - 591.0
-     - 471.9
-     - 408.0
+     - 458.0
+     - 354.2
+     - 297.3
+   * - ``clk``, earliest and latest register
+     - 428.1, 511.9
+     - 331.1, 405.2
+     - 276.5, 346.2
+   * - ``clk``, port register furthest from the mean
+     - 428.5
+     - 331.1
+     - 277.8
    * - ``csr_clk``, mean over the CSR registers
-     - 400.9
-     - 293.5
-     - 230.7
+     - 425.9
+     - 312.7
+     - 246.1
 
 The Liberty views carry the insertion as their clock tree paths. These count
 every clock pin, the SRAMs' among them, so they span wider than the port
@@ -168,11 +172,13 @@ registers do.
      - 241.8, 301.7
      - 191.1, 237.6
 
-The port registers of ``clk`` are not yet within 50 ps of its mean arrival.
-The latest is 120 ps after it at SS, and sign-off lists this as open. The mean
-arrival of ``csr_clk`` is 70 to 76 ps before that of ``clk`` at every corner
-(``make check-clocks`` on the signoff_1 parasitics). This is inside the block
-and is timed there, so the SoC still aligns the two clocks at the pins.
+Every port register of ``clk`` is within 29.5 ps of its mean arrival at SS
+(sign-off's port window is 50 ps). The mean arrival of ``csr_clk`` is 32.2,
+41.6 and 51.2 ps before that of ``clk`` at SS, TT and FF (``make
+check-clocks`` on the release_2 parasitics), which is 1.2 ps over the
+block's own 50 ps bound at FF. This is inside the block and is timed there,
+so the SoC still aligns the two clocks at the pins. The register figures come
+from that check and the port register from sign-off's clocks check.
 
 In scan shift, ``clk`` also clocks the CSR flops through the block's own clock
 mux, and ``csr_clk`` is not used.
@@ -276,9 +282,8 @@ are the same for both revisions.
 The decrypt engine abuts the west edge, which is why its budget is the tighter
 one. Every output is driven from a flop, so the block uses little of the
 outside budget on its own side. ``eg_ready`` and ``eg_credit`` go straight into
-flops at the east edge. In signoff_1 three outputs miss their budget at SS,
-the worst ``cr_slot[0]`` by 83 ps, because the credit registers are clocked
-late (the port skew above).
+flops at the east edge. In release_2 every input and output meets its
+budget at every corner.
 
 Power
 -----
@@ -322,11 +327,16 @@ from the M9 straps under the bumps to the cells.
      - 7.53% (52.7 mV)
      - 4.96% (34.7 mV)
      - 147.6 mW
+   * - release_2, grid derived again, typical workload (estimate)
+     - 1.87% (13.1 mV)
+     - 2.01% (14.1 mV)
+     - 153.0 mW
 
 Both rows rest on the SRAM powers, which are the specification's estimates
-in ir_1 and the typical-only SRAM models in signoff_1, where the SRAMs draw
-124.5 of the 147.6 mW. The signoff_1 drop is over the limit on both rails and
-is open. In a hierarchy the drops of the levels add, so the package, the
+in ir_1 and the typical-only SRAM models in the routed runs, where the SRAMs
+draw 124.5 of 147.6 mW (signoff_1) and 123.7 of 153.0 mW (release_2). The
+grid was derived again for release_2 (Wicklow-ICB plan, Power grid), and its
+drop is within the limit on both rails. In a hierarchy the drops of the levels add, so the package, the
 bumps and any SoC metal above M9 must fit in the SoC's own share of the drop
 budget on top of the block's 3%.
 
@@ -354,8 +364,8 @@ Scan and test mode
      - chain outputs
 
 There are 16 chains of 489 or 490 flops (7,831 in all), all on ``clk``,
-shifted at up to 100 MHz. The chains were stitched along the clock tree's
-leaves in cts_2, and ``make scan-shift`` flushed every chain of the signoff_1
+shifted at up to 100 MHz. The chains are stitched along the clock tree's
+leaves, and ``make scan-shift`` flushed every chain of the release_2
 netlist. The scan flops of this library have only an inverting output, and
 each flop passes its data on through it. A bit shifted in at ``scan_in[i]``
 therefore leaves ``scan_out[i]`` inverted when chain i has an odd number of
@@ -375,11 +385,8 @@ flops and true when it has an even number.
      - 490
      - true
 
-Both ``scan_en`` and ``test_mode`` must be 0 in functional operation. Note that
-in signoff_1 the shift mode misses hold by up to 505 ps at SS, on the scan
-inputs of CSR flops, which in test mode are clocked from ``clk`` behind the
-clock mux after the core flops ahead of them. Until that is mended the chains
-are not signed off for shifting at any frequency.
+Both ``scan_en`` and ``test_mode`` must be 0 in functional operation. In
+release_2 the shift mode meets setup and hold at every corner.
 
 The CTRL reserve bit
 --------------------

@@ -740,7 +740,9 @@ pins' reset had passed the two-stage reset pipeline (Wicklow-ICB ports and
 registers, Clocks and resets). The bench now starts those checks only once its
 record of the pin holds four real samples, and turns the RTL's assertions on
 after the second ``csr_clk`` edge, for the same reason. From then on the
-checks are as strict as before. In signoff_1 all 24 gate-level items pass.
+checks are as strict as before. In signoff_1 all 24 gate-level items pass,
+and in release_2 all 24 pass again on the restructured RTL's netlists with
+the current bench.
 
 We ran the check again on the netlists of signoff_1, the final one from its
 preserved database, with three states of the bench (the last run with ``--out

@@ -2,3 +2,4 @@ run,commit,stage,wns_ss_ns,tns_ss_ns,hold_func_ss_ns,hold_func_tt_ns,hold_func_f
 signoff_1,0b412b5,sign-off,-0.174,-27.49,-0.043,-0.046,-0.049,-0.505,-0.386,-0.317,253.2,120.4,11746,65145,147.6,7.53,4.96,161,-78.8,"base for the closure work; skew from check-clocks on sign-off's SS parasitics; release loop timed on the same parasitics (runs/calibration.rst); cells are sign-off's placed_cells"
 closure_1,790fa3f,global route,-0.1203,-16.8,-0.0846,,,,,,,,6610,,,,,,-59.2,"old RTL (1bd6a24) with cloned gates, balanced leaves, calibrated wire figures and the new grid; hold is the global-route estimate (both corners loaded); the shift round later read -73.7 ps shift hold and stopped in detailed route (DRT-1231); no sign-off"
 release_1,951c42b,sign-off,-0.0812,,,,-0.0024,,,-0.0025,,,10318,,,,,32,,"clean clone; hold buffers 6,289 at the tree and 3,707 plus 322 after routing; SS and TT hold passed in both modes (blank figures were not read before the machine stopped, as were drop, clocks and power); one open tie net failed lvs and parasitics; release loop -9.3 ps at global route"
+release_2,547be88,sign-off,-0.0574,-1.226,0.0175,0.0162,0.0124,0.0175,0.0153,0.0117,83.9,29.5,9274,66890,153.0,1.87,2.01,13,-57.4,"release 1.0 run from a clean clone: the post-route stage runs the functional round, then the shift round; hold buffers 6,289 at the tree, 2,752 and 233 after routing; skew from make check-clocks on sign-off's SS parasitics; the release loop is the worst path"
