@@ -159,18 +159,18 @@ registers do.
    :header-rows: 1
    :widths: 46 18 18 18
 
-   * - Clock tree path in the views (ps, make handoff on the signoff_1 database)
+   * - Clock tree path in the first revision's views (ps, make check-liberty on release_2)
      - SS
      - TT
      - FF
    * - ``clk``, min and max
-     - 363.1, 635.3
-     - 286.0, 508.5
-     - 242.6, 451.4
+     - 399.5, 504.2
+     - 312.7, 402.1
+     - 264.3, 345.4
    * - ``csr_clk``, min and max
-     - 328.4, 412.2
-     - 241.8, 301.7
-     - 191.1, 237.6
+     - 372.2, 431.8
+     - 275.4, 318.3
+     - 218.3, 251.8
 
 Every port register of ``clk`` is within 29.5 ps of its mean arrival at SS
 (sign-off's port window is 50 ps). The mean arrival of ``csr_clk`` is 32.2,
@@ -436,8 +436,11 @@ How the revisions differ
      - reads 0
      - ``SLOT_RESERVE``
    * - Sign-off
-     - signoff_1 (not signed off)
-     - not yet run
+     - release_2, not signed off (setup -57.4 ps at SS, 13 slew pins)
+     - release_2, not signed off (the same two items)
+   * - Cells added, resized, moved
+     -
+     - 61, 0, 0 (at most 300)
    * - Hand-off views
      - ``build/handoff/wicklow_icb``
      - ``build/handoff/wicklow_icb_eco``
@@ -569,6 +572,10 @@ database (``make check-liberty-base`` with the variables above) gave:
      - pass
      - 1.0 ps, clock to ``axil_rdata[0]``
      - under 0.1 ps
+
+In release_2 both revisions pass at every corner, with 0.9 ps at most
+(clock to ``eg_hdr[0]`` at SS and TT, to ``axil_rdata[0]`` at FF), and the
+two revisions' views give clock tree paths within 0.3 ps of each other.
 
 ``make check-liberty-bad`` scales the clock-to-``cr_slot[0]`` tables of the SS
 model by 1.01 (``tests/cases/scale_liberty_arc.py``) and must see the check

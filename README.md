@@ -7,63 +7,124 @@ fabric in stream order. A failed check is contained: the group's requests are
 dropped, its completions go out poisoned, everything behind it on the stream
 is purged the same way, and the stream stays Insecure until software re-keys
 it. The block is one flat level, `wicklow_icb`, in ASAP7 at 1.0 GHz, with about
-48,000 standard cells and 22 SRAM macros.
+48,000 standard cells and 22 SRAM macros. A second revision,
+`wicklow_icb_eco`, adds a slot reserve behind one register bit as an ECO on the
+first revision's routed database.
 
-![Routed design](doc/layout_routed.png)
+![Routed design, cells coloured by unit](doc/layout_routed.png)
 
-The block is **not signed off**. The full-size design is routed with no
-router violation and streamed to GDS, and the whole sign-off run has been made
-in both modes at the slow, typical and fast corners (run signoff_1, commit
-0b412b5). It ends SIGNOFF FAIL: setup misses the period by 174 ps at
-the slow corner, hold misses in both modes, the port registers spread beyond
-the clock window, and the static drop is over 3% with the real bump map. Every
-miss is listed in `signoff/pending`. The RTL is frozen at 1bd6a24.
+## Release 1.0
+
+Release 1.0 is commit 2ad882d, built by run release_2 (`runs/release_2.rst`):
+`make signoff` in a clean checkout, which builds both revisions to GDS, runs
+the sign-off command on each, writes the hand-off views and runs the
+project's own checks. Later commits change only documents, run records and
+the pending list.
+Three steps of that run failed and were mended and run again in the same
+checkout, as the run record gives: the post-route stage's second functional
+round (dropped), the late change's search for the grant nets, and the scan
+shift simulation's missing clock-gate model.
+
+**Neither revision is signed off.** The base revision, `wicklow_icb`, ends
+SIGNOFF FAIL on two items. Setup at SS misses by 57.4 ps on 120 endpoints,
+the worst on the release loop between the next-pointer SRAMs, and 13 pins at
+SS and 8 at TT are over the 320 ps slew limit. Every other sign-off check
+passes, hold in both modes, the port window, the static drop, DRC, LVS and
+the gate-level bench among them. Of the project's own checks, only the clock
+check fails, by 1.2 ps.
+
+The second revision, `wicklow_icb_eco`, adds the slot reserve with 61 cells
+on the base's routed database, 196 nets routed again. It is proven
+equivalent to the patched RTL's synthesis and leaves the frozen macros, pins,
+clock tree and grid unchanged. It ends SIGNOFF FAIL on the base's own two
+items, setup (-57.4 ps) and slew, and nothing of its own.
 
 ## Targets and results
 
 Timing figures are sign-off's, on extracted parasitics with propagated clocks,
-5% derates on cells and nets, 10% on the typical-only SRAM views (so paths
-through the SRAMs are estimates) and 30 ps of setup uncertainty.
+5% derates on cells and nets, 10% on the typical-only SRAM views and 30 ps of
+setup uncertainty. Paths through the SRAMs, power and the static drop rest on
+the typical-only SRAM models, so those figures are estimates.
 
-| Target | Specification | Measured | Run |
+| Target | Specification | `wicklow_icb` (release_2) | `wicklow_icb_eco` (release_2) |
 |---|---|---|---|
-| Core clock, setup | 1.0 GHz at SS | WNS -174 ps, 851 of 17,286 endpoints | signoff_1 |
-| Hold, also at FF | met with 10 ps uncertainty | func: -49 ps at FF, 1,154 endpoints; shift: -505 ps at SS on scan inputs of CSR flops | signoff_1 |
-| Release loop, one cycle | met at 1.0 GHz | +17.7 ps placed, -85.1 ps at global route | place_6, groute_3 |
-| CSR clock | 500 MHz, synchronous to the core clock | met | signoff_1 |
-| Scan | 16 balanced chains, 100 MHz shift | 16 chains of 489 to 490 flops; shift timing fails hold (above) | cts_2, signoff_1 |
-| Clock at port registers | within 50 ps of the mean | 120 ps at SS, 107 ps at TT, 102 ps at FF | signoff_1 |
-| Clock-pin slew | at most 60 ps at TT | met | signoff_1 |
-| Throughput, sustained workload | 100% | 100.00% | signoff_1 bench |
-| Verdict to first released flit | at most 7 cycles | 7 cycles | signoff_1 bench |
-| SLVT share | at most 25% of cells | 2.52% | `make check-vt`, 0b412b5 |
-| Outline | about 4:1 at 52% | 4:1 at 52% (floorplan check) | CI |
-| Static IR drop | at most 3% per rail | VDD 7.53%, VSS 4.96% at 147.6 mW | signoff_1 |
-| Size | about 48,000 cells | 48,823 cells at synthesis | signoff_1 |
-| Routing, DRC, LVS | clean | no router violation; routing, DRC and LVS checks pass | droute_2, signoff_1 |
-| Coverage | 90% of lines and branches | 100% of lines, 99.3% of branches | signoff_1 |
-| Sign-off | SIGNOFF PASS | SIGNOFF FAIL | signoff_1 |
+| Core clock, setup | 1.0 GHz at SS | **misses: -57.4 ps**, 120 of 17,732 endpoints, on the release loop (estimate, through the SRAMs) | **misses: -57.4 ps**, 130 of 17,734 endpoints, the same path |
+| Hold, every corner and mode | met with 10 ps uncertainty | met, +11.7 ps at worst | met, +11.7 ps |
+| Release loop, one cycle | met at 1.0 GHz | **misses: -57.4 ps** (it is the worst path) | **misses: -57.4 ps**, unchanged by the ECO |
+| CSR clock | 500 MHz, synchronous | met | met |
+| Scan | 16 balanced chains, 100 MHz shift | 16 chains of 489 to 490 flops; shift mode met | the new flop joins chain 1 after a CSR reset flop; shift mode met |
+| Clock at port registers | within 50 ps of the mean | 29.5 ps at SS, 23.1 at TT, 19.6 at FF | met, as the base (frozen tree) |
+| Clock-pin slew | at most 60 ps at TT | 49.9 ps | 49.9 ps |
+| Slew, capacitance, fanout | no item at any corner | **misses: 13 slew pins at SS** (worst 370 ps against 320) and 8 at TT | **misses: the same 13 and 8 pins** |
+| Throughput, sustained workload | 100% | 100% | 100% with the reserve on |
+| Verdict to first released flit | at most 7 cycles | 7 cycles | 7 cycles |
+| SLVT share | at most 25% of cells | 2.64% (`make check-vt`) | not run on this revision |
+| Outline | about 4:1 at 52% starting utilization | core 398.36 x 101.52 um (3.92:1), 53.0% at the floorplan, die 42,619 um2 against the 42,700 goal | the same outline |
+| Static IR drop | at most 3% per rail | VDD 1.87%, VSS 2.01% at 153.0 mW (estimate) | VDD and VSS within 2.01% at 153.0 mW (estimate) |
+| Routing, DRC, LVS | clean | clean | clean |
+| Equivalence, gate-level bench | pass | pass | pass, against the patched RTL's synthesis |
+| Late change | at most 300 cells added, resized or moved | | 61 added, 0 resized, 0 moved; macros, pins, tree and grid unchanged (frozen) |
+| Sign-off | SIGNOFF PASS | **SIGNOFF FAIL** | **SIGNOFF FAIL** |
 
-The project's own checks ran after the command in the same `make signoff`
-(0b412b5), each with the bad input that it must fail on:
+
+## Project checks
+
+The project's own checks ran in the same `make signoff` (release_2), each
+with the bad input that it must fail on.
 
 | Check | Result |
 |---|---|
-| Scan shift through every chain of the final netlist (`make scan-shift`) | pass, 16 chains of 489 to 490 flops, 980 bits each |
-| Four-state simulation after reset (`make four-state`) | pass, no control output unknown in 430 cycles |
-| SLVT share (`make check-vt`) | pass, 2.52% |
-| Clock latency and skew per clock (`make check-clocks`) | fails: `clk` skew 253.2 ps at slow, 205.7 ps at typical and 195.7 ps at fast against the 100 ps bound, and the `csr_clk` mean 70 to 76 ps before `clk`'s against 50 ps, on sign-off's extracted parasitics (run after signoff_1) |
-| Floorplan, utilization and chains (`make check-floorplan`, `check-floorplan-chains`) | pass |
-| Cycle-for-cycle comparison with the original RTL (`make compare-original`) | pass, 12 of 12 runs |
 | Feed points equal to the grid's bumps (`make check-power-sources`) | pass |
+| Floorplan, utilization and chains (`make check-floorplan`, `check-floorplan-chains`) | pass |
+| Scan shift through every chain of the final netlist (`make scan-shift`) | pass after the clock-gate model was added (run again in the same checkout): 16 chains of 489 to 490 flops, 980 bits each |
+| Four-state simulation after reset (`make four-state`) | pass, no control output unknown in 430 cycles |
+| SLVT share (`make check-vt`) | pass, 2.64% |
+| Clock latency and skew per clock (`make check-clocks`) | **fails by 1.2 ps**: `csr_clk` mean 51.2 ps before `clk`'s at FF against 50 ps; `clk` skew 83.9 ps at SS against 100 ps passes |
+| Cycle-for-cycle comparison with the original RTL (`make compare-original`) | pass, 12 of 12 runs |
+| Second revision's bench (`make eco-bench`) | pass, 21 of 21 runs |
+| Hand-off views and their Liberty read-back (`make handoff`, `make check-liberty`) | both revisions: 11 views each (GDS, LEF, netlist, SPEF and Liberty at SS, TT and FF, SDC of both modes); every Liberty model within 0.9 ps of the block on 32 paths a corner (run again after the ECO, in the same checkout); the scaled arc of the bad model caught |
 
-The chain check's bad input failed to build in that run, because the script
-that cuts a chain did not follow a flop output split over several repair
-buffers. It was mended and then seen to catch the cut chain.
+## Closed and open
 
-The run records are in `runs/`, with one table of all runs in `runs/runs.csv`.
-The original RTL for cycle-exact comparisons is commit bf88c46
-(`runs/original_commit`, run record original_1).
+The closure work after signoff_1 is tabled by class in the design review
+(Closure after signoff_1), with the runs that cover each class.
+
+Closed in release_2: the clock distribution (port window 29.5 ps, `clk`
+skew 83.9 ps at SS against 100 ps), the test clock of the CSR flops (shift
+hold met), hold in both modes at every corner, the output budgets, the
+static drop (the grid derived again from the measured power), and the
+routing, DRC and LVS of the post-route round.
+
+Open, each listed in `signoff/pending` with its figure:
+
+- Setup at SS, -57.4 ps. This is the third recorded attempt (signoff_1
+  -174 ps, release_1 -81.2 ps, release_2 -57.4 ps), each with a different
+  fix, so the target stays open with its best figure. The worst path is
+  the release loop from one bank's next-pointer SRAM to another's. With the
+  5% derates on about 470 ps of clock insertion, the capturing SRAM's clock
+  arrives 67 ps before the launching one's (25.7 ps given back as common
+  path), and three hold buffers of 86 ps stand ahead of `addr_in`. The
+  post-route round cannot see this while it works: its estimate for the
+  nets it changes was 51 ps kinder than the routed result. A shorter common
+  clock path to the four next-pointer SRAMs and hold buffers on the SRAM's
+  own branch are the next changes, and they need the tree stage again.
+- Slew, 13 pins at SS and 8 at TT, worst 370 ps against 320 ps. The
+  post-route round's repair saw 4 misses on the flow's extraction where
+  sign-off reads 13. Why the two differ on these nets was not read.
+- The `csr_clk` mean arrival is 51.2 ps before `clk`'s at FF, 1.2 ps over
+  the block's own 50 ps bound (`make check-clocks`).
+- Two mutants survive, each with its reading on the verification page
+  (Wicklow-ICB verification, Mutants).
+- The long nets named in the review (the 256-bit read mux, ingress to
+  egress, the bank select) were not given upper layers or repeaters by rule
+  (runs/calibration.rst).
+- The second revision carries the base's open items. The slot reserve itself
+  has not been approved by the customer (Wicklow-ICB ports and registers,
+  Second revision).
+
+The run records are in `runs/`, with one table of all runs in `runs/runs.csv`
+and the closure runs in `runs/closure.csv`. The original RTL for
+cycle-exact comparisons is commit bf88c46 (`runs/original_commit`).
 
 ## Using the repository
 
@@ -76,11 +137,14 @@ holds every result and is not committed.
 | Command | What it does |
 |---|---|
 | `bash .ci/run` | The test command: the reference model's tests, sign-off's design, bench, coverage and mutant checks, the flow through placement with its constraint, floorplan and chain checks, and the early sign-off on the placed database |
-| `make signoff` | Every result from the RTL to GDS, the whole sign-off run, then the project's own checks with their bad inputs (about 2.5 hours on 8 cores) |
+| `make signoff` | Both revisions from the RTL to GDS, the sign-off command on each (`build/signoff/run.log`, `run_eco.log`), the hand-off views, then the project's own checks with their bad inputs (about 3.5 hours on 8 cores) |
 | `make bench` | The testbench, every run, with the project's own macro and cell models |
+| `make eco-bench` | The second revision's bench on the patched RTL (reserve runs) and the base runs |
 | `make model` | The Murphi protocol models (outside CI, about six minutes) |
-| `make -f flow/flow.mk flow-gds` | Synthesis through the routed, filled database and its GDS |
-| `make -f flow/flow.mk flow-handoff` | The hand-off views in `build/flow/handoff`: GDS, LEF abstract, netlist, SPEF, a Liberty model for each corner and the SDC of each mode |
+| `make flow-gds` | Synthesis through the routed, filled database of the first revision and its GDS |
+| `make flow-eco-revision` | The ECO on the first revision's routed database, to GDS |
+| `make handoff` | Hand-off views of both revisions in `build/handoff/`: GDS, LEF abstract, netlist, SPEF and Liberty for SS, TT and FF, SDC of each mode |
+| `make check-liberty` | Each Liberty model read back into OpenSTA and timed on port paths against the block's own timing at that corner |
 | `make compare-original` | The full testbench on the original and the current RTL side by side, comparing every output in every cycle |
 | `make four-state` | Icarus simulation of the synthesized netlist from both resets, failing on any unknown control output |
 | `make scan-shift` | The chains of the final netlist traced and flushed in simulation |
@@ -89,31 +153,11 @@ holds every result and is not committed.
 Each of the project's own checks has a target with a `-bad` suffix that shows
 it failing on a bad input.
 
-## Open items
-
-The sign-off misses are in `signoff/pending`, each with its figure. In short:
-
-- Setup at SS is 174 ps short after routing. Global-route and extracted
-  parasitics are about 200 ps less kind than the placement estimate that
-  placement and tree repair worked from, and the clock-gate enables lose their
-  gated branch's latency (groute_3).
-- Hold is not repaired after global route: the repair on global-route
-  parasitics did not finish, and on the routed database it stopped on mixed
-  parasitics (groute_3, eco_1). In the shift mode, scan inputs of CSR flops
-  miss by up to 505 ps.
-- The port registers spread over 120 ps at SS against 50 ps (cts_3).
-- The static drop with sign-off's feed points at the assumed bumps is 7.5% on
-  VDD and 5.0% on VSS at 147.6 mW, against 3% (the estimate before placement
-  was 1.8% at 83 mW, ir_1).
-- Five mutants survive, and the bench does not count whether the rare
-  internal cases are reached (verification page).
-- The room for the late change is not yet measured on the final database.
-
 ## Documents
 
-- Wicklow-ICB ports and registers (`doc/interface.rst`): the specification to verify from
-- Wicklow-ICB plan (`doc/plan.rst`): floorplan, clocking and the derived sizes
-- Wicklow-ICB integration notes (`doc/integration.rst`): what chip integration must provide
-- Wicklow-ICB design review (`doc/design_review.rst`): the review findings with their fixes and tests
+- Wicklow-ICB ports and registers (`doc/interface.rst`): the specification to verify from, with the second revision's difference
+- Wicklow-ICB plan (`doc/plan.rst`): floorplan, clocking, power grid and the derived sizes
+- Wicklow-ICB integration notes (`doc/integration.rst`): what chip integration must provide and the views it gets
+- Wicklow-ICB design review (`doc/design_review.rst`): the review findings with their fixes and tests, the closure classes and the late change's review
 - The protocol models (`doc/protocol_model.rst`): what the Murphi models check and found
-- Wicklow-ICB verification (`doc/verification.rst`): the testbench runs and what they check
+- Wicklow-ICB verification (`doc/verification.rst`): the testbench runs, mutants and cover points
