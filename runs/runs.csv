@@ -32,3 +32,4 @@ eco_rev_1,27afb9e,2026-12-26,ECO (second revision),-0.1741,-27.47,-0.505,,0,8250
 closure_1,790fa3f,2026-12-26,global route,-0.1203,-16.8,-0.0846,0,,,,"cloned gates, balanced leaves, calibrated estimate, new grid, on the frozen RTL; detailed route 0 violations; the post-route shift round stopped on DRT-1231 (runs/closure_1.rst)"
 release_1,951c42b,2026-12-26,sign-off,-0.0812,,-0.0025,0,,,,"clean clone, restructured RTL; SIGNOFF FAIL on slack (setup -81.2 ps, fast-corner hold -2.4 and -2.5 ps), 32 slew pins and one open tie net; the machine stopped before the rest was read (runs/release_1.rst)"
 release_2,547be88,2026-12-26,sign-off,-0.0574,-1.226,0.0117,0,0,8519.1,66890,"release 1.0: SIGNOFF FAIL on setup at SS (-57.4 ps, 120 endpoints, the release loop) and 13 slew pins at SS; hold, port window, drop (1.87%, 2.01%), DRC, LVS and gate level pass (runs/release_2.rst)"
+eco_rev_2,84eb5a5,2026-12-26,ECO (second revision),-0.0574,-1.26,0.0117,,0,8525.5,66951,"slot reserve on release_2's routed database: 61 cells added (57 for the rule, 4 delay buffers), 0 resized or moved, 196 nets routed again; SIGNOFF FAIL on the base's setup and slew items only; equiv, frozen and goals pass; release loop -57.4 ps before and after, credit path +184.0 and +184.2 ps (runs/release_2.rst)"
