@@ -232,8 +232,9 @@ run, with its best figure in ``signoff/pending``.
    * - C5
      - Setup -174 ps at SS on 851 endpoints, ``cr_slot[0]`` output setup
        -83 ps.
-     - C1, C3 and C4, then two functional rounds after routing, the second
-       from the routed and extracted result with a 40 ps margin.
+     - C1, C3 and C4, then the functional round after routing. A second
+       functional round with a 40 ps margin was tried in release_2 and
+       dropped, since its route did not converge (111 violations).
      - release_1, release_2 (sign-off slack)
      - Open: -57.4 ps on 120 endpoints; output setup met (release_2)
    * - C6
@@ -241,8 +242,8 @@ run, with its best figure in ``signoff/pending``.
        Repair after routing failed three ways (eco_1).
      - A post-route stage (flow/eco.tcl): extraction, incremental global
        route, repair of design, setup and hold, incremental detailed route,
-       one mode a session, with tie cells made after the incremental route
-       starts.
+       one mode a session (the functional round, then the shift round),
+       with tie cells made after the incremental route starts.
      - release_1, release_2 (sign-off hold in both modes)
      - Hold closed in both modes (release_2). The round's estimate after repair (-7.0 ps) was 51 ps kinder than its routed result (-58.1 ps), against the 50 ps asked.
    * - C7
