@@ -74,7 +74,12 @@ Sign-off
   endpoints (1.23 ns in all). Every other mode and corner passes, hold by
   11.7 ps at worst (shift, FF).
 - electrical: 13 slew pins at SS (worst 370 ps at ``_66031_/A``) and 8 at TT
-  (323 ps), in both modes.
+  (323 ps), in both modes. Every one is a load of a ``BUFx2`` that placement
+  repair inserted (``place11848``, ``place13048``, ``place12236``, fanout 2
+  to 7) on a long net. OpenSTA on the final database with sign-off's SS
+  parasitics and no derate gives the same 370.2 ps. The last post-route
+  round's ``repair_design`` found 4 slew misses on the flow's own
+  extraction; why it did not see these was not read.
 - ir, clocks: only the pending rows that nothing failed under any more (the
   drop, the port window).
 
