@@ -202,9 +202,10 @@ run, with its best figure in ``signoff/pending``.
        copy), the tree builder given only ``clk`` and the CSR clock, leaves
        balanced one by one to the latest with ``BUFx12f``, SRAM clock buffers
        at the macro pins (the plan, Clocks and scan). A trunk with taps was
-       not built.
+       not built. In closure_2 the twenty bank SRAMs were moved onto one
+       branch of their own (below, C4).
      - closure_1, release_1, release_2 (tree stage, sign-off clocks,
-       ``make check-clocks``)
+       ``make check-clocks``); closure_2 (tree stage only)
      - Closed but for 1.2 ps: port window 29.5 ps at SS, ``clk`` skew 83.9 ps at SS, 6,289 hold buffers at the tree stage; the ``csr_clk`` mean is 51.2 ps before ``clk``'s at FF against 50 ps (release_2)
    * - C2
      - Shift-mode hold -505 ps at SS on 381 scan inputs of CSR flops.
@@ -226,17 +227,20 @@ run, with its best figure in ``signoff/pending``.
    * - C4
      - Release loop +17.7 ps placed, -85.1 ps at global route.
      - The loop's RTL cycle restructured (the slot pick), checked cycle for
-       cycle by ``make compare-original``.
-     - restructure_2, release_1, release_2
-     - Open: -57.4 ps at sign-off, the worst path (release_2; -38.6 ps placed, -43.9 ps at global route)
+       cycle by ``make compare-original``. The bank SRAMs on one clock
+       branch with its delay on the shared path (closure_2), so that the
+       loop's ends share all but the last three buffers.
+     - restructure_2, release_1, release_2, closure_2
+     - Open: -57.4 ps at sign-off, the worst path (release_2; -38.6 ps placed, -43.9 ps at global route). closure_2 gave -0.1 ps at global route, but its post-route route did not converge and it has no sign-off figure
    * - C5
      - Setup -174 ps at SS on 851 endpoints, ``cr_slot[0]`` output setup
        -83 ps.
      - C1, C3 and C4, then the functional round after routing. A second
        functional round with a 40 ps margin was tried in release_2 and
        dropped, since its route did not converge (111 violations).
-     - release_1, release_2 (sign-off slack)
-     - Open: -57.4 ps on 120 endpoints; output setup met (release_2)
+     - release_1, release_2 (sign-off slack), closure_2 (the flow's
+       extraction)
+     - Open: -57.4 ps on 120 endpoints; output setup met (release_2). closure_2: -23.5 ps on 25 endpoints on the routed database before the post-route round, not signed off
    * - C6
      - Hold -49 ps at FF on 1,154 endpoints and -12 ps on ``scan_out[1]``.
        Repair after routing failed three ways (eco_1).
@@ -244,14 +248,16 @@ run, with its best figure in ``signoff/pending``.
        route, repair of design, setup and hold, incremental detailed route,
        one mode a session (the functional round, then the shift round),
        with tie cells made after the incremental route starts.
-     - release_1, release_2 (sign-off hold in both modes)
-     - Hold closed in both modes (release_2). The round's estimate after repair (-7.0 ps) was 51 ps kinder than its routed result (-58.1 ps), against the 50 ps asked.
+     - release_1, release_2 (sign-off hold in both modes), closure_2
+     - Hold closed in both modes (release_2). The round's estimate after repair (-7.0 ps) was 51 ps kinder than its routed result (-58.1 ps), against the 50 ps asked. With the SRAMs on their own branch (closure_2) the round inserted 6,996 hold buffers and its route stalled at 2,746 violations
    * - C7
      - 161 slew pins at SS, worst 869 ps on ``test_mode``.
      - ``test_mode`` and ``scan_en`` released from case analysis for
        ``repair_design``, tie cells one per constant input, and
-       ``repair_design`` in every post-route round.
-     - release_1, release_2 (sign-off electrical)
+       ``repair_design`` in every post-route round; in closure_2 a second
+       ``repair_design`` on the placement estimate after the hold repair
+       (it found nothing there).
+     - release_1, release_2 (sign-off electrical), closure_2
      - Open: 13 slew pins at SS, 8 at TT (release_2)
    * - C8
      - Static drop 7.53% on VDD and 4.96% on VSS at 147.6 mW.

@@ -23,7 +23,12 @@ the pending list.
 Three steps of that run failed and were mended and run again in the same
 checkout, as the run record gives: the post-route stage's second functional
 round (dropped), the late change's search for the grant nets, and the scan
-shift simulation's missing clock-gate model.
+shift simulation's missing clock-gate model. So release 1.0 has not yet come
+from one uninterrupted `make signoff`. The run that was to give it,
+release_3 (`runs/release_3.rst`), was stopped in the post-route stage: at 6
+threads its global route differed from release_2's, and its incremental
+global route ran 70 minutes without finishing. A release run pins 8 threads
+and runs alone.
 
 **Neither revision is signed off.** The base revision, `wicklow_icb`, ends
 SIGNOFF FAIL on two items. Setup at SS misses by 57.4 ps on 120 endpoints,
@@ -105,9 +110,15 @@ Open, each listed in `signoff/pending` with its figure:
   arrives 67 ps before the launching one's (25.7 ps given back as common
   path), and three hold buffers of 86 ps stand ahead of `addr_in`. The
   post-route round cannot see this while it works: its estimate for the
-  nets it changes was 51 ps kinder than the routed result. A shorter common
-  clock path to the four next-pointer SRAMs and hold buffers on the SRAM's
-  own branch are the next changes, and they need the tree stage again.
+  nets it changes was 51 ps kinder than the routed result. A fourth attempt,
+  closure_2 (`runs/closure_2.rst`, commit 5874044 on the branch `closure`),
+  put the twenty bank SRAMs on one clock branch with its delay on the shared
+  path: -0.1 ps on the loop at global route and -23.5 ps on 25 endpoints on
+  the routed database, against -44.9 ps on 1,075 in release_2. The SRAMs
+  then share only the root with the registers that feed them, and with their
+  50 ps hold time the post-route round inserted 6,996 hold buffers along the
+  macro edges, where its route stalled at 2,746 violations. It has no
+  sign-off figure, and main keeps the release flow.
 - Slew, 13 pins at SS and 8 at TT, worst 370 ps against 320 ps. The
   post-route round's repair saw 4 misses on the flow's extraction where
   sign-off reads 13. Why the two differ on these nets was not read.
