@@ -240,7 +240,7 @@ run, with its best figure in ``signoff/pending``.
        dropped, since its route did not converge (111 violations).
      - release_1, release_2 (sign-off slack), closure_2 (the flow's
        extraction)
-     - Open: -57.4 ps on 120 endpoints; output setup met (release_2). closure_2: -23.5 ps on 25 endpoints on the routed database before the post-route round, not signed off
+     - Open: -57.4 ps on 120 endpoints; output setup met (release_2). closure_2: -37.8 ps on 22 endpoints on the flow's extraction of the routed database before the post-route round (release_2: -44.9 ps on 103), not signed off
    * - C6
      - Hold -49 ps at FF on 1,154 endpoints and -12 ps on ``scan_out[1]``.
        Repair after routing failed three ways (eco_1).

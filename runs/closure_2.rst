@@ -68,10 +68,18 @@ global route               -11.6     -0.019    no overflow (M6 40.0%, M2
                                                after routing
 detailed route                                 0 violations in 49 minutes,
                                                733,029 um
-post-route func,           -23.5     -0.27     25 endpoints (release_2: -44.9
-extracted before repair                        ps, 1.52 ns); hold -73.8 ps at
-                                               FF on 3,727 endpoints, the
-                                               worst on payload ``wd_in``
+post-route func,           -37.8     -0.36     22 endpoints, release loop
+extracted before repair                        -4.2 ps (release_2: -44.9 ps,
+                                               1.52 ns, 103 endpoints, loop
+                                               -32.9 ps); hold -73.8 ps at FF,
+                                               897 endpoints below 0 and
+                                               3,727 below the round's 15 ps
+                                               margin (release_2: -36.6 ps,
+                                               297 and 3,154), 484 and 732 of
+                                               them SRAM pins (165 and 394),
+                                               the worst on payload ``wd_in``
+post-route func, after     -23.5               the setup repair's first line,
+``repair_design``                              25 endpoints
 post-route func, repair                        17 buffers on 19 slew nets, 16
                                                resized, 95 tie cells, 6,996
                                                hold buffers (release_2:
@@ -86,6 +94,11 @@ post-route func, route                         12,719 nets changed, so every
                                                each); stopped
 =========================  ========  ========  =================================
 
+The extracted figures before repair, for both runs, are from ``make
+routed-timing`` on each run's detailed-route database and the round's own
+extraction (both corners on the one SPEF, as the round reads them), so they
+compare alike.
+
 The working copy's global route on the same tree database read -11.9 ps and
 -17.6 ps TNS (the run's -11.6 ps and -18.5 ps); global route has not
 repeated exactly between runs (release_1 and release_2).
@@ -99,12 +112,13 @@ Reading
 -------
 
 The branch did what it was for: the release loop was -0.1 ps at global
-route and the whole design -23.5 ps on 25 endpoints on the routed database,
-against -44.9 ps on 1,075 in release_2. It moved the cost to hold. On its
+route and the whole design -37.8 ps on 22 endpoints on the routed database,
+against -44.9 ps on 103 in release_2. It moved the cost to hold. On its
 own branch an SRAM shares only the root with the registers that feed it, so
 the paths into its pins lost their common path, and with a 50 ps hold time
-3,727 endpoints missed hold at FF after routing, most of them write-data
-pins of the payload SRAMs. The 6,996 hold buffers that fixed them sit along
+897 endpoints missed hold at FF after routing (297 in release_2), 484 of
+them SRAM pins, mostly write-data pins of the payload SRAMs, and they missed
+by up to 73.8 ps against 36.6. The 6,996 hold buffers that fixed them sit along
 the macro edges, where the route did not converge. The 50 ps setup margin
 of the hold repair did not stop the count: write-data paths have setup slack
 to spare.

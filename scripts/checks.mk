@@ -161,3 +161,11 @@ check-floorplan-chains-bad:
 	@grep -q 'FAIL: chain 5: 0 scan inputs or ports after' $(CHAINS_DIR)/check_floorplan_bad.log || \
 	  { echo "check-floorplan-chains-bad: FAILED, the check failed for another reason"; exit 1; }
 	@echo "check-floorplan-chains-bad: the cut chain was caught"
+
+# setup and hold of a routed database on a round's extraction (run records)
+ROUTED_ODB ?= $(DROUTE_DIR)/$(DESIGN_TOP).odb
+ROUTED_SPEF ?= $(ECO_DIR)/func.spef
+.PHONY: routed-timing
+routed-timing: flow-libs
+	@test -s $(ROUTED_ODB) && test -s $(ROUTED_SPEF) || { echo "routed-timing: no $(ROUTED_ODB) or $(ROUTED_SPEF)"; exit 1; }
+	ROUTED_ODB=$(ROUTED_ODB) ROUTED_SPEF=$(ROUTED_SPEF) $(OPENROAD) scripts/routed_timing.tcl

@@ -113,8 +113,9 @@ Open, each listed in `signoff/pending` with its figure:
   nets it changes was 51 ps kinder than the routed result. A fourth attempt,
   closure_2 (`runs/closure_2.rst`, commit 5874044 on the branch `closure`),
   put the twenty bank SRAMs on one clock branch with its delay on the shared
-  path: -0.1 ps on the loop at global route and -23.5 ps on 25 endpoints on
-  the routed database, against -44.9 ps on 1,075 in release_2. The SRAMs
+  path: -0.1 ps on the loop at global route, and on the flow's extraction of
+  the routed database -37.8 ps on 22 endpoints (0.36 ns), the loop -4.2 ps,
+  against -44.9 ps on 103 (1.52 ns) and -32.9 ps in release_2. The SRAMs
   then share only the root with the registers that feed them, and with their
   50 ps hold time the post-route round inserted 6,996 hold buffers along the
   macro edges, where its route stalled at 2,746 violations. It has no
