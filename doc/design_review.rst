@@ -230,17 +230,17 @@ run, with its best figure in ``signoff/pending``.
        cycle by ``make compare-original``. The bank SRAMs on one clock
        branch with its delay on the shared path (closure_2), so that the
        loop's ends share all but the last three buffers.
-     - restructure_2, release_1, release_2, closure_2
-     - Open: -57.4 ps at sign-off, the worst path (release_2; -38.6 ps placed, -43.9 ps at global route). closure_2 gave -0.1 ps at global route, but its post-route route did not converge and it has no sign-off figure
+     - restructure_2, release_1, release_2, closure_2, closure_3
+     - Open: -57.4 ps at sign-off, the worst path (release_2; -38.6 ps placed, -43.9 ps at global route). closure_2 gave -0.1 ps at global route, but its post-route route did not converge; closure_3, with the branch 30 ps early, -16.6 ps on the routed database; neither has a sign-off figure
    * - C5
      - Setup -174 ps at SS on 851 endpoints, ``cr_slot[0]`` output setup
        -83 ps.
      - C1, C3 and C4, then the functional round after routing. A second
        functional round with a 40 ps margin was tried in release_2 and
        dropped, since its route did not converge (111 violations).
-     - release_1, release_2 (sign-off slack), closure_2 (the flow's
-       extraction)
-     - Open: -57.4 ps on 120 endpoints; output setup met (release_2). closure_2: -37.8 ps on 22 endpoints on the flow's extraction of the routed database before the post-route round (release_2: -44.9 ps on 103), not signed off
+     - release_1, release_2 (sign-off slack), closure_2 and closure_3
+       (``make routed-timing``)
+     - Open: -57.4 ps on 120 endpoints; output setup met (release_2). closure_2: -37.8 ps on 22 endpoints on the flow's extraction of the routed database before the post-route round (release_2: -44.9 ps on 103), closure_3 -28.2 ps on 32, neither signed off
    * - C6
      - Hold -49 ps at FF on 1,154 endpoints and -12 ps on ``scan_out[1]``.
        Repair after routing failed three ways (eco_1).

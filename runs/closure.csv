@@ -5,3 +5,4 @@ release_1,951c42b,sign-off,-0.0812,,,,-0.0024,,,-0.0025,,,10318,,,,,32,,"clean c
 release_2,547be88,sign-off,-0.0574,-1.226,0.0175,0.0162,0.0124,0.0175,0.0153,0.0117,83.9,29.5,9274,66890,153.0,1.87,2.01,13,-57.4,"release 1.0 run from a clean clone: the post-route stage runs the functional round, then the shift round; hold buffers 6,289 at the tree, 2,752 and 233 after routing; skew from make check-clocks on sign-off's SS parasitics; the release loop is the worst path"
 release_3,a704011,global route,-0.0594,-8.48,,,,,,,,,6289,,,,,,-51.2,"release 1.0's code again from a clean clone at 6 threads beside closure_2; the tree stage as release_2, global route not; stopped in the post-route functional round, whose incremental global route ran 70 minutes without finishing (runs/release_3.rst)"
 closure_2,5874044,detailed route extracted,-0.0378,-0.360,,,-0.0738,,,,,,10585,,,,,,-4.2,"the twenty bank SRAMs on one clock branch; WNS, TNS, FF hold and the release loop on the flow's extraction before the post-route round (release_2 on the same script: -44.9 ps, 1.52 ns, hold -36.6 ps, loop -32.9 ps); hold buffers 3,589 at the tree and 6,996 in the post-route round, whose route from the guides stalled at 2,746 violations and was stopped; no sign-off (runs/closure_2.rst)"
+closure_3,26305fd,detailed route extracted,-0.0282,-0.302,,,-0.0368,,,,,,6579,,,,,,-16.6,"the bank SRAM branch 30 ps ahead of the leaves (working copy, stages before the tree from release_2); WNS, TNS, FF hold and the loop by make routed-timing before the post-route round; hold buffers 3,239 at the tree and 3,340 in the round, whose route from the guides held at 2,227 violations and was stopped; no sign-off (runs/closure_3.rst)"

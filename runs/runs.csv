@@ -35,3 +35,4 @@ release_2,547be88,2026-12-26,sign-off,-0.0574,-1.226,0.0117,0,0,8519.1,66890,"re
 eco_rev_2,84eb5a5,2026-12-26,ECO (second revision),-0.0574,-1.26,0.0117,,0,8525.5,66951,"slot reserve on release_2's routed database: 61 cells added (57 for the rule, 4 delay buffers), 0 resized or moved, 196 nets routed again; SIGNOFF FAIL on the base's setup and slew items only; equiv, frozen and goals pass; release loop -57.4 ps before and after, credit path +184.0 and +184.2 ps (runs/release_2.rst)"
 release_3,a704011,2026-12-26,post-route (stopped),-0.098,-1.88,-0.0686,0,,,,"release 1.0's code, clean clone, 6 threads; global route -59.4 ps (release_2 -43.9 at 8 threads); the functional round's incremental global route ran 70 minutes without finishing and was stopped; no sign-off (runs/release_3.rst)"
 closure_2,5874044,2026-12-26,post-route (stopped),-0.0378,-0.360,-0.0738,0,2746,,,"bank SRAMs on one clock branch: tree -62.9 ps and 3,589 hold buffers, global route -11.6 ps, routed and extracted -37.8 ps on 22 endpoints; 6,996 hold buffers after routing and the route from the guides stalled at 2,746 violations; stopped, no sign-off (runs/closure_2.rst)"
+closure_3,26305fd,2026-12-26,post-route (stopped),-0.0282,-0.302,-0.0368,0,2227,,,"bank SRAM branch 30 ps early: tree -62.9 ps and 3,239 hold buffers, global route -16.0 ps, routed and extracted -28.2 ps on 32 endpoints with 188 hold endpoints below 0; the post-route route from the guides held at 2,227 violations; stopped, no sign-off (runs/closure_3.rst)"

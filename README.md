@@ -18,8 +18,9 @@ first revision's routed database.
 Release 1.0 is commit 2ad882d, built by run release_2 (`runs/release_2.rst`):
 `make signoff` in a clean checkout, which builds both revisions to GDS, runs
 the sign-off command on each, writes the hand-off views and runs the
-project's own checks. Later commits change only documents, run records and
-the pending list.
+project's own checks. Later commits on main change only documents, run
+records, the pending list and a report target (`make routed-timing`); the
+closure attempts after the release are on the branch `closure`.
 Three steps of that run failed and were mended and run again in the same
 checkout, as the run record gives: the post-route stage's second functional
 round (dropped), the late change's search for the grant nets, and the scan
@@ -118,8 +119,13 @@ Open, each listed in `signoff/pending` with its figure:
   against -44.9 ps on 103 (1.52 ns) and -32.9 ps in release_2. The SRAMs
   then share only the root with the registers that feed them, and with their
   50 ps hold time the post-route round inserted 6,996 hold buffers along the
-  macro edges, where its route stalled at 2,746 violations. It has no
-  sign-off figure, and main keeps the release flow.
+  macro edges, where its route stalled at 2,746 violations. A fifth,
+  closure_3 (`runs/closure_3.rst`, 26305fd on `closure`), sets that branch
+  30 ps ahead of the leaves: on the routed database -28.2 ps on 32 endpoints
+  (0.30 ns), the loop -16.6 ps, 188 hold endpoints below 0 (release_2: 297)
+  and 3,340 hold buffers in the post-route round. Its post-route route from the guides then held at 2,227 violations, as
+  closure_2's did, and was stopped. Neither has a
+  sign-off figure, and main keeps the release flow until one does.
 - Slew, 13 pins at SS and 8 at TT, worst 370 ps against 320 ps. The
   post-route round's repair saw 4 misses on the flow's extraction where
   sign-off reads 13. Why the two differ on these nets was not read.
@@ -150,6 +156,7 @@ holds every result and is not committed.
 |---|---|
 | `bash .ci/run` | The test command: the reference model's tests, sign-off's design, bench, coverage and mutant checks, the flow through placement with its constraint, floorplan and chain checks, and the early sign-off on the placed database |
 | `make signoff` | Both revisions from the RTL to GDS, the sign-off command on each (`build/signoff/run.log`, `run_eco.log`), the hand-off views, then the project's own checks with their bad inputs (about 3.5 hours on 8 cores) |
+| `make routed-timing ROUTED_ODB=... ROUTED_SPEF=...` | Setup, hold counts and the release loop's slack on a routed database and a post-route round's extraction, for the run records |
 | `make bench` | The testbench, every run, with the project's own macro and cell models |
 | `make eco-bench` | The second revision's bench on the patched RTL (reserve runs) and the base runs |
 | `make model` | The Murphi protocol models (outside CI, about six minutes) |
