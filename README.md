@@ -103,9 +103,10 @@ routing, DRC and LVS of the post-route round.
 
 Open, each listed in `signoff/pending` with its figure:
 
-- Setup at SS, -57.4 ps. This is the third recorded attempt (signoff_1
+- Setup at SS, -57.4 ps. Three attempts reached sign-off (signoff_1
   -174 ps, release_1 -81.2 ps, release_2 -57.4 ps), each with a different
-  fix, so the target stays open with its best figure. The worst path is
+  fix, and two later ones stopped before it, so the target stays open with
+  its best signed-off figure. The worst path is
   the release loop from one bank's next-pointer SRAM to another's. With the
   5% derates on about 470 ps of clock insertion, the capturing SRAM's clock
   arrives 67 ps before the launching one's (25.7 ps given back as common
@@ -123,9 +124,10 @@ Open, each listed in `signoff/pending` with its figure:
   closure_3 (`runs/closure_3.rst`, 26305fd on `closure`), sets that branch
   30 ps ahead of the leaves: on the routed database -28.2 ps on 32 endpoints
   (0.30 ns), the loop -16.6 ps, 188 hold endpoints below 0 (release_2: 297)
-  and 3,340 hold buffers in the post-route round. Its post-route route from the guides then held at 2,227 violations, as
-  closure_2's did, and was stopped. Neither has a
-  sign-off figure, and main keeps the release flow until one does.
+  and 3,340 hold buffers in the post-route round. Its post-route route from
+  the guides then held at 2,227 violations, as closure_2's did, and was
+  stopped. Neither has a sign-off figure, and main keeps the release flow
+  until one does.
 - Slew, 13 pins at SS and 8 at TT, worst 370 ps against 320 ps. The
   post-route round's repair saw 4 misses on the flow's extraction where
   sign-off reads 13. Why the two differ on these nets was not read.
