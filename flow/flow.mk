@@ -132,7 +132,14 @@ export ROUTE_ADJUSTMENT := M2 0.25 M3 0.25 M4 0.15 M5 0.10 M6 0.10 M7 0.10
 export DROUTE_END_ITER := 64
 export GROUTE_HOLD_REPAIR := 0
 export ECO_DIR := $(FLOW_BUILD)/eco
-export ECO_HOLD_MARGIN_PS := 15
+# The post-route rounds repair hold to the tree stage's margin. At 15 ps,
+# release_4's functional round found 3,389 endpoints, 1,698 of them scan
+# inputs that the tree stage had left between 10 and 15 ps, inserted 3,970
+# buffers, and its route from the guides did not converge in 27 iterations.
+# At 10 ps the same round on the same database found 1,112 endpoints,
+# inserted 1,968 buffers and routed to 0 violations in 6 iterations.
+# release_2's sign-off read hold 3.3 ps under its round's 15 ps at worst.
+export ECO_HOLD_MARGIN_PS := 10
 export ECO_REROUTE_ALL_NETS := 2000
 
 # fill and final views
