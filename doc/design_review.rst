@@ -248,8 +248,9 @@ run, with its best figure in ``signoff/pending``.
        route, repair of design, setup and hold, incremental detailed route,
        one mode a session (the functional round, then the shift round),
        with tie cells made after the incremental route starts.
-     - release_1, release_2 (sign-off hold in both modes), closure_2
-     - Hold closed in both modes (release_2). The round's estimate after repair (-7.0 ps) was 51 ps kinder than its routed result (-58.1 ps), against the 50 ps asked. With the SRAMs on their own branch (closure_2) the round inserted 6,996 hold buffers and its route stalled at 2,746 violations
+     - release_1, release_2 (sign-off hold in both modes), closure_2 to
+       closure_6, release_4 (the round's route)
+     - Hold closed in both modes (release_2). The round's estimate after repair (-7.0 ps) was 51 ps kinder than its routed result (-58.1 ps), against the 50 ps asked. Its route from the guides stalled in closure_2, closure_3 and release_4 (2,746, 2,227 and about 500 to 3,600 violations) and with the kit's hold buffers or the unchanged wires kept (closure_4, closure_5). The cause read in closure_5 and release_4: the round's 15 ps hold margin over the tree stage's 10 ps re-buffered 1,652 and 1,698 scan inputs. At 10 ps the round on release_4's database routed clean in 6 iterations (main since 466530d); closure_6's round at 10 ps is in its record
    * - C7
      - 161 slew pins at SS, worst 869 ps on ``test_mode``.
      - ``test_mode`` and ``scan_en`` released from case analysis for

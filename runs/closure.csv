@@ -6,3 +6,6 @@ release_2,547be88,sign-off,-0.0574,-1.226,0.0175,0.0162,0.0124,0.0175,0.0153,0.0
 release_3,a704011,global route,-0.0594,-8.48,,,,,,,,,6289,,,,,,-51.2,"release 1.0's code again from a clean clone at 6 threads beside closure_2; the tree stage as release_2, global route not; stopped in the post-route functional round, whose incremental global route ran 70 minutes without finishing (runs/release_3.rst)"
 closure_2,5874044,detailed route extracted,-0.0378,-0.360,,,-0.0738,,,,,,10585,,,,,,-4.2,"the twenty bank SRAMs on one clock branch; WNS, TNS, FF hold and the release loop on the flow's extraction before the post-route round (release_2 on the same script: -44.9 ps, 1.52 ns, hold -36.6 ps, loop -32.9 ps); hold buffers 3,589 at the tree and 6,996 in the post-route round, whose route from the guides stalled at 2,746 violations and was stopped; no sign-off (runs/closure_2.rst)"
 closure_3,26305fd,detailed route extracted,-0.0282,-0.302,,,-0.0368,,,,,,6579,,,,,,-16.6,"the bank SRAM branch 30 ps ahead of the leaves (working copy, stages before the tree from release_2); WNS, TNS, FF hold and the loop by make routed-timing before the post-route round; hold buffers 3,239 at the tree and 3,340 in the round, whose route from the guides held at 2,227 violations and was stopped; no sign-off (runs/closure_3.rst)"
+release_4,7a4d67c,detailed route extracted,-0.0352,-0.980,,,-0.0432,,,,,,10259,,,,,,-20.6,"release 1.0's code from a clean clone at 8 threads; WNS, TNS, FF hold and the loop by make routed-timing before the post-route round; hold buffers 6,289 at the tree and 3,970 in the round at its 15 ps margin, whose route from the guides did not converge in 27 iterations; at 10 ps the same round inserted 1,968 and routed clean in 6; stopped, no sign-off (runs/release_4.rst)"
+closure_4,a251505,post-route (stopped),-0.0282,-0.302,,,-0.0368,,,,,,5885,,,,,,-16.6,"closure_3's routed database; the round's hold repair on the kit's hold buffers: 2,646 HB4xp67 for 2,566 endpoints; the route from the guides held at 1,373 violations; stopped, no sign-off (runs/closure_4.rst)"
+closure_5,0788496,post-route (stopped),-0.0282,-0.302,,,-0.0368,,,,,,5885,,,,,,-16.6,"as closure_4, with the unchanged wires kept; the route of the 5,371 changed nets read 1,856 violations after iteration 4; stopped, no sign-off (runs/closure_5.rst)"

@@ -31,8 +31,8 @@ What the two rounds point to
 The tree stage repairs hold to 10 ps (``HOLD_MARGIN_PS``) on the placement
 estimate, and the post-route rounds to 15 ps (``ECO_HOLD_MARGIN_PS``) on
 the extraction. Hold endpoints at FF in the functional mode on the
-extraction of closure_3's routed database, by the kind of endpoint
-(``exp`` probe in OpenROAD, 3 threads):
+extraction of closure_3's routed database, by the kind of endpoint (read
+with the probe script that became ``make routed-timing``'s table):
 
 ============  ====  ====  ====  ====  =====  =====
 endpoint      < 0   < 3   < 5   < 8   < 10   < 15

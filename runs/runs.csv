@@ -36,3 +36,6 @@ eco_rev_2,84eb5a5,2026-12-26,ECO (second revision),-0.0574,-1.26,0.0117,,0,8525.
 release_3,a704011,2026-12-26,post-route (stopped),-0.098,-1.88,-0.0686,0,,,,"release 1.0's code, clean clone, 6 threads; global route -59.4 ps (release_2 -43.9 at 8 threads); the functional round's incremental global route ran 70 minutes without finishing and was stopped; no sign-off (runs/release_3.rst)"
 closure_2,5874044,2026-12-26,post-route (stopped),-0.0378,-0.360,-0.0738,0,2746,,,"bank SRAMs on one clock branch: tree -62.9 ps and 3,589 hold buffers, global route -11.6 ps, routed and extracted -37.8 ps on 22 endpoints; 6,996 hold buffers after routing and the route from the guides stalled at 2,746 violations; stopped, no sign-off (runs/closure_2.rst)"
 closure_3,26305fd,2026-12-26,post-route (stopped),-0.0282,-0.302,-0.0368,0,2227,,,"bank SRAM branch 30 ps early: tree -62.9 ps and 3,239 hold buffers, global route -16.0 ps, routed and extracted -28.2 ps on 32 endpoints with 188 hold endpoints below 0; the post-route route from the guides held at 2,227 violations; stopped, no sign-off (runs/closure_3.rst)"
+release_4,7a4d67c,2026-12-26,post-route (stopped),-0.0352,-0.980,-0.0432,0,561,,,"release 1.0's code, clean clone, 8 threads; global route -30.8 ps; the functional round at 15 ps inserted 3,970 hold buffers and its route from the guides cycled between about 500 and 3,600 violations to iteration 27; stopped; at 10 ps the same round routed clean in 6 iterations (runs/release_4.rst)"
+closure_4,a251505,2026-12-26,post-route (stopped),,,,0,1373,,,"post-route round on closure_3's routed database with the kit's hold buffers: 2,646 for 2,566 endpoints; route from the guides held at 1,373; stopped (runs/closure_4.rst)"
+closure_5,0788496,2026-12-26,post-route (stopped),,,,0,1856,,,"as closure_4, unchanged wires kept; 1,856 violations after iteration 4; stopped (runs/closure_5.rst)"

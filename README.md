@@ -18,18 +18,28 @@ first revision's routed database.
 Release 1.0 is commit 2ad882d, built by run release_2 (`runs/release_2.rst`):
 `make signoff` in a clean checkout, which builds both revisions to GDS, runs
 the sign-off command on each, writes the hand-off views and runs the
-project's own checks. Later commits on main change only documents, run
-records, the pending list and a report target (`make routed-timing`); the
-closure attempts after the release are on the branch `closure`.
-Three steps of that run failed and were mended and run again in the same
+project's own checks. Later commits on main change documents, run records,
+the pending list, a report target (`make routed-timing`) and one flow
+setting: the post-route rounds now repair hold to 10 ps, the tree stage's
+margin, instead of 15 (466530d). No run has yet taken that setting to
+sign-off on main. The closure attempts after the release are on the branch
+`closure`.
+Three steps of release_2 failed and were mended and run again in the same
 checkout, as the run record gives: the post-route stage's second functional
 round (dropped), the late change's search for the grant nets, and the scan
 shift simulation's missing clock-gate model. So release 1.0 has not yet come
-from one uninterrupted `make signoff`. The run that was to give it,
-release_3 (`runs/release_3.rst`), was stopped in the post-route stage: at 6
-threads its global route differed from release_2's, and its incremental
-global route ran 70 minutes without finishing. A release run pins 8 threads
-and runs alone.
+from one uninterrupted `make signoff`. Two runs that were to give it were
+stopped in the post-route stage. In release_3 (`runs/release_3.rst`, 6
+threads) the incremental global route ran 70 minutes without finishing. In
+release_4 (`runs/release_4.rst`, 8 threads) the functional round inserted
+3,970 hold buffers for 3,389 endpoints under its 15 ps margin, 1,698 of
+them scan inputs that the tree stage had left between 10 and 15 ps, and its
+route from the guides
+did not converge in 27 iterations. The same round at 10 ps on release_4's
+database inserted 1,968 and routed clean in 6 iterations. The tree stage's
+repair does not repeat exactly even at one thread count (release_2 and
+release_4 both at 8), so every later figure of a new release run differs
+from release_2's.
 
 **Neither revision is signed off.** The base revision, `wicklow_icb`, ends
 SIGNOFF FAIL on two items. Setup at SS misses by 57.4 ps on 120 endpoints,
@@ -126,8 +136,18 @@ Open, each listed in `signoff/pending` with its figure:
   (0.30 ns), the loop -16.6 ps, 188 hold endpoints below 0 (release_2: 297)
   and 3,340 hold buffers in the post-route round. Its post-route route from
   the guides then held at 2,227 violations, as closure_2's did, and was
-  stopped. Neither has a sign-off figure, and main keeps the release flow
-  until one does.
+  stopped. Three further attempts worked on that round from closure_3's
+  routed database. closure_4 (`runs/closure_4.rst`) let hold repair take
+  the kit's hold buffers: 2,646 for the same 2,566 endpoints, and the route
+  held at 1,373 violations. closure_5 (`runs/closure_5.rst`) kept the wires
+  that the round did not change, and held at 1,856. Reading the endpoints
+  showed the cause: the round repaired hold to 15 ps where the tree stage
+  had stopped at 10, so 1,652 scan inputs each took a buffer. closure_6
+  (`runs/closure_6.rst`, 369bcba) repairs to 10 ps: 605 hold buffers for
+  527 endpoints, and a route of the 1,555 changed nets that came down to 3
+  violations after 43 iterations. None of closure_2 to closure_6 has a
+  sign-off figure, and main keeps the release flow, with the 10 ps round
+  margin, until one does.
 - Slew, 13 pins at SS and 8 at TT, worst 370 ps against 320 ps. The
   post-route round's repair saw 4 misses on the flow's extraction where
   sign-off reads 13. Why the two differ on these nets was not read.
