@@ -27,8 +27,14 @@ buffers (+0.3% area; closure_3: 3,340 ``BUFx2``). 1,555 nets changed, fewer
 than 2,000, so the round kept every other wire and routed those nets:
 4,205, 488, 337 and 227 violations after iterations 0 to 3, then a slow
 descent (140 after iteration 16, 76 after 21 to 26, 50 after 27).
-Iteration 43, a pass over the whole die, took 15 minutes and left 3.
+Iteration 43, a pass over the whole die, took 15 minutes and left 3; the
+route then held at 2 from iteration 44 to 52, about 1.5 minutes each. It
+was stopped at 01:13 so that release_5's sign-off had the machine's cores;
+the shift round, the final stage and sign-off did not run, and closure_6
+has no sign-off figure.
 
-What follows the functional round (the shift round, the final stage and
-sign-off) had not run when this record was written; the record is extended
-when it has.
+The same 10 ps margin on release_5's fresh routed database (main, 466530d)
+gave 565 hold buffers and a route of its 1,615 changed nets to 0 violations
+in 7 iterations (runs/release_5.rst), so the slow tail is not the
+incremental route's in general. What in this placement held it, and where
+the last 2 violations lay, was not read.

@@ -1,0 +1,42 @@
+release_5: release 1.0's flow with the 10 ps round margin, one uninterrupted run
+================================================================================
+
+``make SIGNOFF_FLAGS=--record THREADS=8 SIGNOFF_CORES=6 signoff`` in a clean
+clone of 466530d (release 1.0's code with the post-route rounds' hold margin
+at 10 ps, the tree stage's margin), with an empty HOME, started at 23:14. It
+ran at 8 threads beside closure_6 (8 threads) until 01:13 and alone after.
+
+=====================  ========  ========  ====================================
+Stage                  WNS (ps)  TNS (ns)  notes
+=====================  ========  ========  ====================================
+placement              -171.5    -15.6     release loop -38.6 ps, as release_2
+tree, repaired         -64.3     -19.11    6,289 hold buffers, leaves and CSR
+                                           balance as release_2 (release_4:
+                                           -19.12 ns)
+global route           -81.2     -6.91     no overflow (M6 39.6%, M2 37.9%);
+                                           release loop -81.2 ps (release_2
+                                           -43.9, release_4 -30.8)
+detailed route                             0 violations in 36 minutes,
+                                           734,034 um, done at 00:31
+post-route func        -91.0     -7.21     extracted before repair; 28
+                                           buffers on 37 slew nets, 183
+                                           resized, 10 cloned, estimate
+                                           after -17.2 ps; 394 hold endpoints
+                                           under 10 ps, 565 hold buffers;
+                                           1,615 nets changed and routed,
+                                           the rest kept: 4,678, 248, 160,
+                                           20, 14, 14 and 0 violations
+post-route shift       hold +4.5           extracted before repair; 2 buffers
+                                           on 19 slew nets, 14 hold buffers
+                                           for 13 endpoints; 241 nets routed,
+                                           0 violations, done at 01:10
+=====================  ========  ========  ====================================
+
+Global route came out 37 ps worse than release_2's on the same placement and
+tree figures, and the functional round began 46 ps further behind than
+release_2's (-44.9 ps on the same extraction). The round's route, the point
+where release_3 and release_4 stopped, finished in 7 iterations.
+
+The sign-off runs, the second revision, the hand-off views and the project
+checks were running when this record was written; it is extended when they
+finish.
