@@ -144,8 +144,8 @@ Open, each listed in `signoff/pending` with its figure:
   showed the cause: the round repaired hold to 15 ps where the tree stage
   had stopped at 10, so 1,652 scan inputs each took a buffer. closure_6
   (`runs/closure_6.rst`, 369bcba) repairs to 10 ps: 605 hold buffers for
-  527 endpoints, and a route of the 1,555 changed nets that came down to 3
-  violations after 43 iterations. None of closure_2 to closure_6 has a
+  527 endpoints, and a route of the 1,555 changed nets that held at 2
+  violations from iteration 44 to 52 and was stopped. None of closure_2 to closure_6 has a
   sign-off figure, and main keeps the release flow, with the 10 ps round
   margin, until one does.
 - Slew, 13 pins at SS and 8 at TT, worst 370 ps against 320 ps. The
