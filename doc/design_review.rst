@@ -250,7 +250,7 @@ run, with its best figure in ``signoff/pending``.
        with tie cells made after the incremental route starts.
      - release_1, release_2 (sign-off hold in both modes), closure_2 to
        closure_6, release_4 (the round's route)
-     - Hold closed in both modes (release_2). The round's estimate after repair (-7.0 ps) was 51 ps kinder than its routed result (-58.1 ps), against the 50 ps asked. Its route from the guides stalled in closure_2, closure_3 and release_4 (2,746, 2,227 and about 500 to 3,600 violations) and with the kit's hold buffers or the unchanged wires kept (closure_4, closure_5). The cause read in closure_5 and release_4: the round's 15 ps hold margin over the tree stage's 10 ps re-buffered 1,652 and 1,698 scan inputs. At 10 ps the round on release_4's database routed clean in 6 iterations, and release_5's two rounds (main since 466530d) in 7 and 1; closure_6's round at 10 ps held at 2 violations and was stopped
+     - Hold closed in both modes (release_2). The round's estimate after repair (-7.0 ps) was 51 ps kinder than its routed result (-58.1 ps), against the 50 ps asked. Its route from the guides stalled in closure_2, closure_3 and release_4 (2,746, 2,227 and about 500 to 3,600 violations) and with the kit's hold buffers or the unchanged wires kept (closure_4, closure_5). The cause read in closure_5 and release_4: the round's 15 ps hold margin over the tree stage's 10 ps re-buffered 1,652 and 1,698 scan inputs. At 10 ps the round on release_4's database routed clean in 6 iterations, and release_5's two rounds (main since 466530d) in 7 and 6; closure_6's round at 10 ps held at 2 violations and was stopped
    * - C7
      - 161 slew pins at SS, worst 869 ps on ``test_mode``.
      - ``test_mode`` and ``scan_en`` released from case analysis for

@@ -28,8 +28,9 @@ post-route func        -91.0     -7.21     extracted before repair; 28
                                            20, 14, 14 and 0 violations
 post-route shift       hold +4.5           extracted before repair; 2 buffers
                                            on 19 slew nets, 14 hold buffers
-                                           for 13 endpoints; 241 nets routed,
-                                           0 violations, done at 01:10
+                                           for 13 endpoints; 241 nets routed:
+                                           314, 22, 2, 1, 1 and 0
+                                           violations, done at 01:10
 =====================  ========  ========  ====================================
 
 Global route came out 37 ps worse than release_2's on the same placement and
