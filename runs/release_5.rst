@@ -38,6 +38,33 @@ tree figures, and the functional round began 46 ps further behind than
 release_2's (-44.9 ps on the same extraction). The round's route, the point
 where release_3 and release_4 stopped, finished in 7 iterations.
 
-The sign-off runs, the second revision, the hand-off views and the project
-checks were running when this record was written; it is extended when they
-finish.
+Sign-off of the base revision
+-----------------------------
+
+``SIGNOFF FAIL``, 24 checks passed; slack, clocks and electrical failed.
+Every item that failed, as sign-off gives it:
+
+=================  ==========================================================
+Item               Sign-off's text
+=================  ==========================================================
+setup/func/SS      -268.2 ps, ``bank_block[0]`` to bank 3's next-pointer SRAM
+                   ``wd_in[2]``; 433 of 17,732 endpoints, 13.9 ns in all
+                   (release_2: -57.4 ps, 120, 1.23 ns)
+setup/func/TT      -75.9 ps, bank 3's next-pointer SRAM ``rd_out[9]`` to its
+                   own ``wd_in[2]``; 2 endpoints
+hold/shift/FF      -0.023 ps, ``in_data[138]`` to
+                   ``u_writer.in_data_q[138]/D``; 1 of 26,192 endpoints
+clock slew, TT     136.9 ps against 60 at 8 of 7,831 clock pins, worst
+                   ``u_scheduler.pick_onehot_q[2]/CLK``, both modes
+slew, signal       21 pins at SS (worst 374.7 ps at ``_50638_/A2``), 2 at
+                   TT, 1 at FF, both modes (release_2: 13 at SS, 8 at TT)
+=================  ==========================================================
+
+The drop (1.95%), power (152.4 mW), DRC, LVS, routing, gate level (24 of
+24) and equivalence pass. The worst setup path ends in three hold buffers
+in a row ahead of ``wd_in[2]`` (``hold25909`` to ``hold25911``), the middle
+one a ``BUFx2`` driving 33.6 fF at 224 ps of slew for 124 ps; with a
+repeater between them they add about 330 ps. Which round put them there,
+and why the 8 clock pins lost their slew, was not read. This run's figures
+are all worse than release_2's, so release 1.0 stays on release_2's
+database.
