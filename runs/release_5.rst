@@ -63,8 +63,8 @@ slew, signal       21 pins at SS (worst 374.7 ps at ``_50638_/A2``), 2 at
 The drop (1.95%), power (152.4 mW), DRC, LVS, routing, gate level (24 of
 24) and equivalence pass. The worst setup path ends in three hold buffers
 in a row ahead of ``wd_in[2]`` (``hold25909`` to ``hold25911``), the middle
-one a ``BUFx2`` driving 33.6 fF at 224 ps of slew for 124 ps; with a
-repeater between them they add about 330 ps. Which round put them there,
+one a ``BUFx2`` driving 33.6 fF at 224 ps of slew for 124 ps; with the two
+repeaters between them the five cells take 328 ps. Which round put them there,
 and why the 8 clock pins lost their slew, was not read. This run's figures
 are all worse than release_2's, so release 1.0 stays on release_2's
 database.

@@ -21,8 +21,7 @@ the sign-off command on each, writes the hand-off views and runs the
 project's own checks. Later commits on main change documents, run records,
 the pending list, a report target (`make routed-timing`) and one flow
 setting: the post-route rounds now repair hold to 10 ps, the tree stage's
-margin, instead of 15 (466530d). No run has yet taken that setting to
-sign-off on main. The closure attempts after the release are on the branch
+margin, instead of 15 (466530d). The closure attempts after the release are on the branch
 `closure`.
 Three steps of release_2 failed and were mended and run again in the same
 checkout, as the run record gives: the post-route stage's second functional
@@ -36,7 +35,13 @@ release_4 (`runs/release_4.rst`, 8 threads) the functional round inserted
 them scan inputs that the tree stage had left between 10 and 15 ps, and its
 route from the guides
 did not converge in 27 iterations. The same round at 10 ps on release_4's
-database inserted 1,968 and routed clean in 6 iterations. The tree stage's
+database inserted 1,968 and routed clean in 6 iterations. release_5
+(`runs/release_5.rst`, 466530d, with that margin) then ran through both
+post-route rounds, each routed clean, and through sign-off without a stop.
+Its base revision came out worse than release_2 in every item: setup
+-268.2 ps at SS on 433 endpoints, 8 clock pins over the clock slew limit
+at TT, 21 slew pins at SS and one shift-mode hold endpoint at -0.02 ps. So
+release 1.0 stays on release_2's database. The tree stage's
 repair does not repeat exactly even at one thread count (release_2 and
 release_4 both at 8), so every later figure of a new release run differs
 from release_2's.
