@@ -9,3 +9,5 @@ closure_3,26305fd,detailed route extracted,-0.0282,-0.302,,,-0.0368,,,,,,6579,,,
 release_4,7a4d67c,detailed route extracted,-0.0352,-0.980,,,-0.0432,,,,,,10259,,,,,,-20.6,"release 1.0's code from a clean clone at 8 threads; WNS, TNS, FF hold and the loop by make routed-timing before the post-route round; hold buffers 6,289 at the tree and 3,970 in the round at its 15 ps margin, whose route from the guides did not converge in 27 iterations; at 10 ps the same round inserted 1,968 and routed clean in 6; stopped, no sign-off (runs/release_4.rst)"
 closure_4,a251505,post-route (stopped),-0.0282,-0.302,,,-0.0368,,,,,,5885,,,,,,-16.6,"closure_3's routed database; the round's hold repair on the kit's hold buffers: 2,646 HB4xp67 for 2,566 endpoints; the route from the guides held at 1,373 violations; stopped, no sign-off (runs/closure_4.rst)"
 closure_5,0788496,post-route (stopped),-0.0282,-0.302,,,-0.0368,,,,,,5885,,,,,,-16.6,"as closure_4, with the unchanged wires kept; the route of the 5,371 changed nets read 1,856 violations after iteration 4; stopped, no sign-off (runs/closure_5.rst)"
+closure_6,369bcba,post-route (stopped),-0.0282,-0.302,,,-0.0368,,,,,,3844,,,,,,-16.6,"closure_3's routed database; the rounds repair hold to 10 ps: 605 HB*xp67 buffers for 527 endpoints; the route of the 1,555 changed nets held at 2 violations to iteration 52 and was stopped; no sign-off (runs/closure_6.rst)"
+release_5,466530d,sign-off,-0.2682,-13.9,0.0008,0.0058,0.0013,0.0018,0.0047,-0.00002,103.6,72.4,6868,62886,152.4,1.95,,21,,"release 1.0's flow with the rounds at 10 ps, clean clone, 8 threads, no stop; global route -81.2 ps; both rounds routed clean; SIGNOFF FAIL on setup (433 endpoints), one shift hold endpoint, clock slew at 8 pins at TT and signal slew; skew and port window are sign-off's clock_skew and port_skew figures, drop its single ir figure; release loop not read (runs/release_5.rst)"

@@ -39,3 +39,5 @@ closure_3,26305fd,2026-12-26,post-route (stopped),-0.0282,-0.302,-0.0368,0,2227,
 release_4,7a4d67c,2026-12-26,post-route (stopped),-0.0352,-0.980,-0.0432,0,561,,,"release 1.0's code, clean clone, 8 threads; global route -30.8 ps; the functional round at 15 ps inserted 3,970 hold buffers and its route from the guides cycled between about 500 and 3,600 violations to iteration 27; stopped; at 10 ps the same round routed clean in 6 iterations (runs/release_4.rst)"
 closure_4,a251505,2026-12-26,post-route (stopped),,,,0,1373,,,"post-route round on closure_3's routed database with the kit's hold buffers: 2,646 for 2,566 endpoints; route from the guides held at 1,373; stopped (runs/closure_4.rst)"
 closure_5,0788496,2026-12-26,post-route (stopped),,,,0,1856,,,"as closure_4, unchanged wires kept; 1,856 violations after iteration 4; stopped (runs/closure_5.rst)"
+closure_6,369bcba,2026-12-27,post-route (stopped),,,,0,2,,,"rounds at the tree stage's 10 ps hold margin on closure_3's routed database: 605 hold buffers, the changed nets' route held at 2 violations; stopped (runs/closure_6.rst)"
+release_5,466530d,2026-12-27,sign-off,-0.2682,-13.9,-0.00002,0,0,8243.5,62886,"clean clone, 8 threads, no stop; rounds at 10 ps routed clean; base SIGNOFF FAIL: setup -268.2 ps on 433 endpoints, shift FF hold -0.02 ps on 1, clock slew at 8 pins, 21 slew pins at SS (runs/release_5.rst)"
