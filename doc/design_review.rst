@@ -238,9 +238,10 @@ run, with its best figure in ``signoff/pending``.
      - C1, C3 and C4, then the functional round after routing. A second
        functional round with a 40 ps margin was tried in release_2 and
        dropped, since its route did not converge (111 violations).
-     - release_1, release_2 (sign-off slack), closure_2 and closure_3
-       (``make routed-timing``)
-     - Open: -57.4 ps on 120 endpoints; output setup met (release_2). closure_2: -37.8 ps on 22 endpoints on the flow's extraction of the routed database before the post-route round (release_2: -44.9 ps on 103), closure_3 -28.2 ps on 32, neither signed off
+     - release_1, release_2, release_5 (sign-off slack), closure_2 and
+       closure_3 (``make routed-timing``), closure_4 to closure_6 (the
+       post-route round)
+     - Open: -57.4 ps on 120 endpoints; output setup met (release_2). closure_2: -37.8 ps on 22 endpoints on the flow's extraction of the routed database before the post-route round (release_2: -44.9 ps on 103), closure_3 -28.2 ps on 32; closure_2 to closure_6 stopped in the round's route, none signed off. release_5 (rounds at 10 ps, global route -81.2 ps) signed off at -268.2 ps on 433
    * - C6
      - Hold -49 ps at FF on 1,154 endpoints and -12 ps on ``scan_out[1]``.
        Repair after routing failed three ways (eco_1).
