@@ -3,8 +3,9 @@ release_5: release 1.0's flow with the 10 ps round margin, one uninterrupted run
 
 ``make SIGNOFF_FLAGS=--record THREADS=8 SIGNOFF_CORES=6 signoff`` in a clean
 clone of 466530d (release 1.0's code with the post-route rounds' hold margin
-at 10 ps, the tree stage's margin), with an empty HOME, started at 23:14. It
-ran at 8 threads beside closure_6 (8 threads) until 01:13 and alone after.
+at 10 ps, the tree stage's margin), with an empty HOME, started at 23:14
+and ended at 02:17 with no stop. It ran at 8 threads beside closure_6 (8
+threads) until 01:13 and alone after.
 
 =====================  ========  ========  ====================================
 Stage                  WNS (ps)  TNS (ns)  notes
@@ -68,3 +69,38 @@ repeaters between them the five cells take 328 ps. Which round put them there,
 and why the 8 clock pins lost their slew, was not read. This run's figures
 are all worse than release_2's, so release 1.0 stays on release_2's
 database.
+
+Second revision, hand-off and project checks
+--------------------------------------------
+
+The ECO stage on this run's routed database added 61 cells, resized and
+moved none, and routed 196 nets again to 0 violations. ``wicklow_icb_eco``
+ends ``SIGNOFF FAIL`` on the base's items only (setup at SS and TT, clock
+slew at TT, signal slew); frozen, equiv and goals pass, and its shift-mode
+hold passes.
+
+=============================  ==============================================
+Check                          Result
+=============================  ==============================================
+check-power-sources            pass
+check-floorplan, -chains, bad  pass, 53.0% at the floorplan, aspect 3.924;
+                               the cut chain caught
+scan-shift, -bad               pass, 16 chains of 489 to 490 flops, 980
+                               bits each; the crossed chains caught
+four-state, -bad               pass, 430 cycles; the missing CSR reset caught
+check-vt, -bad                 pass, SLVT 3.16%; 35.39% caught
+check-clocks                   fails: ``clk`` skew 103.6 ps at SS against
+                               100 ps (97.1 at TT, 95.0 at FF); ``csr_clk``
+                               mean 15.1, 26.8 and 37.8 ps before ``clk``'s,
+                               within 50 ps
+compare-original, -bad         pass, 12 of 12
+eco-bench                      pass, 21 of 21
+handoff                        11 views for each revision
+check-liberty, -bad            pass for both revisions at SS, TT and FF,
+                               0.8 ps at most on 32 paths a corner; the
+                               scaled arc caught (8.0 ps)
+=============================  ==============================================
+
+``make signoff`` ended at 02:17 with ``signoff-checks: failed:
+check-clocks``, three hours from its start, with no step mended or run
+again.

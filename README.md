@@ -37,7 +37,9 @@ route from the guides
 did not converge in 27 iterations. The same round at 10 ps on release_4's
 database inserted 1,968 and routed clean in 6 iterations. release_5
 (`runs/release_5.rst`, 466530d, with that margin) then ran through both
-post-route rounds, each routed clean, and through sign-off without a stop.
+post-route rounds, each routed clean, sign-off of both revisions, the
+hand-off views and the project checks in one `make signoff` without a stop
+(check-clocks failed: `clk` skew 103.6 ps at SS against 100).
 Its base revision came out worse than release_2 in every item: setup
 -268.2 ps at SS on 433 endpoints, 8 clock pins over the clock slew limit
 at TT, 21 slew pins at SS and one shift-mode hold endpoint at -0.02 ps. So
