@@ -6,7 +6,6 @@ set ::clock_tree_built 1
 set mode $::env(ECO_MODE)
 # a round's name for its reports: the mode, or the mode and its number
 set round [expr {[info exists ::env(ECO_NAME)] ? $::env(ECO_NAME) : $mode}]
-set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN_PS)] ? $::env(ECO_SETUP_MARGIN_PS) : $::env(SETUP_MARGIN_PS)}]
 set block [ord::get_db_block]
 set out $::env(ECO_DIR)
 
@@ -25,14 +24,6 @@ if {$mode eq "shift"} {
 }
 load_parasitics
 dont_use_cells
-read_spef -corner slow $::env(ECO_SPEF)
-read_spef -corner fast $::env(ECO_SPEF)
-
-with_output_to_variable before {
-  report_worst_slack -max -digits 1
-  report_worst_slack -min -digits 1
-  report_tns -digits 1
-}
 
 # Cells that the repair leaves as they are keep their places, so only new
 # and resized cells move.
@@ -45,9 +36,6 @@ foreach net [$block getNets] {
   dict set pin_counts [$net getName] [llength [$net getITerms]]
 }
 
-# repair on extracted parasitics
-# New and changed nets are timed on wire load models (EST-0027) until they
-# are routed, which sign-off's run then measures.
 global_route -start_incremental
 
 # Each constant input gets a tie cell of its own beside it, in place of one
@@ -74,11 +62,37 @@ foreach net [unrouted_nets $block] {
   $iterm disconnect
   $iterm connect $net
 }
+
+# Repair on extracted parasitics, with every net that the repair makes or
+# changes estimated from its placement on the calibrated wire RC. With the
+# SPEF alone a new or changed net was timed with no wire at all (EST-0027,
+# "using wire load models", and the kit has none): release_5's functional
+# round put a BUFx2 hold buffer on a 33.6 fF wire to a next-pointer SRAM's
+# wd_in and read -17 ps after repair, where the flow's extraction of the
+# routed result read -268.8 ps and sign-off -268.2 ps (runs/closure_7.rst).
+# The estimate comes first and the SPEF then replaces it net by net; ties
+# and touched nets come before it, since a net left invalid before a repair
+# starts stops it with EST-0104.
+estimate_parasitics -placement
+read_spef -corner slow $::env(ECO_SPEF)
+read_spef -corner fast $::env(ECO_SPEF)
+
+with_output_to_variable before {
+  report_worst_slack -max -digits 1
+  report_worst_slack -min -digits 1
+  report_tns -digits 1
+}
+# The round repairs slew, capacitance and hold only. Setup is settled before
+# the route: on release_5's routed database the functional round with setup
+# repair by sizing alone read -89.6 ps and -8.07 ns after its route, and
+# without it -94.9 ps and -5.74 ns, against -91.0 ps and -7.21 ns before the
+# round (the flow's extraction each time); with buffering as well it read
+# -175.7 ps, the new buffers' wires being longer than their estimates
+# (runs/closure_7.rst).
 if {$mode eq "func"} {
   unset_case_analysis [get_ports {test_mode scan_en}]
   repair_design
   set_case_analysis 0 [get_ports {test_mode scan_en}]
-  repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 } else {
   repair_design
 }
