@@ -38,14 +38,6 @@ foreach net [$block getNets] {
 
 global_route -start_incremental
 
-# Each constant input gets a tie cell of its own beside it, in place of one
-# tie net that runs across the die with 4 ns of slew (sign-off's electrical
-# check on droute_2), in the first round that runs. The ties come after the incremental route has started,
-# since a net made before it gets no guide and is never routed (release_1,
-# one open tie net).
-repair_tie_fanout -separation 1 [lindex $::env(TIELO_CELL) 0]/[lindex $::env(TIELO_CELL) 1]
-repair_tie_fanout -separation 1 [lindex $::env(TIEHI_CELL) 0]/[lindex $::env(TIEHI_CELL) 1]
-
 # A net with pins and no wire is touched, so that the route gives it a guide.
 proc unrouted_nets {block} {
   set nets {}
@@ -57,11 +49,14 @@ proc unrouted_nets {block} {
   }
   return $nets
 }
-foreach net [unrouted_nets $block] {
-  set iterm [lindex [$net getITerms] end]
-  $iterm disconnect
-  $iterm connect $net
+proc touch_unrouted_nets {block} {
+  foreach net [unrouted_nets $block] {
+    set iterm [lindex [$net getITerms] end]
+    $iterm disconnect
+    $iterm connect $net
+  }
 }
+touch_unrouted_nets $block
 
 # Repair on extracted parasitics, with every net that the repair makes or
 # changes estimated from its placement on the calibrated wire RC. With the
@@ -70,8 +65,8 @@ foreach net [unrouted_nets $block] {
 # round put a BUFx2 hold buffer on a 33.6 fF wire to a next-pointer SRAM's
 # wd_in and read -17 ps after repair, where the flow's extraction of the
 # routed result read -268.8 ps and sign-off -268.2 ps (runs/closure_7.rst).
-# The estimate comes first and the SPEF then replaces it net by net; ties
-# and touched nets come before it, since a net left invalid before a repair
+# The estimate comes first and the SPEF then replaces it net by net; the
+# touched nets come before it, since a net left invalid before a repair
 # starts stops it with EST-0104.
 estimate_parasitics -placement
 read_spef -corner slow $::env(ECO_SPEF)
@@ -97,6 +92,17 @@ if {$mode eq "func"} {
   repair_design
 }
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN_PS) -max_buffer_percent $::env(HOLD_BUFFER_PCT)
+
+# Each constant input gets a tie cell of its own beside it, in place of one
+# tie net that runs across the die with 4 ns of slew (sign-off's electrical
+# check on droute_2). The ties come after the incremental route has started,
+# since a net made before it gets no guide and is never routed (release_1,
+# one open tie net), and after the SPEF and the repair: made before the SPEF
+# is read, they leave it naming the tie net and tie cells that they replace
+# (STA-1650, STA-1648), which the stage's check on constraints rejects.
+repair_tie_fanout -separation 1 [lindex $::env(TIELO_CELL) 0]/[lindex $::env(TIELO_CELL) 1]
+repair_tie_fanout -separation 1 [lindex $::env(TIEHI_CELL) 0]/[lindex $::env(TIEHI_CELL) 1]
+touch_unrouted_nets $block
 
 set unchanged {}
 foreach inst [$block getInsts] {
