@@ -11,3 +11,4 @@ closure_4,a251505,post-route (stopped),-0.0282,-0.302,,,-0.0368,,,,,,5885,,,,,,-
 closure_5,0788496,post-route (stopped),-0.0282,-0.302,,,-0.0368,,,,,,5885,,,,,,-16.6,"as closure_4, with the unchanged wires kept; the route of the 5,371 changed nets read 1,856 violations after iteration 4; stopped, no sign-off (runs/closure_5.rst)"
 closure_6,369bcba,post-route (stopped),-0.0282,-0.302,,,-0.0368,,,,,,3844,,,,,,-16.6,"closure_3's routed database; the rounds repair hold to 10 ps: 605 HB*xp67 buffers for 527 endpoints; the route of the 1,555 changed nets held at 2 violations to iteration 52 and was stopped; no sign-off (runs/closure_6.rst)"
 release_5,466530d,sign-off,-0.2682,-13.9,0.0008,0.0058,0.0013,0.0018,0.0047,-0.00002,103.6,72.4,6868,62886,152.4,1.95,,21,,"release 1.0's flow with the rounds at 10 ps, clean clone, 8 threads, no stop; global route -81.2 ps; both rounds routed clean; SIGNOFF FAIL on setup (433 endpoints), one shift hold endpoint, clock slew at 8 pins at TT and signal slew; skew and port window are sign-off's clock_skew and port_skew figures, drop its single ir figure; release loop not read (runs/release_5.rst)"
+closure_7,286e642,sign-off,-0.0943,-6.63,0.0013,0.0053,0.0013,0.0012,0.0047,0.0008,104.0,72.8,6810,62817,152.4,1.95,,13,,"release_5's detailed route with the committed round (placement estimates for changed nets, no setup repair, ties after the SPEF): func round 139 hold insertions (491 cells), 1,182 nets, shift round 272 nets, both to 0 violations; SIGNOFF FAIL on setup at SS (364 endpoints), slew (13 SS, 1 TT, 1 FF) and clock slew at 8 pins (release_5's tree); hold met in both modes; skew, port window and drop are sign-off's figures; hold_buffers counts hold* cells; not a clean checkout (runs/closure_7.rst)"

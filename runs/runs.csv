@@ -41,3 +41,4 @@ closure_4,a251505,2026-12-26,post-route (stopped),,,,0,1373,,,"post-route round 
 closure_5,0788496,2026-12-26,post-route (stopped),,,,0,1856,,,"as closure_4, unchanged wires kept; 1,856 violations after iteration 4; stopped (runs/closure_5.rst)"
 closure_6,369bcba,2026-12-27,post-route (stopped),,,,0,2,,,"rounds at the tree stage's 10 ps hold margin on closure_3's routed database: 605 hold buffers, the changed nets' route held at 2 violations; stopped (runs/closure_6.rst)"
 release_5,466530d,2026-12-27,sign-off,-0.2682,-13.9,-0.00002,0,0,8243.5,62886,"clean clone, 8 threads, no stop; rounds at 10 ps routed clean; base SIGNOFF FAIL: setup -268.2 ps on 433 endpoints, shift FF hold -0.02 ps on 1, clock slew at 8 pins, 21 slew pins at SS (runs/release_5.rst)"
+closure_7,286e642,2026-12-27,sign-off,-0.0943,-6.63,0.0008,0,0,8239.1,62817,"post-route round probes on release_5's routed database (a to d) and the committed round to sign-off: setup -94.3 ps on 364 endpoints (release_5: -268.2 ps on 433), TT setup and all hold met, 13 slew pins at SS; stages up to detailed route are release_5's (runs/closure_7.rst)"
