@@ -21,7 +21,8 @@ the sign-off command on each, writes the hand-off views and runs the
 project's own checks. Later commits on main change documents, run records,
 the pending list, a report target (`make routed-timing`) and one flow
 setting: the post-route rounds now repair hold to 10 ps, the tree stage's
-margin, instead of 15 (466530d). The closure attempts after the release are on the branch
+margin, instead of 15 (466530d), and time the nets that they change on
+placement estimates without setup repair (4038ff9, 286e642). The closure attempts after the release are on the branch
 `closure`.
 Three steps of release_2 failed and were mended and run again in the same
 checkout, as the run record gives: the post-route stage's second functional
@@ -120,16 +121,17 @@ routing, DRC and LVS of the post-route round.
 
 Open, each listed in `signoff/pending` with its figure:
 
-- Setup at SS, -57.4 ps. Three attempts reached sign-off (signoff_1
-  -174 ps, release_1 -81.2 ps, release_2 -57.4 ps), each with a different
-  fix, and two later ones stopped before it, so the target stays open with
-  its best signed-off figure. The worst path is
+- Setup at SS, -57.4 ps. Five attempts reached sign-off (signoff_1
+  -174 ps, release_1 -81.2 ps, release_2 -57.4 ps, release_5 -268.2 ps,
+  closure_7 -94.3 ps), each with a different fix, and others stopped
+  before it, so the target stays open with its best signed-off figure. The worst path is
   the release loop from one bank's next-pointer SRAM to another's. With the
   5% derates on about 470 ps of clock insertion, the capturing SRAM's clock
   arrives 67 ps before the launching one's (25.7 ps given back as common
   path), and three hold buffers of 86 ps stand ahead of `addr_in`. The
-  post-route round cannot see this while it works: its estimate for the
-  nets it changes was 51 ps kinder than the routed result. A fourth attempt,
+  post-route round could not see this while it worked: its estimate for
+  the nets it changed was 51 ps kinder than the routed result (the cause is
+  below, closure_7). A fourth attempt,
   closure_2 (`runs/closure_2.rst`, commit 5874044 on the branch `closure`),
   put the twenty bank SRAMs on one clock branch with its delay on the shared
   path: -0.1 ps on the loop at global route, and on the flow's extraction of
@@ -152,12 +154,26 @@ Open, each listed in `signoff/pending` with its figure:
   had stopped at 10, so 1,652 scan inputs each took a buffer. closure_6
   (`runs/closure_6.rst`, 369bcba) repairs to 10 ps: 605 hold buffers for
   527 endpoints, and a route of the 1,555 changed nets that held at 2
-  violations from iteration 44 to 52 and was stopped. None of closure_2 to closure_6 has a
-  sign-off figure, and main keeps the release flow, with the 10 ps round
-  margin, until one does.
-- Slew, 13 pins at SS and 8 at TT, worst 370 ps against 320 ps. The
-  post-route round's repair saw 4 misses on the flow's extraction where
-  sign-off reads 13. Why the two differ on these nets was not read.
+  violations from iteration 44 to 52 and was stopped. None of closure_2 to
+  closure_6 has a sign-off figure. closure_7 (`runs/closure_7.rst`) found
+  why the post-route round's estimate was kinder than its routed result:
+  with the extraction read and nothing estimated, every net that the round
+  made or changed was timed with no wire (`EST-0027`), so its hold buffers
+  and repeaters went onto long wires unseen. Since 286e642 the round
+  estimates those nets from their placement and leaves setup alone (its
+  setup repair with buffering routed to -175.7 ps). On release_5's detailed
+  route the round then signed off at -94.3 ps on 364 endpoints, against
+  release_5's -268.2 ps on 433, with hold met in both modes and setup at TT
+  met; the flow's own timer had read -94.9 ps. What is left is the
+  detailed route's own -91.0 ps, on the release loop's wires: 174 ps from
+  bank 3's next-pointer SRAM to the first gate of the loop and 161 ps back.
+- Slew, 13 pins at SS and 8 at TT, worst 370 ps against 320 ps. Read in
+  closure_7 (`runs/closure_7.rst`): each pin is the load of a two-pin net
+  of 45 to 82 um in the middle of the die, driven by a `BUFx10` to
+  `BUFx12f`, that the post-route round's repair_design fixed on its estimate
+  and that the route left over the limit. A 20% slew margin in that repair,
+  the third attempt, still left 15 pins over on the flow's extraction. These
+  nets need upper layers by rule, which they were not given.
 - The `csr_clk` mean arrival is 51.2 ps before `clk`'s at FF, 1.2 ps over
   the block's own 50 ps bound (`make check-clocks`).
 - Two mutants survive, each with its reading on the verification page
