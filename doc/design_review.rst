@@ -241,7 +241,7 @@ run, with its best figure in ``signoff/pending``.
      - release_1, release_2, release_5, closure_7 (sign-off slack),
        closure_2 and closure_3 (``make routed-timing``), closure_4 to
        closure_7 (the post-route round)
-     - Open: -57.4 ps on 120 endpoints; output setup met (release_2). closure_2: -37.8 ps on 22 endpoints on the flow's extraction of the routed database before the post-route round (release_2: -44.9 ps on 103), closure_3 -28.2 ps on 32; closure_2 to closure_6 stopped in the round's route, none signed off. release_5 (rounds at 10 ps, global route -81.2 ps) signed off at -268.2 ps on 433; closure_7, the same detailed route with the round of 286e642, at -94.3 ps on 364 (setup at TT met), the detailed route's own -91.0 ps on the release loop's wires
+     - Open: -57.4 ps on 120 endpoints; output setup met (release_2). closure_2: -37.8 ps on 22 endpoints on the flow's extraction of the routed database before the post-route round (release_2: -44.9 ps on 103), closure_3 -28.2 ps on 32; closure_2 to closure_6 stopped in the round's route, none signed off. release_5 (rounds at 10 ps, global route -81.2 ps) signed off at -268.2 ps on 433; closure_7, the same detailed route with the round of 286e642, at -94.3 ps on 364 (setup at TT met), the detailed route's own -91.0 ps on the release loop's wires; release_6 (286e642, a whole release run) at -51.4 ps on 380, the best figure, with two hold endpoints under 1 ps at FF
    * - C6
      - Hold -49 ps at FF on 1,154 endpoints and -12 ps on ``scan_out[1]``.
        Repair after routing failed three ways (eco_1).
@@ -253,7 +253,7 @@ run, with its best figure in ``signoff/pending``.
        after the repair.
      - release_1, release_2 (sign-off hold in both modes), closure_2 to
        closure_6, release_4 (the round's route)
-     - Hold closed in both modes (release_2, closure_7). The round's estimate after repair (-7.0 ps) was 51 ps kinder than its routed result (-58.1 ps), against the 50 ps asked. The cause, read in closure_7: with the SPEF alone every net that the round made or changed was timed with no wire (EST-0027); with placement estimates for those nets and no setup repair (286e642) the round read -94.9 ps on the flow's extraction and sign-off -94.3 ps, within 1 ps, where release_5's round had read -17.2 ps against -268.2 ps. Setup repair in the round, with buffering, routed to -175.7 ps (closure_7 a), and is left out. Its route from the guides stalled in closure_2, closure_3 and release_4 (2,746, 2,227 and about 500 to 3,600 violations) and with the kit's hold buffers or the unchanged wires kept (closure_4, closure_5). The cause read in closure_5 and release_4: the round's 15 ps hold margin over the tree stage's 10 ps re-buffered 1,652 and 1,698 scan inputs. At 10 ps the round on release_4's database routed clean in 6 iterations, and release_5's two rounds (main since 466530d) in 7 and 6; closure_6's round at 10 ps held at 2 violations and was stopped
+     - Hold closed in both modes (release_2, closure_7). The round's estimate after repair (-7.0 ps) was 51 ps kinder than its routed result (-58.1 ps), against the 50 ps asked. The cause, read in closure_7: with the SPEF alone every net that the round made or changed was timed with no wire (EST-0027); with placement estimates for those nets and no setup repair (286e642) the round read -94.9 ps on the flow's extraction and sign-off -94.3 ps, within 1 ps, where release_5's round had read -17.2 ps against -268.2 ps. Setup repair in the round, with buffering, routed to -175.7 ps (closure_7 a), and is left out. Open again in release_6: 7,579 changed nets sent every signal net to be routed again after the hold repair, and two endpoints missed hold by under 1 ps at FF; nothing repairs hold after that route. Its route from the guides stalled in closure_2, closure_3 and release_4 (2,746, 2,227 and about 500 to 3,600 violations) and with the kit's hold buffers or the unchanged wires kept (closure_4, closure_5). The cause read in closure_5 and release_4: the round's 15 ps hold margin over the tree stage's 10 ps re-buffered 1,652 and 1,698 scan inputs. At 10 ps the round on release_4's database routed clean in 6 iterations, and release_5's two rounds (main since 466530d) in 7 and 6; closure_6's round at 10 ps held at 2 violations and was stopped
    * - C7
      - 161 slew pins at SS, worst 869 ps on ``test_mode``.
      - ``test_mode`` and ``scan_en`` released from case analysis for

@@ -12,3 +12,4 @@ closure_5,0788496,post-route (stopped),-0.0282,-0.302,,,-0.0368,,,,,,5885,,,,,,-
 closure_6,369bcba,post-route (stopped),-0.0282,-0.302,,,-0.0368,,,,,,3844,,,,,,-16.6,"closure_3's routed database; the rounds repair hold to 10 ps: 605 HB*xp67 buffers for 527 endpoints; the route of the 1,555 changed nets held at 2 violations to iteration 52 and was stopped; no sign-off (runs/closure_6.rst)"
 release_5,466530d,sign-off,-0.2682,-13.9,0.0008,0.0058,0.0013,0.0018,0.0047,-0.00002,103.6,72.4,6868,62886,152.4,1.95,,21,,"release 1.0's flow with the rounds at 10 ps, clean clone, 8 threads, no stop; global route -81.2 ps; both rounds routed clean; SIGNOFF FAIL on setup (433 endpoints), one shift hold endpoint, clock slew at 8 pins at TT and signal slew; skew and port window are sign-off's clock_skew and port_skew figures, drop its single ir figure; release loop not read (runs/release_5.rst)"
 closure_7,286e642,sign-off,-0.0943,-6.63,0.0013,0.0053,0.0013,0.0012,0.0047,0.0008,104.0,72.8,6810,62817,152.4,1.95,,13,,"release_5's detailed route with the committed round (placement estimates for changed nets, no setup repair, ties after the SPEF): func round 139 hold insertions (491 cells), 1,182 nets, shift round 272 nets, both to 0 violations; SIGNOFF FAIL on setup at SS (364 endpoints), slew (13 SS, 1 TT, 1 FF) and clock slew at 8 pins (release_5's tree); hold met in both modes; skew, port window and drop are sign-off's figures; hold_buffers counts hold* cells; not a clean checkout (runs/closure_7.rst)"
+release_6,286e642,sign-off,-0.0514,-4.92,0.0201,0.0127,-0.00097,0.0201,0.0109,-0.00076,99.7,57.8,10406,66463,152.9,1.89,,22,-51.3,"release flow with closure_7's round, clean clone (fast-forwarded from 4038ff9 to 286e642 before the post-route stage), 8 threads; func round 275 hold insertions (3,806 cells), 7,579 changed nets, all signal nets routed again in 45 iterations; SIGNOFF FAIL on setup (380 endpoints), hold at FF by under 1 ps on one endpoint a mode, and slew (22 SS, 2 TT, 2 FF); sign-off's clocks check passes; skew, port window and drop are sign-off's figures; release loop from the flow's extraction of the func round; hold_buffers counts hold* cells (runs/release_6.rst)"

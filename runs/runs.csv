@@ -42,3 +42,4 @@ closure_5,0788496,2026-12-26,post-route (stopped),,,,0,1856,,,"as closure_4, unc
 closure_6,369bcba,2026-12-27,post-route (stopped),,,,0,2,,,"rounds at the tree stage's 10 ps hold margin on closure_3's routed database: 605 hold buffers, the changed nets' route held at 2 violations; stopped (runs/closure_6.rst)"
 release_5,466530d,2026-12-27,sign-off,-0.2682,-13.9,-0.00002,0,0,8243.5,62886,"clean clone, 8 threads, no stop; rounds at 10 ps routed clean; base SIGNOFF FAIL: setup -268.2 ps on 433 endpoints, shift FF hold -0.02 ps on 1, clock slew at 8 pins, 21 slew pins at SS (runs/release_5.rst)"
 closure_7,286e642,2026-12-27,sign-off,-0.0943,-6.63,0.0008,0,0,8239.1,62817,"post-route round probes on release_5's routed database (a to d) and the committed round to sign-off: setup -94.3 ps on 364 endpoints (release_5: -268.2 ps on 433), TT setup and all hold met, 13 slew pins at SS; stages up to detailed route are release_5's (runs/closure_7.rst)"
+release_6,286e642,2026-12-27,sign-off,-0.0514,-4.92,-0.00097,0,0,8512.0,66463,"make signoff in a clean clone, paused 05:30 to 05:38 and fast-forwarded to 286e642 before the post-route stage; base SIGNOFF FAIL: setup -51.4 ps on 380 endpoints (the best signed-off figure), hold -0.97 and -0.76 ps at FF on one endpoint a mode, 22 slew pins at SS; check-clocks fails (csr_clk 54.3 ps at FF); release 1.0 stays on release_2 (runs/release_6.rst)"

@@ -44,7 +44,17 @@ hand-off views and the project checks in one `make signoff` without a stop
 Its base revision came out worse than release_2 in every item: setup
 -268.2 ps at SS on 433 endpoints, 8 clock pins over the clock slew limit
 at TT, 21 slew pins at SS and one shift-mode hold endpoint at -0.02 ps. So
-release 1.0 stays on release_2's database. The tree stage's
+release 1.0 stays on release_2's database. release_6 (`runs/release_6.rst`)
+ran the same way with the post-route round of closure_7 (286e642; its clean
+clone of 4038ff9 was paused for 8 minutes during detailed route and
+fast-forwarded to 286e642, which changes only the post-route stage's script,
+before that stage began). Its base revision signed off at -51.4 ps on 380
+endpoints at SS, the best setup figure of any run, with setup at TT and
+sign-off's clocks check passing. It also has two hold endpoints that miss by
+under 1 ps at FF, 22 slew pins at SS and a `csr_clk` mean 54.3 ps before
+`clk`'s at FF (`make check-clocks`, bound 50 ps), where release_2 met hold
+and had 13 slew pins. Being better on some items and worse on others, it
+does not replace release_2 as release 1.0. The tree stage's
 repair does not repeat exactly even at one thread count (release_2 and
 release_4 both at 8), so every later figure of a new release run differs
 from release_2's.
@@ -121,10 +131,12 @@ routing, DRC and LVS of the post-route round.
 
 Open, each listed in `signoff/pending` with its figure:
 
-- Setup at SS, -57.4 ps. Five attempts reached sign-off (signoff_1
-  -174 ps, release_1 -81.2 ps, release_2 -57.4 ps, release_5 -268.2 ps,
-  closure_7 -94.3 ps), each with a different fix, and others stopped
-  before it, so the target stays open with its best signed-off figure. The worst path is
+- Setup at SS, -57.4 ps in release 1.0. Six attempts reached sign-off
+  (signoff_1 -174 ps, release_1 -81.2 ps, release_2 -57.4 ps, release_5
+  -268.2 ps, closure_7 -94.3 ps, release_6 -51.4 ps), each with a different
+  fix, and others stopped before it, so the target stays open. The best
+  figure, release_6's -51.4 ps on 380 endpoints, is again the release
+  loop's wire from bank 3's next-pointer SRAM (198 ps over 48.7 fF). The worst path is
   the release loop from one bank's next-pointer SRAM to another's. With the
   5% derates on about 470 ps of clock insertion, the capturing SRAM's clock
   arrives 67 ps before the launching one's (25.7 ps given back as common
@@ -175,7 +187,12 @@ Open, each listed in `signoff/pending` with its figure:
   the third attempt, still left 15 pins over on the flow's extraction. These
   nets need upper layers by rule, which they were not given.
 - The `csr_clk` mean arrival is 51.2 ps before `clk`'s at FF, 1.2 ps over
-  the block's own 50 ps bound (`make check-clocks`).
+  the block's own 50 ps bound (`make check-clocks`; release_6: 54.3 ps).
+- Hold in the flow as it now stands: release_6 missed by 0.97 ps and
+  0.76 ps at FF on one endpoint a mode. When the functional round changes
+  more than 2,000 nets, every signal net is routed again after the round
+  has repaired hold on its estimate, and nothing repairs hold after that
+  route. release_2 and closure_7 met hold.
 - Two mutants survive, each with its reading on the verification page
   (Wicklow-ICB verification, Mutants).
 - The long nets named in the review (the 256-bit read mux, ingress to
