@@ -200,6 +200,16 @@ No port accepts a transfer while the logic behind it is in reset.
   reset. A request presented then simply waits, and a transfer in progress is
   abandoned. A core event that arrives while the CSR logic is in reset does not
   set ``IRQ_STATUS``.
+- The first rising edge of ``csr_clk`` at which ``csr_rst_n`` is sampled low
+  is the reset edge. A write takes effect at one edge, two cycles after its
+  handshake, and only if that edge comes before the reset edge. From the reset
+  edge on no register loads, and no ``REKEY``, ``LOG_FREE`` or error-counter
+  clear reaches the core, even though the CSR logic itself enters reset two
+  edges later. For example, a ``REKEY`` write whose handshake is two cycles
+  before the reset edge is dropped, and one whose handshake is three cycles
+  before it takes effect. This holds from release 1.1 (the ``wicklow_icb_metal``
+  and ``wicklow_icb_eco`` revisions). In release 1.0 and in the base revision
+  a write that falls exactly on the reset edge still takes effect.
 - While the core is in reset, ``cr_slot``, ``cr_group`` and ``eg_valid`` are
   low and flits, verdicts and ``eg_credit`` pulses are ignored.
 - The core logic is out of reset from the third rising edge of ``clk`` at which

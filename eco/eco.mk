@@ -1,7 +1,10 @@
 # Second revision (slot reserve): patched RTL copy, its synthesis and bench
 
 ECO_BUILD := build/eco
-ECO_PATCH ?= eco/rtl.patch
+# the reset-race fix first, then the slot reserve, each against the tree the
+# one before it leaves
+METAL_PATCH := eco/metal.patch
+ECO_PATCHES ?= $(METAL_PATCH) eco/rtl.patch
 ECO_ROOT ?= $(ECO_BUILD)
 ECO_RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("eco/design.json"))["files"]))')
 
@@ -12,18 +15,23 @@ ECO_RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("
 # revision the patch was made from. A failed copy is removed so that nothing
 # later builds from half-patched sources.
 eco-rtl:
-	@test -s $(ECO_PATCH) || { echo "eco-rtl: FAILED, no patch $(ECO_PATCH)"; exit 1; }
+	@for patch in $(ECO_PATCHES); do test -s $$patch || { echo "eco-rtl: FAILED, no patch $$patch"; exit 1; }; done
 	@rm -rf $(ECO_ROOT)/rtl
 	@mkdir -p $(ECO_ROOT)
 	@cp -r rtl $(ECO_ROOT)/rtl
-	@cd $(ECO_ROOT) && patch -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch --reject-file=- \
-	  < $(abspath $(ECO_PATCH)) > patch.log 2>&1; echo $$? > patch.rc
+	@rm -f $(ECO_ROOT)/patch.log
+	@for patch in $(ECO_PATCHES); do \
+	  echo "== $$patch" >> $(ECO_ROOT)/patch.log; \
+	  (cd $(ECO_ROOT) && patch -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch --reject-file=- \
+	    < $(abspath .)/$$patch > patch.one 2>&1; echo $$? > patch.rc); \
+	  cat $(ECO_ROOT)/patch.one >> $(ECO_ROOT)/patch.log; \
+	  if [ "$$(cat $(ECO_ROOT)/patch.rc)" != 0 ] || grep -Eqi 'offset|fuzz|FAILED|reversed|malformed|only garbage' $(ECO_ROOT)/patch.one \
+	    || ! grep -q '^patching file' $(ECO_ROOT)/patch.one; then \
+	    cat $(ECO_ROOT)/patch.log; rm -rf $(ECO_ROOT)/rtl; echo "eco-rtl: FAILED, $$patch does not apply cleanly to rtl/"; exit 1; \
+	  fi; \
+	done
 	@cat $(ECO_ROOT)/patch.log
-	@if [ "$$(cat $(ECO_ROOT)/patch.rc)" != 0 ] || grep -Eqi 'offset|fuzz|FAILED|reversed|malformed|only garbage' $(ECO_ROOT)/patch.log \
-	  || ! grep -q '^patching file' $(ECO_ROOT)/patch.log; then \
-	  rm -rf $(ECO_ROOT)/rtl; echo "eco-rtl: FAILED, $(ECO_PATCH) does not apply cleanly to rtl/"; exit 1; \
-	fi
-	@echo "eco-rtl: $(ECO_PATCH) applied to $(ECO_ROOT)/rtl"
+	@echo "eco-rtl: $(ECO_PATCHES) applied to $(ECO_ROOT)/rtl"
 
 # A stale context line and a moved hunk must each stop the copy.
 ECO_BAD_CASES := stale_context moved_hunk
@@ -32,7 +40,7 @@ eco-rtl-bad:
 	@mkdir -p $(ECO_BUILD)/bad
 	@failed=""; for case in $(ECO_BAD_CASES); do \
 	  log=$(ECO_BUILD)/bad/$$case.log; \
-	  if $(MAKE) --no-print-directory eco-rtl ECO_PATCH=tests/cases/eco_patch_$$case.patch ECO_ROOT=$(ECO_BUILD)/bad/$$case > $$log 2>&1; then \
+	  if $(MAKE) --no-print-directory eco-rtl ECO_PATCHES=tests/cases/eco_patch_$$case.patch ECO_ROOT=$(ECO_BUILD)/bad/$$case > $$log 2>&1; then \
 	    echo "eco-rtl-bad: FAILED, $$case applied"; failed="$$failed $$case"; \
 	  elif ! grep -q 'does not apply cleanly' $$log || [ -e $(ECO_BUILD)/bad/$$case/rtl ]; then \
 	    echo "eco-rtl-bad: FAILED, $$case failed for another reason"; failed="$$failed $$case"; \

@@ -10,7 +10,7 @@ ECO_SYNTH_NETLIST ?= $(ECO_SYNTH_DIR)/$(DESIGN_TOP).v
 ECO_CELL_BUDGET := 300
 
 # Rules on files only, so that nothing here rebuilds a stage of the base.
-ECO_SYNTH_INPUTS := $(ECO_PATCH) $(RTL_FILES) $(FLOW_DIR)/synth.tcl $(FLOW_DIR)/abc_delay.script
+ECO_SYNTH_INPUTS := $(ECO_PATCHES) $(RTL_FILES) $(FLOW_DIR)/synth.tcl $(FLOW_DIR)/abc_delay.script
 ECO_STAGE_INPUTS := $(ECO_BASE_ODB) $(ECO_SYNTH_NETLIST) $(ECO_LIB_DIR)/libs.done $(FLOW_DIR)/common.tcl \
   $(FLOW_DIR)/eco_revision.tcl $(SDC_FUNC)
 ECO_OPENROAD = LIB_DIR=$(ECO_LIB_DIR) $(OPENROAD)

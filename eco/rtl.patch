@@ -17,23 +17,23 @@ diff -ru a/rtl/csr_block.sv b/rtl/csr_block.sv
    localparam logic [9:0] ADDR_IRQ_STATUS = 10'h002;
    localparam logic [9:0] ADDR_IRQ_ENABLE = 10'h003;
    localparam logic [9:0] ADDR_INSECURE = 10'h004;
-@@ -144,6 +146,7 @@
-   end
- 
-   // Write decode
+@@ -151,6 +153,7 @@
+   // own net, as the handshake flops do. From that edge on no register loads
+   // and no rekey, log_free or err_clear pulse reaches the core.
+   logic       write_commit;
 +  logic       write_ctrl;
    logic       write_irq_status;
    logic       write_irq_enable;
    logic       write_rekey;
-@@ -151,6 +154,7 @@
-   logic [3:0] write_error;
-   logic [7:0] write_slot_limit;
+@@ -160,6 +163,7 @@
  
-+  assign write_ctrl = write_pending & write_strobe[0] & (write_address == ADDR_CTRL);
-   assign write_irq_status = write_pending & write_strobe[0] & (write_address == ADDR_IRQ_STATUS);
-   assign write_irq_enable = write_pending & write_strobe[0] & (write_address == ADDR_IRQ_ENABLE);
-   assign write_rekey = write_pending & write_strobe[0] & (write_address == ADDR_REKEY);
-@@ -194,6 +198,17 @@
+   assign write_commit = write_pending & csr_rst_n;
+ 
++  assign write_ctrl = write_commit & write_strobe[0] & (write_address == ADDR_CTRL);
+   assign write_irq_status = write_commit & write_strobe[0] & (write_address == ADDR_IRQ_STATUS);
+   assign write_irq_enable = write_commit & write_strobe[0] & (write_address == ADDR_IRQ_ENABLE);
+   assign write_rekey = write_commit & write_strobe[0] & (write_address == ADDR_REKEY);
+@@ -203,6 +207,17 @@
      assign slot_limit[s] = limit;
    end
  
@@ -51,7 +51,7 @@ diff -ru a/rtl/csr_block.sv b/rtl/csr_block.sv
    // Interrupt enable
    logic       irq_enable_clk;
    logic [3:0] irq_enable;
-@@ -361,10 +376,15 @@
+@@ -370,10 +385,15 @@
    end
  
    // Read mux

@@ -68,7 +68,7 @@ for {set pass 1} {$pass <= $::env(VT_SWAP_PASSES)} {incr pass} {
     }
     set master [[$db_inst getMaster] getName]
     if {![string match "*$from_suffix" $master]} continue
-    if {[regexp {^(SDF|DFF|ICG|DHL|DLL)} $master]} continue
+    if {[regexp {^(SDF|DFF|ICG|DHL|DLL)} $master] || [$db_inst isDoNotTouch]} continue
     set twin [string range $master 0 end-[string length $from_suffix]]$to_suffix
     if {[get_lib_cells -quiet */$twin] eq ""} continue
     # Cells on a clock net stay as built: the tree's buffers and gates, and

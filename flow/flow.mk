@@ -96,6 +96,18 @@ export SLVT_LIMIT_PCT := 25.0
 export HOLD_MARGIN_PS := 10
 export SETUP_MARGIN_PS := 10
 
+# spare cells
+# Islands on a grid over the standard-cell area and at half its pitch over
+# the CSR block and the allocator's credit logic (doc/plan.rst, Spare cells).
+export SPARE_DIR := $(FLOW_BUILD)/spares
+export SPARE_PITCH := 20.0
+export SPARE_MACRO_CLEARANCE := 2.0
+export SPARE_EXTRA := 2
+export SPARE_REGION_BUFFERS := 4
+export SPARE_FLOP := SDFHx1_ASAP7_75t_L
+export SPARE_REGIONS := csr u_csr.*,u_csr_clock.* \
+  credit u_allocator.g_stream*,u_allocator.slot_margin_q*,u_allocator.record_margin_q*,u_allocator.cr_slot_seen_q*
+
 # scan chains
 export SCAN_DIR := $(FLOW_BUILD)/scan
 export SCAN_CHAINS := 16
@@ -207,7 +219,7 @@ PDN_SETTINGS := BUMP_PITCH BUMP_SIZE BUMP_OFFSET M6_PITCH M7_PITCH MESH_PITCH ME
 IR_SETTINGS := BUMP_PITCH BUMP_SIZE BUMP_OFFSET POWER_DENSITY_W_MM2 IR_LIMIT_PCT SUPPLY_V TAP_CELL
 PLACE_SETTINGS := NEXT_POINTER_OUTPUTS PLACE_VT PLACE_DENSITY MIN_ROUTING_LAYER MAX_ROUTING_LAYER DONT_USE_CELLS SLVT_LIMIT_PCT HOLD_MARGIN_PS SETUP_MARGIN_PS
 
-.PHONY: flow-libs flow-synth flow-scan-swap flow-floorplan flow-pdn flow-power-sources power-sources check-power-sources flow-ir flow-global flow-scan flow-place ci-place \
+.PHONY: flow-libs flow-synth flow-scan-swap flow-floorplan flow-pdn flow-power-sources power-sources check-power-sources flow-ir flow-global flow-spares flow-scan flow-place ci-place \
   flow-tree flow-restitch flow-cts flow-clock-report flow-groute flow-droute flow-eco flow-final flow-gds flow-handoff flow-pictures \
   check-floorplan test-check-floorplan test-sdc-checks flow-clean
 
@@ -254,8 +266,12 @@ check-power-sources: flow-power-sources
 flow-global: flow-pdn
 	$(call stage,global,$(PDN_DIR)/$(DESIGN_TOP).odb $(FLOW_DIR)/common.tcl $(FLOW_DIR)/global_place.tcl $(FLOW_DIR)/check_timing.tcl $(SDC_FUNC) $(SDC_SHIFT),$(PLACE_SETTINGS),$(OPENROAD) $(FLOW_DIR)/global_place.tcl && $(call check_mode,func,$(SDC_FUNC)) && $(call check_mode,shift,$(SDC_SHIFT)))
 
-flow-scan: flow-global
-	$(call stage,scan,$(GLOBAL_DIR)/$(DESIGN_TOP).odb $(FLOW_DIR)/common.tcl $(FLOW_DIR)/scan_stitch.tcl,$(SCAN_SETTINGS),$(OPENROAD) $(FLOW_DIR)/scan_stitch.tcl)
+SPARE_SETTINGS := SPARE_PITCH SPARE_MACRO_CLEARANCE SPARE_EXTRA SPARE_REGION_BUFFERS SPARE_FLOP SPARE_REGIONS MACRO_HALO TIELO_CELL CSR_CLOCK_MUX
+flow-spares: flow-global
+	$(call stage,spares,$(GLOBAL_DIR)/$(DESIGN_TOP).odb $(FLOW_DIR)/common.tcl $(FLOW_DIR)/spares.tcl,$(SPARE_SETTINGS),$(OPENROAD) $(FLOW_DIR)/spares.tcl)
+
+flow-scan: flow-spares
+	$(call stage,scan,$(SPARE_DIR)/$(DESIGN_TOP).odb $(FLOW_DIR)/common.tcl $(FLOW_DIR)/scan_stitch.tcl,$(SCAN_SETTINGS),$(OPENROAD) $(FLOW_DIR)/scan_stitch.tcl)
 
 flow-place: flow-scan
 	$(call stage,place,$(SCAN_DIR)/$(DESIGN_TOP).odb $(FLOW_DIR)/common.tcl $(FLOW_DIR)/detail_place.tcl $(SDC_FUNC) $(SDC_SHIFT),$(PLACE_SETTINGS),$(OPENROAD) $(FLOW_DIR)/detail_place.tcl)
@@ -425,4 +441,4 @@ flow-pictures: flow-final
 	@echo "flow-pictures: doc/layout_placed.png and doc/layout_routed.png written"
 
 flow-clean:
-	rm -rf $(foreach stage,synth scan_swap floorplan pdn ir global scan place tree restitch cts clock_report groute droute eco final,$(FLOW_BUILD)/$(stage))
+	rm -rf $(foreach stage,synth scan_swap floorplan pdn ir global spares scan place tree restitch cts clock_report groute droute eco final,$(FLOW_BUILD)/$(stage))

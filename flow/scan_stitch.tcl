@@ -1,7 +1,7 @@
 # Scan chains stitched by location on the globally placed design
 source $::env(FLOW_DIR)/common.tcl
 
-read_db $::env(GLOBAL_DIR)/$::env(DESIGN_TOP).odb
+read_db $::env(SPARE_DIR)/$::env(DESIGN_TOP).odb
 set block [ord::get_db_block]
 set out $::env(SCAN_DIR)
 set chain_count $::env(SCAN_CHAINS)
