@@ -5,6 +5,8 @@ export TMPDIR := /tmp
 
 CONFIG := signoff/wicklow_icb.toml
 SIGNOFF_CORES ?= 8
+# each of the three revisions' runs, which go side by side
+REVISION_CORES ?= 5
 
 .PHONY: all bench model signoff-ci signoff-early signoff signoff-checks
 all: bench
@@ -15,6 +17,7 @@ include flow/flow.mk
 include scripts/checks.mk
 include scripts/handoff.mk
 include eco/eco.mk
+include eco/metal.mk
 include eco/bench.mk
 include eco/flow_eco.mk
 
@@ -28,41 +31,56 @@ signoff-ci:
 check-floorplan-chains check-floorplan-chains-bad: flow-place
 ci-flow: ci-place check-floorplan-chains check-floorplan-chains-bad
 
-# Both revisions from the RTL to GDS, the sign-off command on each, the
-# hand-off views, then the project's own checks, each with the bad input it
-# must fail on. The late-change revision is an ECO on the base's routed
-# database. Everything runs however the commands end, and the target fails if
-# either revision or any check did.
+# The three revisions to GDS, the sign-off command on each, the hand-off
+# views, then the project's own checks, each with the bad input it must fail
+# on. The metal-fix revision is rewired on the base's final database and the
+# late-change revision is an ECO on the metal-fix revision's routed database.
+# Everything runs however the commands end, and the target fails if any
+# revision or any check did.
 SIGNOFF_DIR := build/signoff/$(DESIGN_TOP)
+METAL_CONFIG := signoff/$(DESIGN_TOP)_metal.toml
+METAL_SIGNOFF_DIR := build/signoff/$(DESIGN_TOP)_metal
 ECO_CONFIG := signoff/$(DESIGN_TOP)_eco.toml
 ECO_SIGNOFF_DIR := build/signoff/$(DESIGN_TOP)_eco
 SIGNOFF_FLAGS ?=
-OWN_CHECKS := check-power-sources check-floorplan check-floorplan-chains check-floorplan-chains-bad \
+OWN_CHECKS := check-power-sources check-floorplan check-floorplan-chains check-floorplan-chains-bad check-spares check-spares-bad check-spares-metal \
   scan-shift scan-shift-bad four-state four-state-bad check-vt check-vt-bad check-clocks check-clocks-bad \
-  compare-original compare-original-bad eco-rtl-bad eco-tb-bad eco-bench handoff check-liberty check-liberty-bad
-# The base's sign-off run and the late-change revision (its ECO, then its own
-# sign-off run) go side by side; the project's checks follow, since
-# check-clocks reads the base run's extracted parasitics.
+  compare-original compare-original-bad eco-rtl-bad eco-tb-bad eco-bench metal-bench metal-bench-bad metal-timing \
+  handoff check-liberty check-liberty-bad
+REVISION_LOGS := build/signoff/run.log build/signoff/run_metal.log build/signoff/run_eco.log
+
+# The three sign-off runs go side by side once the metal-fix revision is
+# built; the project's checks follow, since check-clocks and metal-timing
+# read their extracted parasitics.
 signoff: flow-gds flow-pictures
 	@mkdir -p build/signoff
-	-$(MAKE) --no-print-directory -j2 signoff-base signoff-eco
+	@for log in $(REVISION_LOGS); do echo "signoff: the revision was not built" > $$log; done
+	-$(MAKE) --no-print-directory flow-metal
+	-$(MAKE) --no-print-directory -j3 signoff-base signoff-metal signoff-eco
 	@$(MAKE) --no-print-directory signoff-checks
 	@tail -1 build/signoff/run.log | grep -q '^SIGNOFF PASS' || { echo "signoff: the base revision did not pass"; exit 1; }
+	@tail -1 build/signoff/run_metal.log | grep -q '^SIGNOFF PASS' || { echo "signoff: the metal-fix revision did not pass"; exit 1; }
 	@tail -1 build/signoff/run_eco.log | grep -q '^SIGNOFF PASS' || { echo "signoff: the late-change revision did not pass"; exit 1; }
 
 # the base revision's sign-off run alone
-.PHONY: signoff-base
+.PHONY: signoff-base signoff-metal signoff-eco
 signoff-base:
 	@mkdir -p build/signoff
-	-signoff run $(CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR) 2>&1 | tee build/signoff/run.log
+	-signoff run $(CONFIG) -j $(REVISION_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR) 2>&1 | tee build/signoff/run.log
 
-# the late-change revision alone, on the base's routed database
-.PHONY: signoff-eco
+# the metal-fix revision, on the base's final database
+signoff-metal:
+	@mkdir -p build/signoff
+	@echo "signoff-metal: the revision was not built" > build/signoff/run_metal.log
+	$(MAKE) --no-print-directory flow-metal
+	-signoff run $(METAL_CONFIG) -j $(REVISION_CORES) $(SIGNOFF_FLAGS) --out $(METAL_SIGNOFF_DIR) 2>&1 | tee build/signoff/run_metal.log
+
+# the late-change revision, on the metal-fix revision's routed database
 signoff-eco:
 	@mkdir -p build/signoff
 	@echo "signoff-eco: the revision was not built" > build/signoff/run_eco.log
 	$(MAKE) --no-print-directory flow-eco-revision eco-tb
-	-signoff run $(ECO_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(ECO_SIGNOFF_DIR) 2>&1 | tee build/signoff/run_eco.log
+	-signoff run $(ECO_CONFIG) -j $(REVISION_CORES) $(SIGNOFF_FLAGS) --out $(ECO_SIGNOFF_DIR) 2>&1 | tee build/signoff/run_eco.log
 
 signoff-checks:
 	@failed=""; for check in $(OWN_CHECKS); do \

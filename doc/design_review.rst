@@ -206,7 +206,9 @@ run, with its best figure in ``signoff/pending``.
        branch of their own (below, C4).
      - closure_1, release_1, release_2 (tree stage, sign-off clocks,
        ``make check-clocks``); closure_2 (tree stage only)
-     - Closed: port window 27.4 ps at SS, ``clk`` skew 56.8 ps at SS, and the ``csr_clk`` mean +4.1 ps from ``clk``'s at SS and 17.0 ps before it at FF against 50 ps (release_7, ``make check-clocks``); release_2 had missed the ``csr_clk`` bound by 1.2 ps at FF
+     - Closed: port window 27.4 ps and ``clk`` skew 56.8 ps at SS, and
+       ``csr_clk``'s mean +4.1 ps (SS) to -17.0 ps (FF) from ``clk``'s
+       against 50 ps (release_7).
    * - C2
      - Shift-mode hold -505 ps at SS on 381 scan inputs of CSR flops.
      - The mux's ``clk`` input is joined to the tree net whose arrival plus
@@ -221,9 +223,7 @@ run, with its best figure in ``signoff/pending``.
        and every clock pin: the mean gap fell from 74.8 to 24.2 ps, and the
        clock's to -13.0 ps. The long nets were not given layers by rule.
      - runs/calibration.rst
-     - Closed for the mean gap (24.2 ps against 30 ps). The post-route
-       round's own estimate stays kinder than sign-off for the nets it
-       changes (57 ps in release_1).
+     - Closed for the mean gap, 24.2 ps against 30 ps (calibration).
    * - C4
      - Release loop +17.7 ps placed, -85.1 ps at global route.
      - The loop's RTL cycle restructured (the slot pick), checked cycle for
@@ -232,7 +232,8 @@ run, with its best figure in ``signoff/pending``.
        loop's ends share all but the last three buffers.
      - restructure_2, release_1, release_2, closure_2, closure_3,
        closure_8, release_7
-     - Closed in release_7: +29.7 ps on sign-off's SS extraction (``make routed-timing``), no longer among the failing paths. Before, -57.4 ps at sign-off, the worst path (release_2; -38.6 ps placed, -43.9 ps at global route), and -51.4 ps in release_6, on wires that detoured round the header macro's column (closure_8). Resistance-aware global routing of the critical nets took the loop to +60.9 ps at global route in release_7. closure_2 gave -0.1 ps at global route, but its post-route route did not converge; closure_3, with the branch 30 ps early, -16.6 ps on the routed database; neither has a sign-off figure
+     - Closed: +29.7 ps on sign-off's SS extraction (``make
+       routed-timing``), no longer among the failing paths (release_7).
    * - C5
      - Setup -174 ps at SS on 851 endpoints, ``cr_slot[0]`` output setup
        -83 ps.
@@ -243,7 +244,8 @@ run, with its best figure in ``signoff/pending``.
        (sign-off slack), closure_2 and closure_3 (``make routed-timing``),
        closure_4 to closure_8 (the post-route round), closure_8 (global
        route probes), release_8 (sign-off slack, SIGNOFF PASS)
-     - Closed in release_8: +10.0 ps at SS for both revisions (SIGNOFF PASS). Before, -57.4 ps on 120 endpoints; output setup met (release_2). closure_2: -37.8 ps on 22 endpoints on the flow's extraction of the routed database before the post-route round (release_2: -44.9 ps on 103), closure_3 -28.2 ps on 32; closure_2 to closure_6 stopped in the round's route, none signed off. release_5 (rounds at 10 ps, global route -81.2 ps) signed off at -268.2 ps on 433; closure_7, the same detailed route with the round of 286e642, at -94.3 ps on 364 (setup at TT met), the detailed route's own -91.0 ps on the release loop's wires; release_6 (286e642, a whole release run) at -51.4 ps on 380, with two hold endpoints under 1 ps at FF. closure_8 read release_6's loop wires detouring round the header macro's column at two to three times their span; with resistance-aware global routing of the 10% most critical nets, a second functional round and the slew split, release_7 signed off at -5.4 ps on 11 endpoints (18.7 ps in all), the release loop at +29.7 ps, the rest behind ``eg_ready`` and two logic paths. A last pass of threshold swaps (54f6ee3) then signed off at +5.1 ps on release_7's database with every design item passing (closure_8, a working copy, not a clean release run)
+     - Closed: setup at SS +10.0 ps and ``SIGNOFF PASS`` for both
+       revisions (release_8). Output setup was already met in release_2.
    * - C6
      - Hold -49 ps at FF on 1,154 endpoints and -12 ps on ``scan_out[1]``.
        Repair after routing failed three ways (eco_1).
@@ -256,7 +258,8 @@ run, with its best figure in ``signoff/pending``.
      - release_1, release_2, release_7 (sign-off hold in both modes),
        closure_2 to closure_6, release_4 (the round's route), closure_8
        (the second functional round)
-     - Hold closed in both modes (release_2, closure_7). The round's estimate after repair (-7.0 ps) was 51 ps kinder than its routed result (-58.1 ps), against the 50 ps asked. The cause, read in closure_7: with the SPEF alone every net that the round made or changed was timed with no wire (EST-0027); with placement estimates for those nets and no setup repair (286e642) the round read -94.9 ps on the flow's extraction and sign-off -94.3 ps, within 1 ps, where release_5's round had read -17.2 ps against -268.2 ps. Setup repair in the round, with buffering, routed to -175.7 ps (closure_7 a), and is left out. Open again in release_6: 7,579 changed nets sent every signal net to be routed again after the hold repair, and two endpoints missed hold by under 1 ps at FF; nothing repairs hold after that route. Closed again in release_7: a second functional round after the first round's route (40b5bba; on release_6's database it took hold from -6.6 to +6.9 ps) and hold met at every corner in both modes (+8.5 ps at worst). Its route from the guides stalled in closure_2, closure_3 and release_4 (2,746, 2,227 and about 500 to 3,600 violations) and with the kit's hold buffers or the unchanged wires kept (closure_4, closure_5). The cause read in closure_5 and release_4: the round's 15 ps hold margin over the tree stage's 10 ps re-buffered 1,652 and 1,698 scan inputs. At 10 ps the round on release_4's database routed clean in 6 iterations, and release_5's two rounds (main since 466530d) in 7 and 6; closure_6's round at 10 ps held at 2 violations and was stopped
+     - Closed: hold met at every corner in both modes, +8.5 ps at worst
+       (release_7).
    * - C7
      - 161 slew pins at SS, worst 869 ps on ``test_mode``.
      - ``test_mode`` and ``scan_en`` released from case analysis for
@@ -266,7 +269,8 @@ run, with its best figure in ``signoff/pending``.
        (it found nothing there).
      - release_1, release_2, release_7 (sign-off electrical), closure_2,
        closure_7, closure_8
-     - Closed in release_7: no slew, capacitance or fanout item at any corner or mode. Before, 13 slew pins at SS and 8 at TT (release_2). Read in closure_7: each pin is the load of a two-pin net of 45 to 82 um in the middle of the die driven by a ``BUFx10`` to ``BUFx12f``, within the limit on the round's estimate and over it once routed; a 20% slew and capacitance margin in the round's repair_design (closure_7 d, the third attempt) left 15 over on the flow's extraction. closure_8 found the cause in release_6's layout: the nets detoured at global route round the header macro's column (257 um of wire with 118 vias for 80 um), and repair_design judged them on their placement estimate. The fix is resistance-aware global routing of the critical nets and, after each round's repair_design, a buffer halfway along every net still over the limit on the extraction (7020c5a); on release_6's rounds that took the flow's extraction from 20 slew pins to none
+     - Closed: no slew, capacitance or fanout item at any corner or mode
+       (release_7).
    * - C8
      - Static drop 7.53% on VDD and 4.96% on VSS at 147.6 mW.
      - Grid derived again from the measured power (the plan, Power grid):
@@ -281,7 +285,8 @@ run, with its best figure in ``signoff/pending``.
        (Wicklow-ICB verification, Mutants). Cover points counted by
        ``make bench``. Gate-level runs with the current bench in sign-off.
      - ``tests_mutants_4``, ``make bench``, release_2 (sign-off gatesim)
-     - Mutants 29 of 30 and 19 of 20, the two survivors listed with their reading; gate level 24 of 24 items on the current bench (release_2)
+     - Closed: mutants 29 of 30 and 19 of 20 (``tests_mutants_4``), gate
+       level 24 of 24 items on the current bench (release_2).
 
 Late change
 -----------

@@ -718,3 +718,102 @@ clock at 100 MHz. The shift mode's constraints set ``test_mode`` to 1 and leave
 on the test clock. This includes hold between core and CSR flops, which in
 capture launch from the core tree and are caught behind ``clock_mux`` (case P6
 in the design review table).
+
+Spare cells
+-----------
+
+From release 1.1 the base layout carries spare cells, so that a fix found
+after the base layers are made can be done in metal and vias alone. They are a
+provision of the layout like taps and fill: the RTL does not name them, and
+the stage that places them (``flow/spares.tcl``) runs after global placement
+and before the scan chains are stitched, so the spare flops join the chains
+and the clock tree like any other flop.
+
+Islands sit on a 20 um grid over the standard-cell area. A grid point counts
+when a row covers it and no macro, with its 2 um halo and 2 um more, lies
+under it. Late changes land in the CSR block and in the allocator's credit
+logic, so each of those two regions gets a grid of its own at no more than
+half the pitch in place of the regular points inside it. A region is the box
+of the middle 80% of its registers in x and in y after global placement
+(``u_csr.*`` and ``u_csr_clock.*`` for the CSR block, the per-stream state
+and the slot and record margins of ``u_allocator`` for the credit logic).
+
+Every island has one gate of each kind that a small fix needs, two more taken
+from the kinds that are commonest within half a pitch of it, a scan flop and a
+tie cell. The kit has no mux cell, so a mux is made from the AO22 and an
+inverter. The CSR and credit islands also carry four ``BUFx2``, because a new
+path there may need hold delay at FF and a metal-only fix cannot add a cell.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Cell
+     - Per island
+     - Reason
+   * - ``INVx1``, ``NAND2x1``, ``NOR2x1``, ``AOI21x1``, ``OAI21x1``, ``AO22x1``, ``XOR2x1``, ``BUFx2``
+     - 1 each
+     - the gates of a small fix
+   * - two of the above
+     - 2
+     - the commonest kinds around the island
+   * - ``BUFx2``
+     - 4 more in the CSR and credit islands
+     - hold delay for a new path
+   * - ``SDFHx1``
+     - 1
+     - a register, already scanned and clocked
+   * - ``TIELOx1``
+     - 1
+     - ties every spare input of the island
+
+The spare flop of a CSR island is clocked from the CSR clock behind
+``clock_mux``, and every other one from ``clk``, before the tree is built. The
+builder therefore hangs each on a free-running leaf of its region's clock and
+never behind a clock gate, so a flop taken into use needs no clock change. The
+chains are stitched afterwards and stay balanced within one flop. The
+combinational spares and the ties are ``dont_touch``, which keeps repair,
+resizing and the threshold swaps off them. The spare flops cannot be, because
+the tree builder stops on a ``dont_touch`` flop, so ``make check-spares``
+confirms on the final layout that every spare still has its listed master,
+that its inputs are tied, and that each flop sits on a free-running leaf of
+the right clock and on a chain.
+
+With this design the stage builds 64 islands (52 on the grid, 8 in the credit
+logic and 4 in the CSR block) of 816 cells: 8 kinds of gate, 64 flops and 64
+ties. That is 1.8% of the 45,600 logic cells of synthesis (1.65% without the
+ties), and 95.8 um2, which takes the floorplan's utilization from 53.4% to
+53.6% (the spare stage of run spares_1). The outline, macros and pins are
+those of release 1.0.
+
+Metal-only fix of the CSR reset race
+------------------------------------
+
+Design review finding E5 is the first fix made this way. A write takes effect
+at the edge where ``write_pending`` is high, while the CSR logic enters reset
+two edges after the first edge at which ``csr_rst_n`` is sampled low (the
+reset edge). A write whose effect edge is the reset edge therefore still loads
+its register or sends its ``REKEY``, ``LOG_FREE`` or error-clear pulse to the
+core. A sampled copy of the pin is one edge too late, so the fix takes the
+pin's own net, as the handshake flops do: ``write_commit = write_pending &
+csr_rst_n`` replaces ``write_pending`` in the write decode (``eco/metal.patch``).
+
+In the layout ``write_pending`` is an ``SDFH`` with only ``QN``. Every
+functional load of its net moves to the gated net, which an inverter and a
+NAND2 of the CSR island nearest the loads produce. The loads that feed
+``write_busy`` and ``axil_bvalid`` move too, which changes nothing, because
+those terms are already gated by ``csr_rst_n``. The scan path keeps the flop's
+own output. The NAND2 takes the pin's net where it feeds ``write_pending``'s
+own next state, behind the input buffer and the base's hold buffers, so the
+new path arrives no earlier than the handshake flops' path, which meets hold.
+
+The stage (``flow/metal_fix.tcl``) starts from the base's filled, signed-off
+final database, rewires the two spares, takes the wires off the nets that it
+touched (the flop's output, the reset net it taps, the island's tie net and
+the two new nets) and routes only those. It runs no filler, tie or repair
+step and places no cell, and it fails if any cell of the base differs in
+master, place or orientation. Sign-off's frozen check keeps the base layers.
+
+The slot reserve (``wicklow_icb_eco``) is then made on this revision's routed
+database, its patch applied after the fix's, so its ``CTRL`` write uses the
+gated write as well.

@@ -748,7 +748,7 @@ We ran the check again on the netlists of signoff_1, the final one from its
 preserved database, with three states of the bench (the last run with ``--out
 build/signoff/tests_gatesim_3``)::
 
-   signoff run signoff/wicklow_icb.toml -j 3 --only gatesim --out build/signoff/tests_gatesim -D final=/var/cache/wicklow/base1/final
+   signoff run signoff/wicklow_icb.toml -j 3 --only gatesim --out build/signoff/tests_gatesim -D final=build/flow/final
 
 .. list-table::
    :header-rows: 1

@@ -70,7 +70,8 @@
       "+test=reserve_held",
       "+test=reserve_toggle",
       "+test=reserve_reset_csr",
-      "+test=reserve_workload"
+      "+test=reserve_workload",
+      "+test=reset_write"
     ]
   },
   "spec": "doc/interface.rst",

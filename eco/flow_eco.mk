@@ -1,8 +1,8 @@
-# Second revision: the slot reserve as an ECO on the base's routed database
+# Second revision: the slot reserve as an ECO on the metal-fix revision
 
-# The base database is taken before fill. Fill is placed again once the new
-# cells are legalized, so no filler has to be taken out under them first.
-ECO_BASE_ODB ?= $(ECO_DIR)/$(DESIGN_TOP).odb
+# The start is the metal-fix revision's routed and filled database. The stage
+# takes the fill out and places it again once the new cells are legalized.
+ECO_BASE_ODB ?= $(METAL_FIX_DIR)/$(DESIGN_TOP).odb
 ECO_FLOW_DIR := build/flow_eco
 ECO_STAGE_DIR := $(ECO_FLOW_DIR)/eco
 ECO_FINAL_DIR := $(ECO_FLOW_DIR)/final

@@ -1,4 +1,4 @@
-# Second revision (slot reserve) as a netlist change on the base's routed database
+# Second revision (slot reserve) as a netlist change on the metal-fix revision's routed database
 source $::env(FLOW_DIR)/common.tcl
 
 read_db $::env(ECO_BASE_ODB)
@@ -13,6 +13,11 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -
 foreach {layer adjustment} $::env(ROUTE_ADJUSTMENT) {
   set_global_routing_layer_adjustment $layer $adjustment
 }
+
+# The start is filled. Its fill comes out here and goes in again once the new
+# cells are legal, and the unfilled copy is the start of the frozen check.
+remove_fillers
+write_db $out/start.odb
 
 # the base as it stands
 set base_masters {}
@@ -190,8 +195,13 @@ set write_low [add_cell AND5x1_ASAP7_75t_L eco_ctrl_write_low \
   [list A [lindex $address_n 1] B [lindex $address_n 2] C [lindex $address_n 3] D [lindex $address_n 4] E [lindex $address_n 5]]]
 set write_high [add_cell AND4x1_ASAP7_75t_L eco_ctrl_write_high \
   [list A [lindex $address_n 6] B [lindex $address_n 7] C [lindex $address_n 8] D [lindex $address_n 9]]]
+# The write is the fix's gated one, so a CTRL write stops at the reset edge too.
+set commit_n [$block findNet metal_write_commit_n]
+if {$commit_n eq "NULL"} {
+  error "eco: no net metal_write_commit_n from the metal fix"
+}
 set write_hit [add_cell NOR3x1_ASAP7_75t_L eco_ctrl_write_hit \
-  [list A [inverted u_csr.write_pending] B [inverted u_csr.write_strobe\[0\]] C [lindex $address_n 0]]]
+  [list A $commit_n B [inverted u_csr.write_strobe\[0\]] C [lindex $address_n 0]]]
 set select_n [add_cell NAND3x1_ASAP7_75t_L eco_ctrl_write_select_n [list A $write_low B $write_high C $write_hit]]
 set select [add_cell INVx1_ASAP7_75t_L eco_ctrl_write_select [list A $select_n]]
 set hold_n [add_cell OA22x2_ASAP7_75t_L eco_ctrl_hold_n \

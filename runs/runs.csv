@@ -46,3 +46,4 @@ release_6,286e642,2026-12-27,sign-off,-0.0514,-4.92,-0.00097,0,0,8512.0,66463,"m
 closure_8,c9fa73f,2026-12-27,global route,-0.0,0.0,-0.0297,0,,,,"global route stage on release_6's tree-stage database with -critical_nets_percentage 10 and -resistance_aware (probe b2): -21.8 ps before repair, 0.0 ps after, release loop +46.3 ps (release_6: -149.9, -42.2, -26.4 ps); without -resistance_aware (b1) identical to release_6 (runs/closure_8.rst)"
 release_7,7020c5a,2026-12-27,sign-off,-0.0054,-0.0187,0.0085,0,0,8233.3,63060,"make signoff in a clean clone of c9fa73f, make stopped during detailed route and started again after a fast-forward to 7020c5a (post-route stage only); base SIGNOFF FAIL on setup at SS only: -5.4 ps on 11 endpoints; hold met, no slew item, all project checks pass (check-clocks for the first time); release 1.0 (runs/release_7.rst)"
 release_8,5628f10,2026-12-27,sign-off,0.01,0.0,0.009,0,0,8215.8,62824,"make signoff in a clean clone of c09d44c (the flow of 54f6ee3 without the CSR offset), fast-forwarded to 5628f10 (documents and the emptied pending list) during detailed route; SIGNOFF PASS for both revisions; release 1.0 (runs/release_8.rst)"
+rebuild_1,e3126e5,2026-12-27,sign-off,0.0102,0.0,0.0084,,,,,"one plain make signoff (8 threads) in a clean clone of e3126e5, which changes no flow file against release_8's c09d44c; SIGNOFF PASS for both revisions (28 and 29 checks, record check within its bounds); release loop +14.2 ps at global route (release_8: +56.1 ps); second revision +10.2 ps setup, +5.9 ps hold; no logs kept (runs/rebuild_1.rst)"

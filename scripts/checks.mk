@@ -169,3 +169,39 @@ ROUTED_SPEF ?= $(ECO_DIR)/func.spef
 routed-timing: flow-libs
 	@test -s $(ROUTED_ODB) && test -s $(ROUTED_SPEF) || { echo "routed-timing: no $(ROUTED_ODB) or $(ROUTED_SPEF)"; exit 1; }
 	ROUTED_ODB=$(ROUTED_ODB) ROUTED_SPEF=$(ROUTED_SPEF) $(OPENROAD) scripts/routed_timing.tcl
+
+# spare cells of the base's final layout against the spare stage's list: the
+# same masters, combinational spares dont_touch with every input tied, flops
+# on free-running leaves of their region's clock and on balanced chains
+SPARES_ODB ?= $(FINAL_DIR)/$(DESIGN_TOP).odb
+SPARES_DIR := $(CHECKS_DIR)/spares
+.PHONY: check-spares check-spares-bad check-spares-metal
+check_spares = CHECK_ODB=$(1) SPARE_LIST=$(SPARE_DIR)/spares.txt CHECK_OUT=$(2) SPARES_USED=$(3) CSR_CLOCK_MUX=$(CSR_CLOCK_MUX) \
+  $(CHECK_OPENROAD) scripts/check_spares.tcl
+
+check-spares:
+	@mkdir -p $(SPARES_DIR)
+	@test -s $(SPARES_ODB) && test -s $(SPARE_DIR)/spares.txt || { echo "CHECK-SPARES FAIL: no $(SPARES_ODB) or spare list"; exit 1; }
+	@$(call check_spares,$(SPARES_ODB),$(SPARES_DIR)/spares.txt,) > $(SPARES_DIR)/check.log 2>&1; rc=$$?; \
+	  grep -E '^(FAIL|check-spares|CHECK-SPARES)' $(SPARES_DIR)/check.log; \
+	  tail -1 $(SPARES_DIR)/check.log | grep -q '^CHECK-SPARES PASS' && [ $$rc = 0 ]
+
+# the metal-fix revision, whose used spares are no longer tied
+check-spares-metal:
+	@mkdir -p $(SPARES_DIR)
+	@$(call check_spares,$(METAL_FIX_DIR)/$(DESIGN_TOP).odb,$(SPARES_DIR)/spares_metal.txt,$(METAL_FIX_DIR)/spares_used.txt) > $(SPARES_DIR)/check_metal.log 2>&1; rc=$$?; \
+	  grep -E '^(FAIL|check-spares|CHECK-SPARES)' $(SPARES_DIR)/check_metal.log; \
+	  tail -1 $(SPARES_DIR)/check_metal.log | grep -q '^CHECK-SPARES PASS' && [ $$rc = 0 ]
+
+# The check must fail on a resized spare and on a spare flop behind a clock gate.
+check-spares-bad:
+	@mkdir -p $(SPARES_DIR)
+	CHECK_ODB=$(SPARES_ODB) BAD_ODB=$(SPARES_DIR)/spare_misused.odb $(CHECK_OPENROAD) tests/cases/spare_misused.tcl > $(SPARES_DIR)/spare_misused.log 2>&1
+	@if $(call check_spares,$(SPARES_DIR)/spare_misused.odb,$(SPARES_DIR)/spares_bad.txt,) > $(SPARES_DIR)/check_bad.log 2>&1; then \
+	  echo "check-spares-bad: FAILED, the check passed the misused spares"; exit 1; \
+	fi
+	@grep '^FAIL' $(SPARES_DIR)/check_bad.log
+	@grep -q 'FAIL: spare spare_[0-9]*_nand_[0-9]* is NAND2x2_ASAP7_75t_L, listed as NAND2x1_ASAP7_75t_L' $(SPARES_DIR)/check_bad.log && \
+	  grep -q 'FAIL: spare flop spare_[0-9]*_flop is clocked from gated by ' $(SPARES_DIR)/check_bad.log || \
+	  { echo "check-spares-bad: FAILED, the check failed for another reason"; exit 1; }
+	@echo "check-spares-bad: the resized spare and the gated spare flop were caught"

@@ -1,4 +1,4 @@
-# Hand-off views of both revisions, and the Liberty read-back check.
+# Hand-off views of the three revisions, and the Liberty read-back check.
 # The views depend on the routed database and sign-off's parasitics as files,
 # so no flow stage is rebuilt from here.
 
@@ -15,28 +15,36 @@ HANDOFF_BASE_SPEF_DIR ?= build/signoff/$(DESIGN_TOP)/parasitics
 HANDOFF_ECO := $(DESIGN_TOP)_eco
 HANDOFF_ECO_ODB ?= build/flow_eco/final/$(DESIGN_TOP).odb
 HANDOFF_ECO_SPEF_DIR ?= build/signoff/$(DESIGN_TOP)_eco/parasitics
+HANDOFF_METAL := $(DESIGN_TOP)_metal
+HANDOFF_METAL_ODB ?= build/flow_metal/fix/$(DESIGN_TOP).odb
+HANDOFF_METAL_SPEF_DIR ?= build/signoff/$(DESIGN_TOP)_metal/parasitics
 
 # The GDS and the netlist lie beside the database unless given.
 HANDOFF_BASE_GDS ?= $(basename $(HANDOFF_BASE_ODB)).gds
 HANDOFF_BASE_NETLIST ?= $(basename $(HANDOFF_BASE_ODB)).v
 HANDOFF_ECO_GDS ?= $(basename $(HANDOFF_ECO_ODB)).gds
 HANDOFF_ECO_NETLIST ?= $(basename $(HANDOFF_ECO_ODB)).v
+HANDOFF_METAL_GDS ?= $(basename $(HANDOFF_METAL_ODB)).gds
+HANDOFF_METAL_NETLIST ?= $(basename $(HANDOFF_METAL_ODB)).v
 
 HANDOFF_SDC_FUNC ?= $(SDC_FUNC)
 HANDOFF_SDC_SHIFT ?= $(SDC_SHIFT)
 
-# $(1) BASE or ECO
+# $(1) BASE, METAL or ECO
 handoff_settings = HANDOFF_REVISION=$(HANDOFF_$(1)) HANDOFF_ODB=$(HANDOFF_$(1)_ODB) \
   HANDOFF_SPEF_DIR=$(HANDOFF_$(1)_SPEF_DIR) HANDOFF_GDS=$(HANDOFF_$(1)_GDS) HANDOFF_NETLIST=$(HANDOFF_$(1)_NETLIST)
 HANDOFF_MAKE = $(MAKE) --no-print-directory
 
-.PHONY: handoff handoff-base handoff-eco handoff-revision handoff-inputs \
-  check-liberty check-liberty-base check-liberty-eco check-liberty-revision check-liberty-bad
+.PHONY: handoff handoff-base handoff-metal handoff-eco handoff-revision handoff-inputs \
+  check-liberty check-liberty-base check-liberty-metal check-liberty-eco check-liberty-revision check-liberty-bad
 
-handoff: handoff-base handoff-eco
+handoff: handoff-base handoff-metal handoff-eco
 
 handoff-base:
 	@$(HANDOFF_MAKE) handoff-revision $(call handoff_settings,BASE)
+
+handoff-metal:
+	@$(HANDOFF_MAKE) handoff-revision $(call handoff_settings,METAL)
 
 handoff-eco:
 	@$(HANDOFF_MAKE) handoff-revision $(call handoff_settings,ECO)
@@ -111,10 +119,13 @@ CHECK_LIBERTY_DIR ?= $(CHECK_LIBERTY_ROOT)/$(HANDOFF_REVISION)
 CHECK_LIBERTY_MODELS ?= $(HANDOFF_OUT)
 CHECK_LIBERTY_CORNERS ?= $(HANDOFF_CORNERS)
 
-check-liberty: check-liberty-base check-liberty-eco
+check-liberty: check-liberty-base check-liberty-metal check-liberty-eco
 
 check-liberty-base:
 	@$(HANDOFF_MAKE) check-liberty-revision $(call handoff_settings,BASE)
+
+check-liberty-metal:
+	@$(HANDOFF_MAKE) check-liberty-revision $(call handoff_settings,METAL)
 
 check-liberty-eco:
 	@$(HANDOFF_MAKE) check-liberty-revision $(call handoff_settings,ECO)

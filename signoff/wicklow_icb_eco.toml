@@ -1,5 +1,6 @@
-# Second revision (slot reserve), made as an ECO on the base's routed database.
-# The feed points are the base's, since the grid is not touched.
+# Second revision (slot reserve), made as an ECO on the metal-fix revision's
+# routed database, its patch on top of the fix's. The feed points are the
+# base's, since the grid is not touched.
 include = ["signoff/wicklow_icb_eco.limits.toml", "signoff/wicklow_icb.power.toml"]
 design = "eco/design.json"
 patience = 4
@@ -9,7 +10,7 @@ related_clocks = [["clk", "csr_clk"]]
 
 [vars]
 final = "build/flow_eco/final"
-base = "build/flow/eco/wicklow_icb.odb"
+base = "build/flow_eco/eco/start.odb"
 synth = "build/eco/synth/wicklow_icb.v"
 
 [files]
@@ -40,8 +41,9 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by location after global placement; the RTL ties scan_out low"
 
-# The ECO adds cells on the routed database of the base revision, before its
-# fill, and moves, resizes and removes none of the base's cells.
+# The ECO adds cells on the metal-fix revision's routed database with its
+# fill taken out (the stage's start.odb), and moves, resizes and removes none
+# of its cells. Fill goes in again after the new cells.
 [frozen]
 start = "$base"
 keep = ["ports", "clock_tree", "placement", "pins", "pin_order", "outline"]
