@@ -49,8 +49,9 @@ OWN_CHECKS := check-power-sources check-floorplan check-floorplan-chains check-f
   handoff check-liberty check-liberty-bad
 REVISION_LOGS := build/signoff/run.log build/signoff/run_metal.log build/signoff/run_eco.log
 
-# The three sign-off runs go side by side once the metal-fix revision is
-# built; the project's checks follow, since check-clocks and metal-timing
+# The metal-fix revision is built once, and the three sign-off runs then go
+# side by side, the late-change revision's after its own ECO stage. The
+# project's checks follow, since check-clocks and metal-timing
 # read their extracted parasitics.
 signoff: flow-gds flow-pictures
 	@mkdir -p build/signoff
@@ -72,13 +73,14 @@ signoff-base:
 signoff-metal:
 	@mkdir -p build/signoff
 	@echo "signoff-metal: the revision was not built" > build/signoff/run_metal.log
-	$(MAKE) --no-print-directory flow-metal
+	@test -s $(METAL_FIX_DIR)/$(DESIGN_TOP).gds || { echo "signoff-metal: FAILED, flow-metal did not build the revision"; exit 1; }
 	-signoff run $(METAL_CONFIG) -j $(REVISION_CORES) $(SIGNOFF_FLAGS) --out $(METAL_SIGNOFF_DIR) 2>&1 | tee build/signoff/run_metal.log
 
 # the late-change revision, on the metal-fix revision's routed database
 signoff-eco:
 	@mkdir -p build/signoff
 	@echo "signoff-eco: the revision was not built" > build/signoff/run_eco.log
+	@test -s $(METAL_FIX_DIR)/$(DESIGN_TOP).gds || { echo "signoff-eco: FAILED, flow-metal did not build its start"; exit 1; }
 	$(MAKE) --no-print-directory flow-eco-revision eco-tb
 	-signoff run $(ECO_CONFIG) -j $(REVISION_CORES) $(SIGNOFF_FLAGS) --out $(ECO_SIGNOFF_DIR) 2>&1 | tee build/signoff/run_eco.log
 

@@ -102,10 +102,10 @@ export SETUP_MARGIN_PS := 10
 export SPARE_DIR := $(FLOW_BUILD)/spares
 export SPARE_PITCH := 20.0
 export SPARE_MACRO_CLEARANCE := 2.0
-export SPARE_EXTRA := 2
+export SPARE_EXTRA := 1
 export SPARE_REGION_BUFFERS := 4
 export SPARE_FLOP := SDFHx1_ASAP7_75t_L
-export SPARE_REGIONS := csr u_csr.*,u_csr_clock.* \
+export SPARE_REGIONS := csr @u_csr_clock.u_mux \
   credit u_allocator.g_stream*,u_allocator.slot_margin_q*,u_allocator.record_margin_q*,u_allocator.cr_slot_seen_q*
 
 # scan chains

@@ -61,30 +61,35 @@ switch -- $d_value {
 set pending_net [[$pending findITerm QN] getNet]
 puts "metal: $pending_name, QN [expr {$qn_true ? "is" : "is the complement of"}] write_pending on [$pending_net getName]"
 
-# loads that move to the gated net: every functional load, the scan path
-# (SI of the next flop or a buffer on the way to it) stays
-proc scan_only {iterm} {
+# loads that move to the gated net: every functional load, while the scan
+# path (SI of the next flop, or buffers that lead only to SI pins) stays
+proc load_kind {iterm} {
   if {[$iterm getMTerm] ne "NULL" && [[$iterm getMTerm] getName] eq "SI"} {
-    return 1
+    return scan
   }
   set inst [$iterm getInst]
-  if {![string match BUF* [[$inst getMaster] getName]] && ![string match HB* [[$inst getMaster] getName]]} {
-    return 0
+  if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+    return functional
   }
   set net [[$inst findITerm Y] getNet]
   if {$net eq "NULL"} {
-    return 0
+    return functional
   }
+  set kinds {}
   foreach load [$net getITerms] {
-    if {[$load isInputSignal] && ![scan_only $load]} {
-      return 0
+    if {[$load isInputSignal]} {
+      lappend kinds [load_kind $load]
     }
   }
-  return 1
+  set kinds [lsort -unique $kinds]
+  if {[llength $kinds] != 1} {
+    error "metal: buffer [$inst getName] drives both the scan path and functional loads"
+  }
+  return [lindex $kinds 0]
 }
 set moved {}
 foreach iterm [$pending_net getITerms] {
-  if {[$iterm isInputSignal] && ![scan_only $iterm]} {
+  if {[$iterm isInputSignal] && [load_kind $iterm] eq "functional"} {
     lappend moved $iterm
   }
 }
@@ -178,6 +183,7 @@ proc take_spare {class} {
   foreach inst [$block getInsts] {
     if {[string match ${island}_${class}_* [$inst getName]] && [lsearch $used $inst] < 0} {
       lappend used $inst
+      $inst setDoNotTouch 0
       foreach iterm [$inst getITerms] {
         if {[$iterm isInputSignal]} {
           $iterm disconnect
@@ -194,6 +200,11 @@ proc connect_output {inst name} {
   [$inst findITerm Y] connect $net
   return $net
 }
+
+# The spares and their tie net are dont_touch, which also bars rewiring, so
+# the flag is lifted for the change and set again after it.
+set tie_net [$block findNet ${island}_tie_net]
+$tie_net setDoNotTouch 0
 
 # the gate
 # write_commit = write_pending & csr_rst_n, built from an inverter and a
@@ -227,6 +238,11 @@ foreach iterm $moved {
   $iterm connect $gated_net
 }
 
+foreach inst $used {
+  $inst setDoNotTouch 1
+}
+$tie_net setDoNotTouch 1
+
 # spares used, and every net they touch
 set list [open $out/spares_used.txt w]
 foreach inst $used {
@@ -234,7 +250,7 @@ foreach inst $used {
   puts $list [format "%-28s %-22s %9.3f %9.3f" [$inst getName] [[$inst getMaster] getName] [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
 }
 close $list
-set touched [list $pending_net $reset_net [$block findNet ${island}_tie_net]]
+set touched [list $pending_net $reset_net $tie_net]
 foreach inst $used {
   foreach iterm [$inst getITerms] {
     if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
@@ -244,6 +260,18 @@ foreach inst $used {
 }
 set touched [lsort -unique $touched]
 puts "metal: [llength $used] spares used, [llength $moved] loads moved, [llength $touched] nets to route"
+
+# wires of every other net, to see that the router left them alone
+proc wire_signature {net} {
+  set wire [$net getWire]
+  return [expr {$wire eq "NULL" ? "none" : "[$wire length] [$wire count]"}]
+}
+set wires_before {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND}} {
+    dict set wires_before [$net getName] [wire_signature $net]
+  }
+}
 
 # Only the touched nets lose their wires. No filler, tie or repair step runs,
 # and no cell is placed, so the base layers stay as signed off.
@@ -263,6 +291,19 @@ detailed_route -output_drc $out/drc.rpt -droute_end_iter $::env(DROUTE_END_ITER)
 set handle [open $out/drc.rpt]
 puts "metal: [regexp -all {violation type} [read $handle]] violations left"
 close $handle
+
+set touched_names [lmap net $touched {$net getName}]
+set moved_wires {}
+dict for {name signature} $wires_before {
+  set net [$block findNet $name]
+  if {[lsearch -exact $touched_names $name] < 0 && $net ne "NULL" && [wire_signature $net] ne $signature} {
+    lappend moved_wires $name
+  }
+}
+set handle [open $out/nets_moved.txt w]
+puts $handle [join $moved_wires \n]
+close $handle
+puts "metal: [llength $touched] nets routed again, wires of [llength $moved_wires] other nets changed by the router"
 
 # the base layers, checked here before sign-off checks them again
 set changed 0

@@ -51,11 +51,41 @@ proc usable {x y} {
 # dense regions
 # Late changes land in the CSR block and in the allocator's credit logic. Each
 # region is the box of the middle 80% of its registers in x and in y, so that
-# a few registers placed far out do not stretch it.
+# a few registers placed far out do not stretch it. A pattern @NAME takes the
+# registers clocked behind instance NAME (directly or through a clock gate),
+# since many CSR registers are named after the ports that they drive.
 proc quantile {values fraction} {
   set sorted [lsort -integer $values]
   return [lindex $sorted [expr {int($fraction * ([llength $sorted] - 1))}]]
 }
+
+proc clocked_behind {inst source} {
+  set net [[$inst findITerm CLK] getNet]
+  for {set depth 0} {$depth < 4 && $net ne "NULL"} {incr depth} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return 0
+    }
+    if {[$driver getName] eq $source} {
+      return 1
+    }
+    set clock_input [$driver findITerm CLK]
+    if {$clock_input eq "NULL"} {
+      set clock_input [$driver findITerm A]
+    }
+    if {$clock_input eq "NULL"} {
+      return 0
+    }
+    set net [$clock_input getNet]
+  }
+  return 0
+}
+
 set regions {}
 foreach {region patterns} $::env(SPARE_REGIONS) {
   set xs {}
@@ -64,7 +94,7 @@ foreach {region patterns} $::env(SPARE_REGIONS) {
     if {[$inst findITerm SI] eq "NULL"} continue
     set name [string map {\\ ""} [$inst getName]]
     foreach pattern [split $patterns ,] {
-      if {[string match $pattern $name]} {
+      if {[string index $pattern 0] eq "@" ? [clocked_behind $inst [string range $pattern 1 end]] : [string match $pattern $name]} {
         lassign [centre $inst] x y
         lappend xs $x
         lappend ys $y
@@ -184,6 +214,8 @@ puts $list [format "%-28s %-22s %9s %9s  %-7s %s" instance cell x_um y_um region
 set counts {}
 set area 0.0
 set island 0
+set protected {}
+set protected_nets {}
 foreach site [lsort -integer -index 0 [lsort -integer -index 1 $sites]] {
   lassign $site x y region
   set name [format "spare_%02d" $island]
@@ -229,14 +261,23 @@ foreach site [lsort -integer -index 0 [lsort -integer -index 1 $sites]] {
     dict incr counts [$master getName]
     set area [expr {$area + [um [$master getWidth]] * [um [$master getHeight]]}]
     if {$inst ne $flop} {
-      $inst setDoNotTouch 1
+      lappend protected $inst
     }
     puts $list [format "%-28s %-22s %9.3f %9.3f  %-7s %s" [$inst getName] [$master getName] [um $x] [um $y] \
       [expr {$region eq "" ? "-" : $region}] [expr {$inst eq $flop ? [$clock getName] : "-"}]]
   }
-  $tie_net setDoNotTouch 1
+  lappend protected_nets $tie_net
 }
 close $list
+
+# Supplies first: global_connect passes over a dont_touch cell.
+global_connect
+foreach inst $protected {
+  $inst setDoNotTouch 1
+}
+foreach net $protected_nets {
+  $net setDoNotTouch 1
+}
 
 # counts
 set report [open $out/counts.txt w]
@@ -251,6 +292,5 @@ puts $report [format "islands %d, %.1f um2, %.2f%% of the core" $island $area [e
 close $report
 puts "spares: $total cells in $island islands, [format %.1f $area] um2"
 
-global_connect
 report_design_area
 write_db $out/$::env(DESIGN_TOP).odb

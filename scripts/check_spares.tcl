@@ -92,6 +92,11 @@ foreach row $rows {
   if {$master ne $cell} {
     fail "spare $name is $master, listed as $cell"
   }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      fail "supply pin [[$iterm getMTerm] getName] of spare $name is on no net"
+    }
+  }
   set box [$inst getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
   set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]

@@ -193,7 +193,8 @@ check-spares-metal:
 	  grep -E '^(FAIL|check-spares|CHECK-SPARES)' $(SPARES_DIR)/check_metal.log; \
 	  tail -1 $(SPARES_DIR)/check_metal.log | grep -q '^CHECK-SPARES PASS' && [ $$rc = 0 ]
 
-# The check must fail on a resized spare and on a spare flop behind a clock gate.
+# The check must fail on a resized spare that is no longer dont_touch and has
+# lost its supplies, and on a spare flop behind a clock gate.
 check-spares-bad:
 	@mkdir -p $(SPARES_DIR)
 	CHECK_ODB=$(SPARES_ODB) BAD_ODB=$(SPARES_DIR)/spare_misused.odb $(CHECK_OPENROAD) tests/cases/spare_misused.tcl > $(SPARES_DIR)/spare_misused.log 2>&1
@@ -201,7 +202,9 @@ check-spares-bad:
 	  echo "check-spares-bad: FAILED, the check passed the misused spares"; exit 1; \
 	fi
 	@grep '^FAIL' $(SPARES_DIR)/check_bad.log
-	@grep -q 'FAIL: spare spare_[0-9]*_nand_[0-9]* is NAND2x2_ASAP7_75t_L, listed as NAND2x1_ASAP7_75t_L' $(SPARES_DIR)/check_bad.log && \
-	  grep -q 'FAIL: spare flop spare_[0-9]*_flop is clocked from gated by ' $(SPARES_DIR)/check_bad.log || \
-	  { echo "check-spares-bad: FAILED, the check failed for another reason"; exit 1; }
-	@echo "check-spares-bad: the resized spare and the gated spare flop were caught"
+	@for pattern in 'spare spare_[0-9]*_nand_[0-9]* is NAND2x2_ASAP7_75t_L, listed as NAND2x1_ASAP7_75t_L' \
+	  'spare spare_[0-9]*_nand_[0-9]* is not dont_touch' 'supply pin VDD of spare spare_[0-9]*_nand_[0-9]* is on no net' \
+	  'spare flop spare_[0-9]*_flop is clocked from gated by '; do \
+	  grep -q "FAIL: $$pattern" $(SPARES_DIR)/check_bad.log || { echo "check-spares-bad: FAILED, not caught: $$pattern"; exit 1; }; \
+	done
+	@echo "check-spares-bad: the resized, freed and unpowered spare and the gated spare flop were caught"

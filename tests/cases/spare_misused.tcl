@@ -1,4 +1,4 @@
-# Bad database for check_spares: one spare NAND2 resized, one spare flop moved onto a gated leaf
+# Bad database for check_spares: a spare NAND2 resized and freed, its supplies cut, a spare flop on a gated leaf
 read_db $::env(CHECK_ODB)
 set block [ord::get_db_block]
 
@@ -24,7 +24,13 @@ if {$nand eq "" || $flop eq "" || $gate eq ""} {
   error "spare_misused: no spare NAND2, spare flop or clock gate"
 }
 
+$nand setDoNotTouch 0
 $nand swapMaster [[ord::get_db] findMaster NAND2x2_ASAP7_75t_L]
+foreach iterm [$nand getITerms] {
+  if {[$iterm getSigType] in {POWER GROUND}} {
+    $iterm disconnect
+  }
+}
 set clock [$flop findITerm CLK]
 $clock disconnect
 $clock connect [[$gate findITerm GCLK] getNet]
