@@ -18,6 +18,7 @@ include scripts/checks.mk
 include scripts/handoff.mk
 include eco/eco.mk
 include eco/metal.mk
+include eco/metal_bench.mk
 include eco/bench.mk
 include eco/flow_eco.mk
 

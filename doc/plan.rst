@@ -734,13 +734,15 @@ when a row covers it and no macro, with its 2 um halo and 2 um more, lies
 under it. Late changes land in the CSR block and in the allocator's credit
 logic, so each of those two regions gets a grid of its own at no more than
 half the pitch in place of the regular points inside it. A region is the box
-of the middle 80% of its registers in x and in y after global placement
-(``u_csr.*`` and ``u_csr_clock.*`` for the CSR block, the per-stream state
-and the slot and record margins of ``u_allocator`` for the credit logic).
+of the middle 80% of its registers in x and in y after global placement. The
+CSR block's registers are those clocked behind ``clock_mux``, because many of
+them are named after the ports they drive (``slot_limit``, ``axil_rdata``).
+The credit logic's are the per-stream state and the slot and record margins
+of ``u_allocator``.
 
-Every island has one gate of each kind that a small fix needs, two more taken
-from the kinds that are commonest within half a pitch of it, a scan flop and a
-tie cell. The kit has no mux cell, so a mux is made from the AO22 and an
+Every island has one gate of each kind that a small fix needs, one more of
+the kind that is commonest within half a pitch of it, a scan flop and a tie
+cell. The kit has no mux cell, so a mux is made from the AO22 and an
 inverter. The CSR and credit islands also carry four ``BUFx2``, because a new
 path there may need hold delay at FF and a metal-only fix cannot add a cell.
 
@@ -754,9 +756,9 @@ path there may need hold delay at FF and a metal-only fix cannot add a cell.
    * - ``INVx1``, ``NAND2x1``, ``NOR2x1``, ``AOI21x1``, ``OAI21x1``, ``AO22x1``, ``XOR2x1``, ``BUFx2``
      - 1 each
      - the gates of a small fix
-   * - two of the above
-     - 2
-     - the commonest kinds around the island
+   * - one of the above
+     - 1
+     - the commonest kind around the island
    * - ``BUFx2``
      - 4 more in the CSR and credit islands
      - hold delay for a new path
@@ -779,12 +781,13 @@ confirms on the final layout that every spare still has its listed master,
 that its inputs are tied, and that each flop sits on a free-running leaf of
 the right clock and on a chain.
 
-With this design the stage builds 64 islands (52 on the grid, 8 in the credit
-logic and 4 in the CSR block) of 816 cells: 8 kinds of gate, 64 flops and 64
-ties. That is 1.8% of the 45,600 logic cells of synthesis (1.65% without the
-ties), and 95.8 um2, which takes the floorplan's utilization from 53.4% to
-53.6% (the spare stage of run spares_1). The outline, macros and pins are
-those of release 1.0.
+With this design the stage builds 73 islands (50 on the grid, 15 in the CSR
+block and 8 in the credit logic) of 895 cells: 749 gates, 73 flops and 73
+ties. That is 2.0% of the 45,626 logic cells of synthesis (buffers left out),
+or 1.8% without the ties, and 104.5 um2. The floorplan's utilization as
+``make check-floorplan`` counts it (tap cells left out) goes from 53.0% to
+53.3%, and with the taps from 53.4% to 53.7% (run spares_1). The outline,
+macros and pins are those of release 1.0.
 
 Metal-only fix of the CSR reset race
 ------------------------------------

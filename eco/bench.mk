@@ -8,6 +8,8 @@ ECO_TB_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("eco
 RESERVE_RUNS := reserve_off reserve_on reserve_free reserve_held reserve_toggle \
   reserve_reset_core reserve_reset_csr reserve_workload
 
+ECO_BENCH_RUNS := $(BENCH_RUNS) reset_write $(RESERVE_RUNS)
+
 # Every reserve run but reserve_off must fail on the first revision, on the
 # rule or on CTRL reading back 0. reserve_off must not fail on the rule there.
 RESERVE_BAD_RUNS := $(filter-out reserve_off,$(RESERVE_RUNS))
@@ -60,9 +62,9 @@ ECO_BENCH_DIR := $(ECO_TB_ROOT)/tb_build
 
 eco-bench: eco-rtl eco-tb
 	$(call eco_tb_build,$(ECO_BENCH_DIR),$(ECO_TB_RTL))
-	$(call eco_tb_runs,$(ECO_BENCH_DIR),$(BENCH_RUNS) $(RESERVE_RUNS))
+	$(call eco_tb_runs,$(ECO_BENCH_DIR),$(ECO_BENCH_RUNS))
 	@if [ -s $(ECO_BENCH_DIR)/failed ]; then echo "eco-bench: FAILED:" $$(cat $(ECO_BENCH_DIR)/failed); exit 1; fi
-	@echo "eco-bench: all $(words $(BENCH_RUNS) $(RESERVE_RUNS)) runs passed"
+	@echo "eco-bench: all $(words $(ECO_BENCH_RUNS)) runs passed"
 
 # The reserve runs on the first revision, where the bit has no effect
 ECO_BAD_DIR := $(ECO_TB_ROOT)/tb_bad

@@ -110,7 +110,7 @@ diff -ruN a/tb/icb_reserve_check.svh b/tb/icb_reserve_check.svh
 diff -ruN a/tb/icb_reserve_runs.svh b/tb/icb_reserve_runs.svh
 --- a/tb/icb_reserve_runs.svh
 +++ b/tb/icb_reserve_runs.svh
-@@ -0,0 +1,281 @@
+@@ -0,0 +1,306 @@
 +// Slot reserve runs of the second revision (included in wicklow_icb_tb)
 +
 +  // Exactly total flits on one stream, in groups of up to eight 8-flit TLPs
@@ -392,6 +392,31 @@ diff -ruN a/tb/icb_reserve_runs.svh b/tb/icb_reserve_runs.svh
 +    join
 +    check_reg_value(REG_CTRL, 32'h1, "CTRL after the workload");
 +  endtask
++
++  // CTRL meeting a CSR reset. Stream 0 is stopped by the reserve alone, and a
++  // write clears the bit around the reset edge. The reset puts SLOT_LIMIT[0]
++  // back to 128, below the 257 slots that stream 0 holds, so stream 0 gets a
++  // credit only from a clear that took effect.
++  task automatic reset_write_ctrl();
++    longint unsigned pulses;
++    string phases;
++    int given;
++    phases = "";
++    for (int phase = FIRST_PHASE; phase <= LAST_PHASE; phase++) begin
++      reg_write(REG_CTRL, 32'h1);
++      fill_exact(63, 257);
++      open_limit(given);
++      if (given != 0) fail($sformatf("reset_write setup: stream 0 got %0d slot credits with the reserve acting", given));
++
++      pulses = u_sb.slot_pulses[0];
++      write_meets_reset(REG_CTRL, 32'h0, phase);
++      wait_cycles(40);
++      judge_write("CTRL", phase, u_sb.slot_pulses[0] != pulses, phases);
++      check_reg_value(REG_CTRL, 32'h0, "CTRL after a CSR reset");
++      release_fill("CTRL meeting a CSR reset");
++    end
++    report_phases("CTRL", phases);
++  endtask
 diff -ruN a/tb/icb_scoreboard.sv b/tb/icb_scoreboard.sv
 --- a/tb/icb_scoreboard.sv
 +++ b/tb/icb_scoreboard.sv
@@ -439,7 +464,15 @@ diff -ruN a/tb/icb_scoreboard.sv b/tb/icb_scoreboard.sv
 diff -ruN a/tb/wicklow_icb_tb.sv b/tb/wicklow_icb_tb.sv
 --- a/tb/wicklow_icb_tb.sv
 +++ b/tb/wicklow_icb_tb.sv
-@@ -2299,6 +2299,8 @@
+@@ -2405,6 +2405,7 @@
+     clear_status();
+     drain("after the counter clears");
+     check_quiet("after the counter clears");
++    reset_write_ctrl();
+     note($sformatf("%0d writes met a CSR reset: %0d took effect, %0d were withdrawn before their handshake",
+                    race_cases, race_effects, race_withdrawn));
+   endtask
+@@ -2630,6 +2631,8 @@
  
    // ---------------------------------------------------------------------
  
@@ -448,7 +481,7 @@ diff -ruN a/tb/wicklow_icb_tb.sv b/tb/wicklow_icb_tb.sv
    // Design assertions off until the reset pins have passed both pipelines,
    // because the internal resets that disable them start from any value.
    initial begin
-@@ -2330,6 +2332,14 @@
+@@ -2662,6 +2665,14 @@
        "regs": test_regs();
        "random": test_random();
        "one_bank": test_one_bank();

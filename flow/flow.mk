@@ -276,14 +276,15 @@ flow-scan: flow-spares
 flow-place: flow-scan
 	$(call stage,place,$(SCAN_DIR)/$(DESIGN_TOP).odb $(FLOW_DIR)/common.tcl $(FLOW_DIR)/detail_place.tcl $(SDC_FUNC) $(SDC_SHIFT),$(PLACE_SETTINGS),$(OPENROAD) $(FLOW_DIR)/detail_place.tcl)
 
-CHECK_SETTINGS := CHECK_ODB=$(GLOBAL_DIR)/$(DESIGN_TOP).odb SCAN_STITCHED=0
+# the floorplan's utilization with the spare cells in
+CHECK_SETTINGS := CHECK_ODB=$(SPARE_DIR)/$(DESIGN_TOP).odb SCAN_STITCHED=0
 TEST_DIR := $(FLOW_BUILD)/tests
 
-check-floorplan: flow-global
+check-floorplan: flow-spares
 	$(CHECK_SETTINGS) $(OPENROAD) scripts/check_floorplan.tcl
 
 # The check must fail on a pin moved to the north edge, for that reason.
-test-check-floorplan: flow-global
+test-check-floorplan: flow-spares
 	@mkdir -p $(TEST_DIR)
 	$(CHECK_SETTINGS) BAD_ODB=$(TEST_DIR)/pin_on_north_edge.odb $(OPENROAD) tests/cases/pin_on_north_edge.tcl > $(TEST_DIR)/pin_on_north_edge.log 2>&1
 	@if CHECK_ODB=$(TEST_DIR)/pin_on_north_edge.odb SCAN_STITCHED=0 $(OPENROAD) scripts/check_floorplan.tcl > $(TEST_DIR)/check_floorplan_bad.log 2>&1; then \

@@ -28,8 +28,8 @@ foreach layer [concat $::env(MAX_ROUTING_LAYER) $::env(PIN_LAYERS_HORIZONTAL) $:
 }
 pass "signal layers in the settings end at $::env(MAX_ROUTING_LAYER)"
 
-# Global placement adds no cells, so its database still has the floorplan's
-# utilization. Give the floorplan or the global placement database.
+# Global placement adds no cells and the spare stage only the spares, so
+# their databases have the floorplan's utilization. Taps are left out.
 read_db $::env(CHECK_ODB)
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]

@@ -27,8 +27,13 @@ module icb_axil_master
 
   longint unsigned write_taken_cycle;
   longint unsigned read_taken_cycle;
+  bit write_taken;
   bit write_busy;
   bit read_busy;
+
+  // Withdraw a write that is not yet taken once csr_rst_n is sampled low, as a
+  // master held in the same reset would. By default the request waits.
+  bit withdraw_in_reset;
 
   // Requests from the tests, served one at a time per direction
   bit write_request;
@@ -75,6 +80,7 @@ module icb_axil_master
     bit data_taken;
     int waited;
     done = 0;
+    write_taken = 0;
     if (write_busy) fail("AXI master: overlapping writes");
     write_busy = 1;
     @(posedge csr_clk);
@@ -91,6 +97,13 @@ module icb_axil_master
       @(posedge csr_clk);
       if (axil_awvalid && axil_awready) address_taken = 1;
       if (axil_wvalid && axil_wready) data_taken = 1;
+      if (withdraw_in_reset && !csr_rst_n && !(address_taken && data_taken)) begin
+        #(drive_skew_ns);
+        axil_awvalid = 1'b0;
+        axil_wvalid = 1'b0;
+        write_busy = 0;
+        return;
+      end
       #(drive_skew_ns);
       if (address_taken) axil_awvalid = 1'b0;
       if (data_taken) axil_wvalid = 1'b0;
@@ -103,6 +116,7 @@ module icb_axil_master
       end
     end
     write_taken_cycle = cycle;
+    write_taken = 1;
     axil_bready = 1'b1;
     waited = 0;
     forever begin

@@ -2079,6 +2079,337 @@ module wicklow_icb_tb;
   endtask
 
   // ---------------------------------------------------------------------
+  // Writes that meet a CSR reset
+
+  localparam int FIRST_PHASE = -3;
+  localparam int LAST_PHASE = 5;
+  localparam int WRITE_LEAD = 3;
+
+  // Reset edge and irq as seen at csr_clk edges
+  longint unsigned reset_edge_cycle;
+  longint unsigned irq_low_cycle;
+  bit irq_watch;
+  logic csr_rst_previous;
+
+  always @(posedge csr_clk) begin
+    if (csr_rst_previous === 1'b1 && csr_rst_n === 1'b0) reset_edge_cycle = cycle;
+    csr_rst_previous = csr_rst_n;
+    if (irq_watch && irq === 1'b0 && irq_low_cycle == 0) irq_low_cycle = cycle;
+  end
+
+  // The last write against a reset, and what the rule makes of it
+  bit race_taken;
+  bit race_effect;
+  longint unsigned race_handshake;
+  longint unsigned race_reset;
+  int race_cases;
+  int race_effects;
+  int race_withdrawn;
+
+  // Latencies of irq in clk cycles, from a write's effect edge and from a reset edge
+  int irq_write_delay [2];
+  int irq_reset_delay;
+
+  // A write to addr, with the reset edge phase csr_clk cycles after the edge
+  // where the write would be taken (before it when negative). The master
+  // withdraws a write that is not yet taken once the pin is sampled low. A
+  // write takes effect two cycles after its handshake, and only if that edge
+  // is before the reset edge.
+  task automatic write_meets_reset(logic [11:0] addr, logic [31:0] data, int phase);
+    longint unsigned start;
+    longint unsigned planned;
+    bit done;
+    u_axil.withdraw_in_reset = 1;
+    reset_edge_cycle = 0;
+    @(posedge csr_clk);
+    start = cycle;
+    planned = start + longint'(2 * WRITE_LEAD) + write_offset + longint'(2 * phase);
+    fork
+      begin
+        repeat (WRITE_LEAD) @(posedge csr_clk);
+        axil_write(addr, data, 4'hF, done);
+      end
+      begin
+        while (cycle + 2 < planned) @(posedge csr_clk);
+        drive_csr_rst(1'b0);
+        repeat (4) @(posedge csr_clk);
+        drive_csr_rst(1'b1);
+      end
+    join
+    u_axil.withdraw_in_reset = 0;
+    race_taken = u_axil.write_taken;
+    race_handshake = u_axil.write_taken_cycle;
+    race_reset = reset_edge_cycle;
+    race_effect = race_taken && race_handshake + 4 < race_reset;
+    race_cases++;
+    if (race_effect) race_effects++;
+    if (!race_taken) race_withdrawn++;
+    if (race_reset != planned) fail($sformatf("reset_write setup: reset edge in cycle %0d, planned for %0d", race_reset, planned));
+    if (race_taken && race_handshake != planned - longint'(2 * phase))
+      fail($sformatf("reset_write setup: write taken in cycle %0d, planned for %0d", race_handshake, planned - longint'(2 * phase)));
+
+    // out of reset, then two cycles of margin
+    wait (csr_rst_n === 1'b1);
+    repeat (4) @(posedge csr_clk);
+  endtask
+
+  // Compare what the core shows with the rule, and list the phases that took effect
+  function automatic void judge_write(string name, int phase, bit took, inout string phases);
+    if (took) phases = {phases, $sformatf(" %0d", phase)};
+    if (took == race_effect) return;
+    if (!race_taken)
+      fail($sformatf("reset_write: %s write withdrawn before its handshake took effect (reset edge in cycle %0d)",
+                     name, race_reset));
+    else if (took)
+      fail($sformatf("reset_write: %s write taken in cycle %0d took effect, but its effect edge in cycle %0d is not before the reset edge in cycle %0d",
+                     name, race_handshake, race_handshake + 4, race_reset));
+    else
+      fail($sformatf("reset_write: %s write taken in cycle %0d did not take effect, although its effect edge in cycle %0d is before the reset edge in cycle %0d",
+                     name, race_handshake, race_handshake + 4, race_reset));
+  endfunction
+
+  function automatic void report_phases(string name, string phases);
+    note($sformatf("%s: took effect at phases%s of %0d to %0d", name, phases == "" ? " none" : phases, FIRST_PHASE, LAST_PHASE));
+  endfunction
+
+  // IRQ_STATUS.VERDICT set and enabled, so irq is high
+  task automatic raise_irq();
+    stray_verdict(7);
+    wait_cycles(12);
+    if (irq !== 1'b1) fail("reset_write setup: irq low with IRQ_STATUS.VERDICT set and enabled");
+    irq_low_cycle = 0;
+    irq_watch = 1;
+  endtask
+
+  task automatic calibrate_irq();
+    logic [11:0] addresses [2] = '{REG_IRQ_STATUS, REG_IRQ_ENABLE};
+    logic [31:0] values [2] = '{32'h4, 32'h0};
+    foreach (addresses[index]) begin
+      raise_irq();
+      reg_write(addresses[index], values[index]);
+      wait_cycles(20);
+      irq_watch = 0;
+      irq_write_delay[index] = int'(irq_low_cycle) - int'(u_axil.write_taken_cycle + 4);
+      if (irq_low_cycle == 0) fail($sformatf("reset_write setup: irq stayed high after a write to 0x%03h", addresses[index]));
+      reg_write(REG_IRQ_ENABLE, 32'hF);
+    end
+    raise_irq();
+    reset_edge_cycle = 0;
+    csr_reset(4);
+    wait_cycles(20);
+    irq_watch = 0;
+    irq_reset_delay = int'(irq_low_cycle) - int'(reset_edge_cycle);
+    if (irq_low_cycle == 0) fail("reset_write setup: irq stayed high through a CSR reset");
+    note($sformatf("irq falls %0d cycles after the effect edge of a write to IRQ_STATUS, %0d for IRQ_ENABLE, %0d after a reset edge",
+                   irq_write_delay[0], irq_write_delay[1], irq_reset_delay));
+
+    // irq must fall sooner after a write's effect edge than after a reset
+    // edge, or a write at the reset edge looks like the reset.
+    foreach (irq_write_delay[index]) begin
+      if (irq_write_delay[index] >= irq_reset_delay)
+        fail("reset_write setup: irq cannot tell a write's effect from the CSR reset");
+    end
+  endtask
+
+  // IRQ_STATUS cleared and IRQ_ENABLE turned off, seen on irq
+  task automatic reset_write_irq();
+    string names [2] = '{"IRQ_STATUS", "IRQ_ENABLE"};
+    logic [11:0] addresses [2] = '{REG_IRQ_STATUS, REG_IRQ_ENABLE};
+    logic [31:0] values [2] = '{32'h4, 32'h0};
+    longint unsigned expected;
+    bit took;
+    string phases;
+    calibrate_irq();
+    foreach (addresses[index]) begin
+      phases = "";
+      for (int phase = FIRST_PHASE; phase <= LAST_PHASE; phase++) begin
+        raise_irq();
+        write_meets_reset(addresses[index], values[index], phase);
+        irq_watch = 0;
+        took = irq_low_cycle != 0 && irq_low_cycle < race_reset + longint'(irq_reset_delay);
+        judge_write(names[index], phase, took, phases);
+        expected = race_effect ? race_handshake + 4 + longint'(irq_write_delay[index]) : race_reset + longint'(irq_reset_delay);
+        if (took == race_effect && irq_low_cycle != expected)
+          fail($sformatf("reset_write: irq fell in cycle %0d with the %s write and the CSR reset, expected %0d",
+                         irq_low_cycle, names[index], expected));
+        check_reg(REG_IRQ_STATUS, "after a write meeting a CSR reset");
+        check_reg(REG_IRQ_ENABLE, "after a write meeting a CSR reset");
+      end
+      report_phases(names[index], phases);
+    end
+  endtask
+
+  // Stream s holds its limit of 128 slots with its verdicts held, so that it
+  // gets a slot credit only from a higher limit. The CSR reset puts the limit
+  // back to 128, so a credit shows that the write reached the allocator.
+  task automatic reset_write_slot_limit(int stream);
+    engine_tlp group [$];
+    engine_tlp last;
+    longint unsigned pulses;
+    string name;
+    string phases;
+    name = $sformatf("SLOT_LIMIT[%0d]", stream);
+    phases = "";
+    for (int phase = FIRST_PHASE; phase <= LAST_PHASE; phase++) begin
+      u_engine.verdict_hold[stream] = 1;
+      for (int part = 0; part < 2; part++) begin
+        group = {};
+        for (int index = 0; index < 8; index++) group.push_back(make_tlp(stream, (index % 2) ? TLP_CPLD : TLP_MWR, 8));
+        send_group(group, 1'b1, 5);
+        last = group[7];
+      end
+      wait_sent(last);
+      wait_cycles(40);
+      if (u_sb.stored[stream] - u_sb.gone[stream] != 128 || u_sb.slot_unspent[stream] != 0)
+        fail($sformatf("reset_write setup: stream %0d holds %0d slots and %0d unspent credits, expected 128 and 0", stream,
+                       u_sb.stored[stream] - u_sb.gone[stream], u_sb.slot_unspent[stream]));
+
+      pulses = u_sb.slot_pulses[stream];
+      write_meets_reset(REG_SLOT_LIMIT + 12'(4 * stream), 32'd144, phase);
+      wait_cycles(40);
+      judge_write(name, phase, u_sb.slot_pulses[stream] != pulses, phases);
+      check_reg_value(REG_SLOT_LIMIT + 12'(4 * stream), 32'd128, $sformatf("%s after a CSR reset", name));
+      u_engine.verdict_hold[stream] = 0;
+      drain("slot limit meeting a CSR reset");
+    end
+    report_phases(name, phases);
+  endtask
+
+  task automatic reset_write_rekey();
+    logic [31:0] value;
+    string phases;
+    int stream;
+    phases = "";
+    for (int phase = FIRST_PHASE; phase <= LAST_PHASE; phase++) begin
+      stream = (phase - FIRST_PHASE) % STREAMS;
+      if (!u_sb.insecure[stream]) begin
+        void'(send_simple(stream, 1, 1, TLP_MWR, 1'b0, 5));
+        drain("failure before a re-key");
+      end
+      check_reg(REG_INSECURE, "before a re-key meeting a CSR reset");
+
+      write_meets_reset(REG_REKEY, 32'(1 << stream), phase);
+      reg_read(REG_INSECURE, value);
+      judge_write($sformatf("REKEY of stream %0d", stream), phase, !value[stream], phases);
+      u_sb.insecure[stream] = value[stream];
+      check_reg(REG_INSECURE, "after a re-key meeting a CSR reset");
+    end
+    report_phases("REKEY", phases);
+  endtask
+
+  function automatic bit log_full();
+    for (int entry = 0; entry < LOG_ENTRIES; entry++) if (!u_sb.log_valid[entry]) return 0;
+    return 1;
+  endfunction
+
+  // Every log entry valid, from failures on secure streams
+  task automatic fill_log();
+    int stream;
+    for (int round = 0; round < 2 * LOG_ENTRIES && !log_full(); round++) begin
+      stream = -1;
+      for (int candidate = STREAMS - 1; candidate >= 0; candidate--) if (!u_sb.insecure[candidate]) stream = candidate;
+      if (stream < 0) begin
+        rekey(0);
+        stream = 0;
+      end
+      void'(send_simple(stream, 1, 1, TLP_CPLD, 1'b0, 5));
+      drain("failure for the log");
+    end
+    if (!log_full()) fail("reset_write setup: the log did not fill");
+  endtask
+
+  task automatic reset_write_log_free();
+    logic [31:0] value;
+    string phases;
+    int entry;
+    phases = "";
+    for (int phase = FIRST_PHASE; phase <= LAST_PHASE; phase++) begin
+      entry = (phase - FIRST_PHASE) % LOG_ENTRIES;
+      fill_log();
+      check_log();
+
+      write_meets_reset(REG_LOG_FREE, 32'(1 << entry), phase);
+      reg_read(REG_LOG_STATUS, value);
+      judge_write($sformatf("LOG_FREE of entry %0d", entry), phase, !value[entry], phases);
+      u_sb.log_valid[entry] = value[entry];
+      check_log();
+    end
+    report_phases("LOG_FREE", phases);
+  endtask
+
+  // One more count in an error counter
+  task automatic add_error(int counter);
+    engine_tlp group [$];
+    engine_tlp item;
+    case (counter)
+      ERR_CREDIT: begin
+        // Stream 5 spends its 16 credits under a limit of 0, then sends a flit without one
+        reg_write(REG_SLOT_LIMIT + 12'd20, 32'd0);
+        wait_cycles(10);
+        group = {make_tlp(5, TLP_MWR, 8), make_tlp(5, TLP_CPLD, 8)};
+        item = make_tlp(5, TLP_MWR, 1);
+        item.credited = 0;
+        group.push_back(item);
+        send_group(group, 1'b1, 5);
+        wait_sent(item);
+        wait_cycles(20);
+        reg_write(REG_SLOT_LIMIT + 12'd20, 32'd128);
+      end
+      ERR_LENGTH: void'(send_simple(0, 1, 9, TLP_MWR, 1'b1, 5));
+      ERR_SOP: begin
+        item = make_tlp(2, TLP_CPLD, 2);
+        item.skip_sop = 1;
+        group = {item};
+        send_group(group, 1'b1, 5);
+      end
+      default: stray_verdict(6);
+    endcase
+    drain("error for a counter clear");
+  endtask
+
+  task automatic reset_write_error_clears();
+    string names [4] = '{"ERR_CREDIT", "ERR_LENGTH", "ERR_SOP", "ERR_VERDICT"};
+    logic [31:0] counted;
+    logic [31:0] value;
+    string phases;
+    for (int counter = 0; counter < 4; counter++) begin
+      phases = "";
+      for (int phase = FIRST_PHASE; phase <= LAST_PHASE; phase++) begin
+        if (u_sb.error_count[counter] == 0) add_error(counter);
+        check_reg(REG_ERR_CREDIT + 12'(4 * counter), "before a clear meeting a CSR reset");
+        reg_read(REG_ERR_CREDIT + 12'(4 * counter), counted);
+        if (counted == 0) fail($sformatf("reset_write setup: %s is 0 before its clear", names[counter]));
+
+        write_meets_reset(REG_ERR_CREDIT + 12'(4 * counter), 32'h0, phase);
+        reg_read(REG_ERR_CREDIT + 12'(4 * counter), value);
+        judge_write(names[counter], phase, value == 0, phases);
+        if (value != 0 && value != counted)
+          fail($sformatf("reset_write: %s reads %0d after a clear that did not take effect, expected %0d", names[counter], value, counted));
+        u_sb.error_count[counter] = int'(value);
+      end
+      report_phases(names[counter], phases);
+    end
+  endtask
+
+  // A write in each cycle around a CSR reset edge, to every writable register
+  task automatic test_reset_write();
+    power_up();
+    measure_write_offset();
+    reset_write_irq();
+    for (int stream = 0; stream < STREAMS; stream++) reset_write_slot_limit(stream);
+    reset_write_rekey();
+    reset_write_log_free();
+    reset_write_error_clears();
+    while (valid_entry() >= 0) log_free(valid_entry());
+    for (int stream = 0; stream < STREAMS; stream++) if (u_sb.insecure[stream]) rekey(stream);
+    clear_status();
+    drain("after the counter clears");
+    check_quiet("after the counter clears");
+    note($sformatf("%0d writes met a CSR reset: %0d took effect, %0d were withdrawn before their handshake",
+                   race_cases, race_effects, race_withdrawn));
+  endtask
+
+  // ---------------------------------------------------------------------
   // Registers
 
   task automatic test_regs();
@@ -2327,6 +2658,7 @@ module wicklow_icb_tb;
       "reset_core": test_reset_core();
       "reset_csr": test_reset_csr();
       "reset_both": test_reset_both();
+      "reset_write": test_reset_write();
       "regs": test_regs();
       "random": test_random();
       "one_bank": test_one_bank();
