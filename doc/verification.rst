@@ -923,3 +923,47 @@ exact static cases and in the toggle timing, and within a few slots of the
 boundary the 8-flit egress slack leaves it blind. The reserve runs are built
 without the internal cover points.
 
+
+Metal-fix revision
+------------------
+
+The metal-fix revision changes only the CSR write decode (``eco/metal.patch``),
+so its bench is the first revision's, unchanged, with one more run. It is
+built on the patched copy by ``make metal-bench``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Run
+     - What it does
+   * - ``reset_write``
+     - ``csr_rst_n`` falls with its reset edge from three cycles before to
+       five cycles after a write's handshake, for each of the 16 writable
+       registers of the first revision (``IRQ_STATUS`` as a clearing write,
+       ``IRQ_ENABLE``, ``SLOT_LIMIT`` 0 to 7, ``REKEY``, ``LOG_FREE`` and the
+       four error-counter clears), 144 cases with the minimum reset length.
+       After each reset the core's state is read as software sees it
+       (``INSECURE``, ``LOG_STATUS``, the error counters, ``cr_slot`` pulses
+       against a held stream, the fall of ``irq``), and a write must have
+       taken effect exactly when its effect edge, four ``clk`` cycles after
+       the handshake, comes before the reset edge
+       ("Wicklow-ICB ports and registers", Clocks and resets)
+
+On the patched copy every register takes effect at the three latest phases
+only, and ``make metal-bench`` passes all 14 runs. ``make metal-bench-bad``
+runs ``reset_write`` on the first revision, where it must fail and does, with
+one failure for each register at its reset edge (first: ``reset_write:
+IRQ_STATUS write taken in cycle 625 took effect, but its effect edge in cycle
+629 is not before the reset edge in cycle 629``). Leaving only ``REKEY`` or
+only ``SLOT_LIMIT[5]`` ungated in a copy of the fix gave exactly one failure
+each. The second revision's bench runs ``reset_write`` as well, with ``CTRL``
+added, which makes it 153 cases (``make eco-bench``, 22 runs). Sign-off's
+benches of both revisions take the run (``eco/metal.json``,
+``eco/design.json``).
+
+The run keeps its own expectations, so the scoreboard still applies every
+write at its handshake in the other runs. Writes that wait through a reset
+and are taken afterwards, partial strobes, overlapping core resets and resets
+longer than the minimum are not exercised, and ``SLOT_LIMIT`` and ``CTRL`` are
+judged on whether any credit arrives rather than on its first cycle.

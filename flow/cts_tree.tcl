@@ -26,6 +26,20 @@ foreach inst [$block getInsts] {
   $iterm disconnect
 }
 
+# spare flops
+# Left on the clock, spare flops far from other sinks got leaves of their own
+# (two spares each on two leaves in spares_1), which arrived over 100 ps after
+# the latest other flop and raised the leaf balance target from 474 to 528 ps,
+# with 700 more balance buffers. They are taken off their clock while the tree
+# is built and then joined to the nearest free-running leaf of that clock.
+set spare_clocks {}
+foreach inst [$block getInsts] {
+  if {![string match spare_*_flop [$inst getName]]} continue
+  set iterm [$inst findITerm CLK]
+  lappend spare_clocks $iterm [[$iterm getNet] getName]
+  $iterm disconnect
+}
+
 # test clock input of the CSR clock mux
 # In shift mode the CSR flops take clk through the mux. Left on the tree, the
 # builder would hang the CSR subtree below a full clk latency, so the input is
@@ -128,32 +142,36 @@ set clock_net [$block findNet clk]
 # Each SRAM gets a buffer of its own at the timing stage, so its pin joins
 # the net that drives the leaf buffer, and the SRAM is clocked with the
 # leaf's flops rather than one buffer later.
-set leaves {}
-set front [list $clock_net]
-while {[llength $front]} {
-  set next {}
-  foreach net $front {
-    set clocks_flops 0
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} continue
-      set inst [$iterm getInst]
-      set master [[$inst getMaster] getName]
-      if {[string match SDFH* $master]} {
-        set clocks_flops 1
-      } elseif {[string match BUF* $master]} {
-        # the tree builder's dummy loads drive no net
-        set driven_net [[$inst findITerm Y] getNet]
-        if {$driven_net ne "NULL"} {
-          lappend next $driven_net
+proc register_leaves {root} {
+  set leaves {}
+  set front [list $root]
+  while {[llength $front]} {
+    set next {}
+    foreach net $front {
+      set clocks_flops 0
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match SDFH* $master]} {
+          set clocks_flops 1
+        } elseif {[string match BUF* $master]} {
+          # the tree builder's dummy loads drive no net
+          set driven_net [[$inst findITerm Y] getNet]
+          if {$driven_net ne "NULL"} {
+            lappend next $driven_net
+          }
         }
       }
+      if {$clocks_flops && $net ne $root} {
+        lappend leaves $net
+      }
     }
-    if {$clocks_flops && $net ne $clock_net} {
-      lappend leaves $net
-    }
+    set front $next
   }
-  set front $next
+  return $leaves
 }
+set leaves [register_leaves $clock_net]
 if {![llength $leaves]} {
   error "cts: no leaf of the register tree found"
 }
@@ -182,6 +200,36 @@ foreach {iterm net_name} $macro_clocks {
   set parent [[$leaf_buffer findITerm A] getNet]
   $iterm connect $parent
   puts [format "cts: %s/clk on %s, beside %s %.1f um away" [[$iterm getInst] getName] [$parent getName] [$leaf_buffer getName] [expr {$best_distance / double($dbu)}]]
+}
+
+# spare flops on the nearest leaf of their own clock, by distance to the
+# leaf's nearest flop
+set root_leaves {}
+foreach {iterm net_name} $spare_clocks {
+  if {![dict exists $root_leaves $net_name]} {
+    dict set root_leaves $net_name [register_leaves [$block findNet $net_name]]
+  }
+  lassign [[$iterm getInst] getLocation] x y
+  set best ""
+  set best_distance 0
+  foreach leaf [dict get $root_leaves $net_name] {
+    foreach pin [$leaf getITerms] {
+      set sink [$pin getInst]
+      if {[$pin isOutputSignal] || ![string match SDFH* [[$sink getMaster] getName]]} continue
+      lassign [$sink getLocation] sink_x sink_y
+      set distance [expr {abs($sink_x - $x) + abs($sink_y - $y)}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $leaf
+        set best_distance $distance
+      }
+    }
+  }
+  if {$best eq ""} {
+    error "cts: no leaf of $net_name for [[$iterm getInst] getName]"
+  }
+  $iterm connect $best
+  puts [format "cts: %s on %s of %s, %.1f um from its nearest flop" [[$iterm getInst] getName] [$best getName] $net_name \
+    [expr {$best_distance / double($dbu)}]]
 }
 
 detailed_placement -max_displacement {2000 400}
