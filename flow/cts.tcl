@@ -278,7 +278,6 @@ set_case_analysis 0 [get_ports {test_mode scan_en}]
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -repair_tns 100
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_buffer_percent $::env(HOLD_BUFFER_PCT)
 detailed_placement -max_displacement {2000 400}
-optimize_mirroring
 check_placement -verbose
 
 # reports

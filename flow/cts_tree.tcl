@@ -2,6 +2,11 @@
 source $::env(FLOW_DIR)/common.tcl
 
 read_db $::env(PLACE_DIR)/$::env(DESIGN_TOP).odb
+# Mirroring is done here, straight after read_db, and not at the end of the
+# place stage. It takes its candidates in an order set by memory addresses,
+# which are laid out the same way in every run after read_db but not after a
+# session of repair (runs/repeat_1.rst).
+optimize_mirroring
 read_sdc $::env(SDC_FUNC)
 load_parasitics
 dont_use_cells

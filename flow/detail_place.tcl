@@ -20,7 +20,6 @@ repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -repair_tns 100
 # Repair buffers on long macro nets can land over a macro, more than the
 # default 100 rows from a legal site, so the displacement limit is raised.
 detailed_placement -max_displacement {2000 400}
-optimize_mirroring
 check_placement -verbose
 
 # reports at the slow corner

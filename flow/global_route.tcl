@@ -2,6 +2,8 @@
 source $::env(FLOW_DIR)/common.tcl
 
 read_db $::env(CTS_DIR)/$::env(DESIGN_TOP).odb
+# the CTS stage's mirroring, straight after read_db as in flow/cts_tree.tcl
+optimize_mirroring
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FUNC)
 load_parasitics

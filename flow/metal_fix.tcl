@@ -258,7 +258,11 @@ foreach inst $used {
     }
   }
 }
-set touched [lsort -unique $touched]
+set by_name {}
+foreach net $touched {
+  dict set by_name [$net getName] $net
+}
+set touched [lmap name [lsort [dict keys $by_name]] {dict get $by_name $name}]
 puts "metal: [llength $used] spares used, [llength $moved] loads moved, [llength $touched] nets to route"
 
 # wires of every other net, to see that the router left them alone

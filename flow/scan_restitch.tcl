@@ -145,9 +145,17 @@ close $report
 puts "restitch: $steps steps between clock leaves"
 
 # Buffers that placement repair put on the old scan paths now drive
-# nothing, and go with their nets.
+# nothing, and go with their nets. The nets are taken in id order. Sorted as
+# handles they would follow memory addresses, and the order of the destroys
+# decides which ids the CTS stage's new cells take.
 set removed 0
-set nets [lsort -unique $old_nets]
+set nets {}
+foreach net $old_nets {
+  if {$net ne "NULL"} {
+    lappend nets [list [$net getId] $net]
+  }
+}
+set nets [lmap pair [lsort -integer -unique -index 0 $nets] {lindex $pair 1}]
 while {[llength $nets]} {
   set next {}
   foreach net $nets {
