@@ -17,13 +17,14 @@ proc slack_line {label paths} {
   return [format "%-24s %8.1f ps at %s" $label [sta::time_sta_ui [$path slack]] [get_full_name [$path pin]]]
 }
 
-# from write_pending, and through the fix's gate where there is one
-set pending [get_cells $::env(METAL_PENDING_FLOP)]
-puts $report [slack_line "from write_pending" [find_timing_paths -path_delay $delay -corner $corner -from $pending]]
+# from write_pending, and through the fix's gate where there is one. The
+# gate's paths include those from csr_rst_n, which are not asked for with
+# -from the port: that search crashed in seedInputArrival (OpenROAD 26Q2).
+set pending [get_pins [get_full_name [get_cells $::env(METAL_PENDING_FLOP)]]/CLK]
+puts $report [slack_line "from write_pending" [find_timing_paths -path_delay $delay -from $pending]]
 if {[llength [get_nets -quiet metal_write_commit_n]]} {
-  puts $report [slack_line "through the fix" [find_timing_paths -path_delay $delay -corner $corner -through [get_nets metal_write_commit_n]]]
-  puts $report [slack_line "csr_rst_n through the fix" [find_timing_paths -path_delay $delay -corner $corner -from [get_ports csr_rst_n] -through [get_nets metal_write_commit_n]]]
+  puts $report [slack_line "through the fix" [find_timing_paths -path_delay $delay -through [get_nets metal_write_commit_n]]]
 }
-puts $report [slack_line "design" [find_timing_paths -path_delay $delay -corner $corner]]
+puts $report [slack_line "design" [find_timing_paths -path_delay $delay]]
 close $report
-report_checks -path_delay $delay -corner $corner -from $pending -fields {slew cap fanout} -digits 1 > [file rootname $::env(TIMING_REPORT)]_pending.rpt
+report_checks -path_delay $delay -from $pending -fields {slew cap fanout} -digits 1 > [file rootname $::env(TIMING_REPORT)]_pending.rpt

@@ -1,0 +1,94 @@
+spares_1: spare cells in the base
+=================================
+
+The spare stage (``flow/spares.tcl``) was written for release 1.1 and run on
+release_8's global placement database, whose stamp the release 1.1 runs share
+(synthesis to global placement are unchanged). Its islands, counts and
+utilization are derived in the plan (Spare cells). This record gives how the
+stage came to its present form and what it did to the tree.
+
+First form and the review
+-------------------------
+
+The first form took the CSR region by register name (``u_csr.*``), gave each
+island two extra gates, and set the combinational spares ``dont_touch``
+before ``global_connect``. It built 64 islands of 816 cells, 4 of them in the
+CSR block. The as-built review (design review, V2 and V4) found that
+``global_connect`` passes over ``dont_touch`` cells, which left 752 spares
+with no supply, and that the name pattern found 87 of the 228 registers on
+``csr_clk``. The stage now connects the supplies first and takes the CSR
+registers by their clock (behind ``clock_mux``), and each island has one
+extra gate:
+
+===============================  ===========  ===========
+Figure                           first form   as released
+===============================  ===========  ===========
+CSR region registers             87           228
+islands (grid, credit, CSR)      64 (52/8/4)  73 (50/8/15)
+spare cells                      816          895
+area (um2)                       95.8         104.5
+spares with no supply            752          0
+utilization, taps left out       53.0 to 53.2 53.0 to 53.3
+===============================  ===========  ===========
+
+The log of the stage as released::
+
+  spares: region csr, 228 registers, box (358.5 33.2) to (398.7 53.5) um
+  spares: region credit, 158 registers, box (344.0 19.5) to (383.1 33.8) um
+  spares: 73 islands, 50 on the grid at 20.0 um
+  spares: 895 cells in 73 islands, 104.5 um2
+
+``make check-floorplan`` on the spare stage's database reads 53.3%
+(``ok: floorplan utilization 53.3%``), against 53.0% on the global placement
+database.
+
+Spare flops and the tree
+------------------------
+
+In release_9's first start (stopped in global route), the spare flops were on their region's clock while
+the tree was built. The builder gave far spares leaves of their own, and the
+timing stage's leaf balance took its target from the latest leaf:
+
+==========================  =========  ===============  ===============
+Tree stage                  release_8  spares on clock  spares joined
+                                                        after the tree
+==========================  =========  ===============  ===============
+leaves                      197        206              200
+balance target (ps)         474.4      528.3            536.9
+balance buffers             883        1,575            1,633
+leaves still early          0          14               26
+setup after repair (ps)     -64.3      -86.8            -45.9
+hold after repair (ps)      -4.1       -26.2            -7.8
+release loop (ps)           -42.9      -86.8            -41.7
+==========================  =========  ===============  ===============
+
+On the first start's restitch database, the four spares of islands 03, 04,
+13 and 14 sat two to a leaf and arrived 950 to 970 ps at the placement
+estimate, against 830 ps for the latest other flop. The tree stage now takes
+the spare flops off their clock and joins each to the leaf of its region's
+clock that has the nearest flop (``flow/cts_tree.tcl``). That did not bring
+the target back. The timing stage gives any flop beyond 60 um of its leaf
+driver a reach buffer of its own. Six spares sit over 60 um from the driver
+of the leaf that they joined, which is chosen by its nearest flop, and four
+of them are over 60 um from every leaf driver of ``clk`` (spare_69 80 um,
+spare_04 73 um, spare_00 67 um and spare_68 60 um, in the west column and the
+north-east corner, where no other flop is). Their reach-buffer leaves set the
+target at 536.9 ps (a probe of the timing stage's first balance pass)::
+
+  probe: net17729 536.9 ps driver clk_reach_buffer_217730 sinks 2: spare_01_flop spare_00_flop
+  probe: net17730 536.5 ps driver clk_reach_buffer_317731 sinks 2: spare_03_flop spare_04_flop
+  probe: net17731 487.2 ps driver clk_reach_buffer_417732 sinks 2: spare_69_flop spare_68_flop
+
+Setup and the release loop after the timing stage's repair came out as good
+as release_8's or better, so release 1.1 was run with this tree. The cost is
+750 more balance buffers and a clock about 48 ps later at the registers
+(``clk`` mean 408.7 against 360.8 ps). Leaving spare-only leaves out of the
+target, or joining far spares one level up the tree as the SRAM clock pins
+are, was not tried.
+
+Not checked
+-----------
+
+The spare mix has not been tried against a set of fixes other than E5. The
+stage leaves the islands' gates where the legalizer puts them around the grid
+point, so an island can spread over a few rows.
