@@ -349,10 +349,11 @@ part in it, working cases through the RTL in simulation. The findings:
        the bit for two ``csr_clk`` cycles. The base revision has the same
        race for ``REKEY``, ``LOG_FREE`` and ``SLOT_LIMIT``.
      - low
-     - None in this revision. The CSR reset clears the bit two edges later.
-       The race is listed for the next RTL change of the CSR block, for all
-       four registers.
-     - ``+test=reserve_reset_csr``
+     - None in release 1.0. The CSR reset clears the bit two edges later.
+       Fixed in release 1.1 for every writable register by the metal-fix
+       revision (Spare cells and the metal-only fix, S1 and S2), which the
+       second revision now carries.
+     - ``+test=reserve_reset_csr``, ``+test=reset_write``
    * - E6
      - ``ID`` is the same in both revisions, so software can only tell them
        apart by writing the bit, which turns the unapproved rule on.
@@ -361,3 +362,136 @@ part in it, working cases through the RTL in simulation. The findings:
        first with the bit at 0, which the change must not. The integration
        notes say that software probes the bit by writing and reading it back.
      - ``+test=reserve_on`` (read-back of ``CTRL``)
+
+Spare cells and the metal-only fix
+----------------------------------
+
+Release 1.1 adds spare cells to the base layout and fixes E5 in metal on
+them. The plan's section on both was reviewed before any of it was built,
+and five findings came back, each with a test or run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 9 30 26
+
+   * - ID
+     - Case
+     - Severity
+     - Fix
+     - Test or run, result
+   * - S1
+     - A fix built on a sampled copy of ``csr_rst_n`` arrives one edge late
+       and blocks nothing. The error clear was not listed.
+     - serious
+     - The specification names the reset edge and lists the error clear.
+       The write decode takes ``write_pending & csr_rst_n`` from the pin's
+       own net (``eco/metal.patch``).
+     - ``+test=reset_write`` on the patched copy (``make metal-bench``) and
+       on the base, where it must fail (``make metal-bench-bad``). Passed: 14 of 14 runs on the patched copy, and ``reset_write`` failed on the base with one failure a register at its reset edge (Wicklow-ICB verification, Metal-fix revision).
+   * - S2
+     - The second revision made on the base with spares would ship the race
+       on ``CTRL`` and the rest.
+     - serious
+     - The second revision is made on the metal-fix revision's routed
+       database, its patch after the fix's, and its ``CTRL`` write takes the
+       gated write.
+     - ``make eco-bench`` with ``reset_write`` and ``CTRL``, and sign-off's
+       equivalence of ``wicklow_icb_eco`` against the RTL with both patches.
+       Passed: ``make eco-bench`` 22 of 22, and on metal_1's probe of the ECO sign-off's equivalence (6 of 6) and frozen check (61 cells added). Sign-off of the whole revision not yet run.
+   * - S3
+     - Spare flops on gated leaves load only when their group is written,
+       and a metal-only fix cannot add hold buffers.
+     - serious
+     - Spare flops join a free-running leaf of their region's clock after
+       the tree is built. The CSR and credit islands carry four ``BUFx2``.
+     - ``make check-spares`` on the final layout (every flop's leaf, clock
+       and chain, listed) and the metal-fix revision's hold at FF in
+       sign-off. Passed on release_10's CTS database: every spare flop on a free-running leaf of its region's clock, 16 chains of 494 (``make check-spares``). Not yet run on a final layout or in sign-off.
+   * - S4
+     - An ECO that places fill again or repairs fails a check that keeps the
+       base layers, and the router may move wires on a base with +10 ps of
+       setup.
+     - serious
+     - The metal stage starts from the base's filled, signed-off final
+       database, places nothing, runs no filler, tie or repair step, and
+       routes only the nets it touches.
+     - Sign-off's frozen check of ``wicklow_icb_metal`` with ``base_layers``
+       kept, and its setup and hold at every corner. Passed on metal_1's probe (frozen check 6 of 6, no cell added, removed, resized or moved). Setup and hold at every corner not yet signed off.
+   * - S5
+     - Spare cells change the base's flow and add cells that the RTL does
+       not name.
+     - answered
+     - They are a provision of the next base, like taps and fill. Release
+       1.0 stays buildable at its commit with its own record.
+     - Release 1.1's ``make signoff`` of all three revisions, and release
+       1.0's line kept in the README. Open: no whole run of release 1.1 has finished (release_9 stopped, release_10 in its post-route rounds when this table was written).
+
+The spare stage, the fix and the metal stage as built were then reviewed by
+a reviewer who had no part in them, with the requirements and the plan. The
+reviewer read the scripts and ran scratch copies on the development
+databases of spares_1. The findings:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 9 30 26
+
+   * - ID
+     - Case
+     - Severity
+     - Fix
+     - Test or run, result
+   * - V1
+     - The spares are ``dont_touch``, which also bars disconnecting their
+       inputs, so the metal stage stopped on its first spare (ODB-0370).
+     - serious
+     - The stage lifts the flag on the spares it uses and on their tie net
+       for the change and sets it again afterwards.
+     - ``make flow-metal`` and ``make check-spares-metal``. Passed on metal_1's probe (0 violations, every base cell in place).
+   * - V2
+     - ``global_connect`` passes over ``dont_touch`` cells, and it ran after
+       the flag was set, so 752 spares had no supply.
+     - serious
+     - Supplies are connected before the flag is set. ``check-spares``
+       fails on a spare supply pin on no net.
+     - ``make check-spares``, and ``make check-spares-bad`` with a spare's
+       supplies cut. Fixed in a060f54: ``make check-spares`` passes on release_10's CTS database, and ``check-spares-bad`` catches the cut supplies.
+   * - V3
+     - The bad input of ``check-spares-bad`` could not be made, because it
+       resized a ``dont_touch`` spare.
+     - medium
+     - The bad case lifts the flag first, and the check must then also
+       report the spare as no longer ``dont_touch``.
+     - ``make check-spares-bad``. ``make check-spares-bad`` on release_10's CTS database caught the resize, the lost flag, the cut supplies and the gated flop.
+   * - V4
+     - The CSR region took registers by name and found 87 of the 228 on
+       ``csr_clk``, so most CSR registers lay outside its dense grid.
+     - medium
+     - The region takes the registers clocked behind ``clock_mux``.
+     - The spare stage's log: 228 registers, 15 CSR islands (spares_1).
+   * - V5
+     - After a failed metal stage, the second and third revisions' sign-off
+       targets would each build it again, side by side in one folder.
+     - low
+     - The metal stage is built once before the sign-off runs, which only
+       check that it exists.
+     - ``make signoff``. Not yet run in a whole ``make signoff``.
+   * - V6
+     - That only the touched nets are routed again was not checked, and the
+       router may move neighbours.
+     - low
+     - The stage compares every other net's wire before and after the route
+       and lists those that changed.
+     - The metal stage's ``nets_moved.txt`` and sign-off's
+       ``nets_rerouted``. metal_1's probe: 0 other nets changed, sign-off's ``nets_rerouted`` 3.
+   * - V7
+     - A repair buffer that drove both a scan input and functional loads
+       would have been moved behind the gate, putting ``csr_rst_n`` into a
+       chain.
+     - low
+     - The stage stops on such a buffer. None exists in the netlist.
+     - ``make flow-metal``. metal_1's probe: no such buffer, the stage ran through.
+   * - V8
+     - The plan's utilization (53.4%) differs from release 1.0's 53.0%.
+     - low
+     - The plan gives both measures, with and without the tap cells.
+     - The plan, Spare cells.

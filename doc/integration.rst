@@ -4,12 +4,14 @@ Wicklow-ICB integration notes
 Wicklow-ICB is one hardened block, ``wicklow_icb``, placed once per x8 root
 port between the IDE decrypt engine on its west edge and the root complex
 fabric on its east edge. Its long north and south edges abut the sibling ports
-and carry no pins. There are two revisions of it. The first, ``wicklow_icb``,
-is the base block. The second, ``wicklow_icb_eco``, adds the
-slot reserve behind bit 0 of ``CTRL`` as an ECO on the first revision's routed
-database, so both have the same outline, pins, clocks and supplies. The views
-name the cell after the routed database's block, ``wicklow_icb``, so the two
-revisions are alternatives for one instance.
+and carry no pins. Release 1.1 has three revisions of it. ``wicklow_icb`` is
+the base block, which from release 1.1 carries spare cells. ``wicklow_icb_metal``
+is the base with the CSR reset race fixed in metal and via layers only, on
+the base's spare cells. ``wicklow_icb_eco`` adds the slot reserve behind bit 0
+of ``CTRL`` as an ECO on the metal-fix revision's routed database. All three
+have the same outline, pins, clocks and supplies. The views name the cell
+after the routed database's block, ``wicklow_icb``, so the revisions are
+alternatives for one instance.
 
 The ports and registers are specified in Wicklow-ICB ports and registers, and
 the floorplan, clock trees and power grid in the Wicklow-ICB plan. This page
@@ -421,36 +423,45 @@ How the revisions differ
 
 .. list-table::
    :header-rows: 1
-   :widths: 28 36 36
+   :widths: 22 26 26 26
 
    * - Item
      - ``wicklow_icb``
+     - ``wicklow_icb_metal``
      - ``wicklow_icb_eco``
    * - RTL
      - ``rtl/``
-     - ``rtl/`` with the slot reserve patch
+     - ``rtl/`` with the reset-race fix (``eco/metal.patch``)
+     - ``rtl/`` with the fix and then the slot reserve (``eco/rtl.patch``)
    * - Routed database
-     - final stage of the flow
-     - ECO on the first revision's routed database, with up to 300 cells
+     - final stage of the flow, with 73 spare-cell islands
+     - the base's final database with two spare cells rewired and five
+       nets routed again, no cell added, removed, moved or resized
+     - ECO on the metal-fix revision's routed database, up to 300 cells
        added beside the credit logic
+   * - Writes at the CSR reset edge
+     - a write whose effect edge is the reset edge still takes effect
+     - dropped
+     - dropped, ``CTRL`` included
    * - Outline, pins, grid, bumps
      - as above
      - the same
+     - the same
    * - ``CTRL`` bit 0
      - reads 0
+     - reads 0
      - ``SLOT_RESERVE``
-   * - Sign-off
-     - release_8, SIGNOFF PASS
-     - release_8, SIGNOFF PASS
-   * - Cells added, resized, moved
-     -
-     - 61, 0, 0 (at most 300)
    * - Hand-off views
      - ``build/handoff/wicklow_icb``
+     - ``build/handoff/wicklow_icb_metal``
      - ``build/handoff/wicklow_icb_eco``
 
-The second revision's timing, drop and power will differ slightly from the
-first's, so each revision's views must be used with that revision.
+Release 1.0 (5628f10, run release_8) has the first and the last of these
+without spare cells and without the fix, and its sign-off figures are the
+ones given above.
+
+Each revision's timing, drop and power differ slightly from the others', so
+each revision's views must be used with that revision.
 
 Hand-off views
 --------------

@@ -820,3 +820,26 @@ master, place or orientation. Sign-off's frozen check keeps the base layers.
 The slot reserve (``wicklow_icb_eco``) is then made on this revision's routed
 database, its patch applied after the fix's, so its ``CTRL`` write uses the
 gated write as well.
+
+Repeatability
+-------------
+
+Every stage is stamped with a sha256 over its inputs and settings, so two
+runs from the same commit ought to write the same databases. Up to release
+1.0 they did not: global route read the release loop at +60.9, +56.1 and
++14.2 ps in three builds of the same flow files, and the tree stage's repair
+at -19.09 to -19.12 ns. The thread count is not the cause. The databases are
+equal byte for byte through the tree stage, and the first design that differs
+is the CTS stage's, at its last command, ``optimize_mirroring``. That command
+takes its candidates in an order set by memory addresses, which repeats in a
+fresh session straight after ``read_db`` but not after a session of repair.
+A second, harmless difference came from the restitch stage, which destroyed
+nets in the order of their handles' addresses, so the next stage's new cells
+took other ids.
+
+From release 1.1 the mirroring of the place and CTS stages runs at the start
+of the next stage, straight after ``read_db``, and restitch takes the nets in
+id order. In scratch reruns the tree, CTS and global route stages then wrote
+the same databases every time, in the same run time (runs repeat_1). The
+detailed route and the post-route rounds were not rerun twice, so they are
+not yet shown to repeat.

@@ -7,122 +7,104 @@ fabric in stream order. A failed check is contained: the group's requests are
 dropped, its completions go out poisoned, everything behind it on the stream
 is purged the same way, and the stream stays Insecure until software re-keys
 it. The block is one flat level, `wicklow_icb`, in ASAP7 at 1.0 GHz, with about
-48,000 standard cells and 22 SRAM macros. A second revision,
-`wicklow_icb_eco`, adds a slot reserve behind one register bit as an ECO on the
-first revision's routed database.
+48,000 standard cells and 22 SRAM macros. Release 1.1 has three revisions: the
+base `wicklow_icb`, which now carries spare cells; `wicklow_icb_metal`, the
+base with the CSR reset race fixed in metal and via layers only, on its spare
+cells; and `wicklow_icb_eco`, which adds a slot reserve behind one register
+bit as an ECO on the metal-fix revision's routed database.
 
-![Routed design, cells coloured by unit](doc/layout_routed.png)
+![Routed design of release 1.0 (release_8), cells coloured by unit](doc/layout_routed.png)
+
+## Release 1.1
+
+Release 1.1 is not signed off yet, and release 1.0 remains the signed-off
+release. Its first whole run, release_9, was stopped three
+times before the end of the flow (`runs/release_9.rst`). The second,
+release_10, a clean clone of 867c7b5 at 8 threads, was in the post-route
+stage's first round when this was written: that round's hold repair changed
+3,514 nets, over the 2,000 at which every signal net is routed again from the
+guides, and its route stood at 426 violations after 17 iterations. No
+revision of release 1.1 has reached sign-off yet. The metal fix and the late
+change were tried on release_10's own databases instead (`runs/metal_1.rst`):
+the fix rewired two spares and routed five nets with every base cell in
+place, and sign-off's equivalence and frozen checks passed on both revisions'
+probes.
+
+What release 1.1 changes, each derived in the plan:
+
+- Spare cells in the base (Wicklow-ICB plan, Spare cells): 73 islands on a
+  20 um grid, denser over the CSR block and the allocator's credit logic, of
+  895 cells (2.0% of the logic cells with their ties, 104.5 um2). Each island
+  has the gates of a small fix, a scan flop on a free-running leaf of its
+  region's clock and on a chain, and a tie cell. The floorplan's utilization
+  goes from 53.0% to 53.3% (`make check-floorplan`), and the outline, macros
+  and pins stay (`runs/spares_1.rst`).
+- The CSR reset race (design review E5) fixed as a metal-only revision: no
+  write takes effect at or after the first `csr_clk` edge at which
+  `csr_rst_n` is sampled low (Wicklow-ICB ports and registers, Clocks and
+  resets). The fix is `eco/metal.patch`. `flow/metal_fix.tcl` rewires an
+  inverter and a NAND2 of a CSR island on the base's filled final database
+  and routes only the five nets it touches (`runs/metal_1.rst`).
+- The slot reserve is made on the metal-fix revision, its patch after the
+  fix's, so its `CTRL` write is cut at the reset edge too.
+- The flow repeats from run to run: the placement mirroring that made two
+  runs of one commit differ now runs straight after `read_db` of the next
+  stage (Wicklow-ICB plan, Repeatability; `runs/repeat_1.rst`).
+
+The targets of release 1.1 against what has been measured so far. A blank
+cell has no figure yet, because no whole run has reached it.
+
+| Target | Specification | `wicklow_icb` | `wicklow_icb_metal` | `wicklow_icb_eco` |
+|---|---|---|---|---|
+| Sign-off | SIGNOFF PASS | not reached | not reached | not reached |
+| Setup, hold, slew, drop, DRC, LVS | as release 1.0 | | | |
+| Throughput, sustained workload | 100% | 100% (`make bench`) | 100% (`make metal-bench`) | 100% (`make eco-bench`) |
+| Verdict to first released flit | at most 7 cycles | 7 cycles | 7 cycles | 7 cycles |
+| Writes at and after the CSR reset edge | none takes effect | the race of E5 kept | none (`reset_write`, 144 cases) | none, `CTRL` included (153 cases) |
+| Spare cells | about 1 to 2% of the logic cells, in islands | 895 cells (2.0%), 73 islands (spares_1) | 2 used | as `wicklow_icb_metal` |
+| Floorplan utilization | under one point above release 1.0's 53.0% | 53.3% (`make check-floorplan`, spares_1) | the same | the same |
+| Cells added, removed, resized, moved | 0 for the metal fix, at most 300 for the late change | | 0, 5 nets routed (metal_1 probe) | 61 added, 0 resized or moved (metal_1 probe) |
+| Equivalence | pass | pass on the CTS database (metal_1) | pass against the patched RTL (metal_1 probe) | pass against both patches (metal_1 probe) |
+
+The bench figures are those of `make bench`, `make metal-bench` and `make
+eco-bench` on 3f080ad, whose bench and RTL are those of a483d20.
 
 ## Release 1.0
 
-Release 1.0 is commit 5628f10, built by run release_8 (`runs/release_8.rst`):
-`make signoff` in a clean checkout, which builds both revisions to GDS, runs
-the sign-off command on each, writes the hand-off views and runs the
-project's own checks. **Both revisions are signed off: `SIGNOFF PASS` for
-`wicklow_icb` and for `wicklow_icb_eco`, and every project check passes.**
-
-The clean clone was taken at c09d44c, whose flow is the one that made the
-release. During detailed route its checkout was fast-forwarded to 5628f10,
-which changes only documents, run records, the recorded figures and the
-pending list (emptied); no flow stage reads them, and sign-off read the new
-ones. Later commits on main change only documents and run records.
-
-Release 1.0 moved from release_2 (2ad882d) to release_7 (7020c5a, setup
--5.4 ps at SS, everything else passing) and then to release_8. Four changes
-closed what release_2 and release_6 missed, each read from a layout and
-tried on earlier databases first (`runs/closure_8.rst`):
-
-- Global route gives the 10% most critical nets low-resistance layers
-  (`-critical_nets_percentage 10 -resistance_aware`). The release loop's
-  two-pin nets had detoured round the header macro's column at two to three
-  times their span, on M3 and M5 (257 um of wire and 118 vias for 80 um).
-  The stage then read 0.0 ps after repair, against -42.2 ps.
-- A second functional round after routing repairs the hold that the first
-  round's route moves.
-- After each round's repair_design, a net whose load is still over the slew
-  limit on the extracted parasitics is split by a buffer halfway along. The
-  repair had judged these nets on their placement estimate and left them
-  over the limit in every round.
-- A last pass of threshold swaps on the routed database: LVT cells on the
-  paths within 10 ps of setup take their SLVT twins, which have the same
-  outline and pins, so no wire changes (250 cells in release_8).
-
-The second revision, `wicklow_icb_eco`, adds the slot reserve with 61 cells
-on the base's routed database, 196 nets routed again. It is proven
-equivalent to the patched RTL's synthesis and leaves the frozen macros, pins,
-clock tree and grid unchanged.
-
-## Targets and results
-
-Timing figures are sign-off's, on extracted parasitics with propagated clocks,
-5% derates on cells and nets, 10% on the typical-only SRAM views and 30 ps of
-setup uncertainty. Paths through the SRAMs, power and the static drop rest on
-the typical-only SRAM models, so those figures are estimates.
-
-| Target | Specification | `wicklow_icb` (release_8, 5628f10) | `wicklow_icb_eco` (release_8, 5628f10) |
-|---|---|---|---|
-| Core clock, setup | 1.0 GHz at SS | met, +10.0 ps (`eg_ready` into the scheduler's queue) | met, +11.2 ps |
-| Hold, every corner and mode | met with 10 ps uncertainty | met, +9.0 ps at worst (shift, FF) | met, +8.9 ps |
-| Release loop, one cycle | met at 1.0 GHz | met, +34.9 ps (`make routed-timing` on sign-off's SS extraction; estimate, through the SRAMs) | met, unchanged by the ECO |
-| CSR clock | 500 MHz, synchronous | met | met |
-| Scan | 16 balanced chains, 100 MHz shift | 16 chains of 489 to 490 flops; shift mode met | the new flop joins chain 1 after a CSR reset flop; shift mode met |
-| Clock at port registers | within 50 ps of the mean | 26.3 ps at SS, 21.1 at TT, 18.3 at FF | 26.3, 21.1 and 18.3 ps (frozen tree) |
-| Clock-pin slew | at most 60 ps at TT | 51.1 ps | 51.1 ps |
-| Slew, capacitance, fanout | no item at any corner | met | met |
-| Throughput, sustained workload | 100% | 100% | 100% with the reserve on |
-| Verdict to first released flit | at most 7 cycles | 7 cycles | 7 cycles |
-| SLVT share | at most 25% of cells | 2.63% (`make check-vt`) | not run on this revision |
-| Outline | about 4:1 at 52% starting utilization | core 398.36 x 101.52 um (3.92:1), 53.0% at the floorplan, die 42,619 um2 against the 42,700 goal | the same outline |
-| Static IR drop | at most 3% per rail | VDD 1.79%, VSS 1.94% at 152.4 mW (estimate) | VDD 1.79%, VSS 1.94% at 152.4 mW (estimate) |
-| Routing, DRC, LVS | clean | clean | clean |
-| Equivalence, gate-level bench | pass | pass | pass, against the patched RTL's synthesis |
-| Late change | at most 300 cells added, resized or moved | | 61 added, 0 resized, 0 moved; macros, pins, tree and grid unchanged (frozen) |
-| Sign-off | SIGNOFF PASS | **SIGNOFF PASS** | **SIGNOFF PASS** |
-
+Release 1.0 is commit 5628f10, built by run release_8 (`runs/release_8.rst`)
+with `SIGNOFF PASS` for `wicklow_icb` and `wicklow_icb_eco` and every project
+check passing, and rebuilt from e3126e5 by rebuild_1 with the same verdicts
+(`runs/rebuild_1.rst`). It stays buildable at its commit.
 
 ## Project checks
 
-The project's own checks ran in the same `make signoff` (release_8), each
-with the bad input that it must fail on.
+Release 1.1's `make signoff` runs every check of release 1.0 on each
+revision and adds `check-spares`, `check-spares-bad`, `check-spares-metal`,
+`metal-bench`, `metal-bench-bad` and `metal-timing`. No whole run has reached
+them yet. What has run of the new ones:
 
 | Check | Result |
 |---|---|
-| Feed points equal to the grid's bumps (`make check-power-sources`) | pass |
-| Floorplan, utilization and chains (`make check-floorplan`, `check-floorplan-chains`) | pass, 53.0% at the floorplan; the cut chain of the bad input caught |
-| Scan shift through every chain of the final netlist (`make scan-shift`) | pass, 16 chains of 489 to 490 flops, 980 bits each; the swapped chains of the bad input caught |
-| Four-state simulation after reset (`make four-state`) | pass, no control output unknown in 430 cycles |
-| SLVT share (`make check-vt`) | pass, 2.63% |
-| Clock latency and skew per clock (`make check-clocks`) | pass: `csr_clk` mean -0.4 ps from `clk`'s at SS, -10.3 at TT, -20.2 at FF against 50 ps; `clk` skew 60.5 ps at SS against 100 ps |
-| Cycle-for-cycle comparison with the original RTL (`make compare-original`) | pass, 12 of 12 runs |
-| Second revision's bench (`make eco-bench`) | pass, 21 of 21 runs |
-| Hand-off views and their Liberty read-back (`make handoff`, `make check-liberty`) | both revisions: 11 views each (GDS, LEF, netlist, SPEF and Liberty at SS, TT and FF, SDC of both modes); every Liberty model within 0.8 ps of the block on 32 paths a corner; the scaled arc of the bad model caught (7.4 ps apart) |
+| Floorplan utilization with the spares (`make check-floorplan`) | pass, 53.3% (spares_1) |
+| Spare cells (`make check-spares`, `check-spares-bad`) | pass on release_10's CTS database: 895 spares with their masters, ties, supplies and `dont_touch`, every spare flop on a free-running leaf of its region's clock, 16 chains of 494 flops; the bad input's resized, unpowered spare and gated spare flop caught; not yet run on a final layout |
+| Metal-fix revision's bench (`make metal-bench`) and the base's race (`make metal-bench-bad`) | 14 of 14 runs pass on the patched RTL; `reset_write` fails on the base with 16 writes at the reset edge taking effect, one a register |
+| Late-change revision's bench (`make eco-bench`) | 22 of 22 runs pass, `reset_write` with `CTRL` among them |
+| CI (`bash .ci/run`) | 4 of 4 on a clean clone of 236785f with an empty HOME |
 
-## Closed and open
+## Open
 
-The closure work after signoff_1 is tabled by class in the design review
-(Closure after signoff_1), with the runs that cover each class. Every class
-with a sign-off item is closed in release_8, and `signoff/pending` is empty.
-
-- Closed in release_2: the clock distribution (port window 29.5 ps, `clk`
-  skew 83.9 ps at SS against 100 ps), the test clock of the CSR flops (shift
-  hold met), the output budgets, the static drop (the grid derived again
-  from the measured power), and the routing, DRC and LVS of the post-route
-  round.
-- Closed in release_7: hold in both modes at every corner after the rounds'
-  own routes (release_6 had missed it by under 1 ps), the slew, capacitance
-  and fanout items (release_2: 13 slew pins at SS), the `csr_clk` offset of
-  `make check-clocks` (release_2: 51.2 ps at FF against 50), and the release
-  loop.
-- Closed in release_8: setup at SS, +10.0 ps. Eight runs reached sign-off
-  with it open (signoff_1 -174 ps, release_1 -81.2, release_2 -57.4,
-  release_5 -268.2, closure_7 -94.3, release_6 -51.4, release_7 -5.4 ps),
-  and closure_2 to closure_6 stopped before it. Up to release_6 the worst
-  path was the release loop, whose nets detoured round the header macro's
-  column (closure_8); release_7's last 5.4 ps were logic and the `eg_ready`
-  input, which the threshold swaps closed.
-
-Open:
-
+- Release 1.1 is not signed off: no revision has reached sign-off in a whole
+  run (release_9 stopped, release_10 in its post-route rounds when this was
+  written), so the timing, drop, DRC and LVS of all three, and the project
+  checks on their final layouts, are still to come.
+- The spare flops that lie over 60 um from every leaf driver get leaves of
+  their own behind reach buffers, which set the leaf balance target at 536.9
+  ps against release_8's 474.4, with 1,633 balance buffers against 883
+  (`runs/spares_1.rst`). Setup after the tree stage's repair was no worse.
+- Release_10's first post-route round changed 3,514 nets, so it routed every
+  signal net again from the guides, which release_8's rounds did not need.
+- The flow now repeats through global route in scratch reruns. Detailed
+  route and the post-route rounds have not been run twice on one input.
 - Two mutants survive, each with its reading on the verification page
   (Wicklow-ICB verification, Mutants).
 - The long nets named in the review (the 256-bit read mux, ingress to
@@ -130,15 +112,13 @@ Open:
   rule of their own. Global route gives the 10% most critical nets by slack
   its low-resistance layers, which covers them only where they are critical
   (runs/calibration.rst, runs/closure_8.rst).
-- The slot reserve of the second revision has not been approved by the
+- The slot reserve of the late-change revision has not been approved by the
   customer (Wicklow-ICB ports and registers, Second revision).
 - Power, the static drop and every path through an SRAM rest on the
   typical-only SRAM models, so those figures are estimates.
 
-Earlier release runs are recorded in `runs/`: release_3 and release_4 were
-stopped in the post-route stage, release_5, release_6 and release_7 ran
-through with sign-off items open (`runs/release_5.rst` to
-`runs/release_7.rst`).
+The closure of release 1.0 is tabled by class in the design review (Closure
+after signoff_1), and its release runs are recorded in `runs/`.
 
 ## Using the repository
 
@@ -151,14 +131,18 @@ holds every result and is not committed.
 | Command | What it does |
 |---|---|
 | `bash .ci/run` | The test command: the reference model's tests, sign-off's design, bench, coverage and mutant checks, the flow through placement with its constraint, floorplan and chain checks, and the early sign-off on the placed database |
-| `make signoff` | Both revisions from the RTL to GDS, the sign-off command on each (`build/signoff/run.log`, `run_eco.log`), the hand-off views, then the project's own checks with their bad inputs (release_8 took 3 hours 15 minutes on 8 cores) |
+| `make signoff` | The three revisions from the RTL to GDS (the base, then the metal fix on its final database, then the late change on the metal fix's routed database), the sign-off command on each (`build/signoff/run.log`, `run_metal.log`, `run_eco.log`), the hand-off views, then the project's own checks with their bad inputs (release 1.0's two revisions took 3 hours 15 minutes on 8 cores) |
 | `make routed-timing ROUTED_ODB=... ROUTED_SPEF=...` | Setup, hold counts and the release loop's slack on a routed database and a post-route round's extraction, for the run records |
 | `make bench` | The testbench, every run, with the project's own macro and cell models |
-| `make eco-bench` | The second revision's bench on the patched RTL (reserve runs) and the base runs |
+| `make eco-bench` | The late-change revision's bench on the RTL with both patches: the base runs, `reset_write` with `CTRL`, and the reserve runs |
+| `make metal-bench`, `make metal-bench-bad` | The metal-fix revision's bench (the base runs and `reset_write`) on the patched RTL, and `reset_write` on the base RTL, where it must fail |
 | `make model` | The Murphi protocol models (outside CI, about six minutes) |
 | `make flow-gds` | Synthesis through the routed, filled database of the first revision and its GDS |
-| `make flow-eco-revision` | The ECO on the first revision's routed database, to GDS |
-| `make handoff` | Hand-off views of both revisions in `build/handoff/`: GDS, LEF abstract, netlist, SPEF and Liberty for SS, TT and FF, SDC of each mode |
+| `make flow-metal` | The metal-only fix on the base's final database, to GDS (`build/flow_metal/fix`) |
+| `make flow-eco-revision` | The late change on the metal-fix revision's routed database, to GDS |
+| `make check-spares` | The spare cells of the final layout against the spare stage's list: masters, ties, supplies, `dont_touch`, each flop's free-running leaf and chain |
+| `make metal-timing` | Slack of the paths that the metal fix changes, before and after, on sign-off's parasitics |
+| `make handoff` | Hand-off views of the three revisions in `build/handoff/`: GDS, LEF abstract, netlist, SPEF and Liberty for SS, TT and FF, SDC of each mode |
 | `make check-liberty` | Each Liberty model read back into OpenSTA and timed on port paths against the block's own timing at that corner |
 | `make compare-original` | The full testbench on the original and the current RTL side by side, comparing every output in every cycle |
 | `make four-state` | Icarus simulation of the synthesized netlist from both resets, failing on any unknown control output |
@@ -166,7 +150,9 @@ holds every result and is not committed.
 | `make check-vt`, `make check-clocks` | SLVT share, and clock latency and skew per clock at each corner, on the final database |
 
 Each of the project's own checks has a target with a `-bad` suffix that shows
-it failing on a bad input.
+it failing on a bad input. `check-spares-metal` runs the script of
+`check-spares` on the metal-fix revision, and `metal-timing` is a report,
+which fails only when an input is missing.
 
 ## Documents
 
