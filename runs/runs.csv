@@ -47,3 +47,7 @@ closure_8,c9fa73f,2026-12-27,global route,-0.0,0.0,-0.0297,0,,,,"global route st
 release_7,7020c5a,2026-12-27,sign-off,-0.0054,-0.0187,0.0085,0,0,8233.3,63060,"make signoff in a clean clone of c9fa73f, make stopped during detailed route and started again after a fast-forward to 7020c5a (post-route stage only); base SIGNOFF FAIL on setup at SS only: -5.4 ps on 11 endpoints; hold met, no slew item, all project checks pass (check-clocks for the first time); release 1.0 (runs/release_7.rst)"
 release_8,5628f10,2026-12-27,sign-off,0.01,0.0,0.009,0,0,8215.8,62824,"make signoff in a clean clone of c09d44c (the flow of 54f6ee3 without the CSR offset), fast-forwarded to 5628f10 (documents and the emptied pending list) during detailed route; SIGNOFF PASS for both revisions; release 1.0 (runs/release_8.rst)"
 rebuild_1,e3126e5,2026-12-27,sign-off,0.0102,0.0,0.0084,,,,,"one plain make signoff (8 threads) in a clean clone of e3126e5, which changes no flow file against release_8's c09d44c; SIGNOFF PASS for both revisions (28 and 29 checks, record check within its bounds); release loop +14.2 ps at global route (release_8: +56.1 ps); second revision +10.2 ps setup, +5.9 ps hold; no logs kept (runs/rebuild_1.rst)"
+spares_1,a060f54,2026-12-27,spares,,,,,,,,"spare stage on release_8's global placement database: 73 islands (50 grid, 8 credit, 15 CSR), 895 cells, 104.5 um2; check-floorplan 53.0% to 53.3%; first form 64 islands with 752 spares unpowered (runs/spares_1.rst)"
+repeat_1,c09d44c,2026-12-27,repeat,,,,,,,,"release_7's and release_8's builds equal through the tree stage; restitch differs in free lists (nets destroyed in handle order), CTS differs at optimize_mirroring; mirroring after read_db of the next stage repeats through global route (runs/repeat_1.rst)"
+release_9,236785f,2026-12-27,detail route,,,,,,,,"make signoff in clean clones of efd1ff8, a060f54 (fast-forwarded to a483d20) and 236785f, stopped three times: unpowered spares, spare leaves raising the balance target to 528.3 ps, and one M2 short from detailed route's 19th to 49th iteration; no sign-off (runs/release_9.rst)"
+metal_1,3f080ad,2026-12-28,metal fix,,,,,0,,,"metal stage on release_10's detailed route database: 2 spares, 5 nets routed, 0 other wires moved, frozen check with base_layers and equivalence pass; late-change ECO on it: 61 cells, frozen and equivalence pass; fix's paths +415.9 ps setup at SS, +61.8 ps hold at FF on the flow's extraction (runs/metal_1.rst)"
