@@ -143,13 +143,17 @@ proc leaf_means {root} {
     lassign $leaf net sinks direct
     set sum 0.0
     set macros 1
+    set spares 1
     foreach iterm $sinks {
       set sum [expr {$sum + [sink_arrival $iterm]}]
       if {![[[$iterm getInst] getMaster] isBlock]} {
         set macros 0
       }
+      if {![string match spare_*_flop [[$iterm getInst] getName]]} {
+        set spares 0
+      }
     }
-    lappend means [list $net [expr {$sum / [llength $sinks]}] $direct $macros]
+    lappend means [list $net [expr {$sum / [llength $sinks]}] $direct $macros $spares]
   }
   return $means
 }
@@ -164,8 +168,17 @@ set added 0
 for {set pass 0} {$pass < 10} {incr pass} {
   estimate_parasitics -placement
   set means [leaf_means $clock_net]
+  # A leaf of spare flops alone does not set the target: far spares sit
+  # behind reach buffers of their own and came out 60 ps after every other
+  # leaf, which raised the target and cost 750 balance buffers (spares_1).
   if {$pass == 0} {
-    set target [quantile [lmap leaf $means {lindex $leaf 1}] $::env(LEAF_TARGET_QUANTILE)]
+    set counted {}
+    foreach leaf $means {
+      if {![lindex $leaf 4]} {
+        lappend counted [lindex $leaf 1]
+      }
+    }
+    set target [quantile $counted $::env(LEAF_TARGET_QUANTILE)]
   }
   set early {}
   set late_macros {}
