@@ -424,7 +424,7 @@ and five findings came back, each with a test or run.
      - They are a provision of the next base, like taps and fill. Release
        1.0 stays buildable at its commit with its own record.
      - Release 1.1's ``make signoff`` of all three revisions, and release
-       1.0's line kept in the README. Open: no whole run of release 1.1 has finished (release_9 stopped, release_10 in its post-route rounds when this table was written).
+       1.0's line kept in the README. Open: no whole run of release 1.1 has finished (release_9 and release_10 stopped, release_11 running when this table was written).
 
 The spare stage, the fix and the metal stage as built were then reviewed by
 a reviewer who had no part in them, with the requirements and the plan. The

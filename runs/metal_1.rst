@@ -1,5 +1,5 @@
 metal_1: the metal-only fix and the slot reserve on release_10's databases
-=========================================================================
+==========================================================================
 
 The metal stage (``flow/metal_fix.tcl``) and the second revision's ECO on its
 result were tried on release_10's own databases while that run was still in

@@ -20,16 +20,16 @@ with no supply, and that the name pattern found 87 of the 228 registers on
 registers by their clock (behind ``clock_mux``), and each island has one
 extra gate:
 
-===============================  ===========  ===========
-Figure                           first form   as released
-===============================  ===========  ===========
-CSR region registers             87           228
-islands (grid, credit, CSR)      64 (52/8/4)  73 (50/8/15)
-spare cells                      816          895
-area (um2)                       95.8         104.5
-spares with no supply            752          0
-utilization, taps left out       53.0 to 53.2 53.0 to 53.3
-===============================  ===========  ===========
+===============================  ================  =============
+Figure                           first form        as released
+===============================  ================  =============
+CSR region registers             87                228
+islands (grid, credit, CSR)      64 (52/8/4)       73 (50/8/15)
+spare cells                      816               895
+area (um2)                       95.8              104.5
+spares with no supply            752               0
+utilization, taps left out       53.2 (computed)   53.3
+===============================  ================  =============
 
 The log of the stage as released::
 
@@ -45,13 +45,14 @@ database.
 Spare flops and the tree
 ------------------------
 
-In release_9's first start (stopped in global route), the spare flops were on their region's clock while
-the tree was built. The builder gave far spares leaves of their own, and the
+In release_9's second start (stopped in global route), the spare flops were
+on their region's clock while the tree was built. The builder gave far spares leaves of their own, and the
 timing stage's leaf balance took its target from the latest leaf:
 
 ==========================  =========  ===============  ===============
 Tree stage                  release_8  spares on clock  spares joined
-                                                        after the tree
+                                       (second start)   after the tree
+                                                        (third start)
 ==========================  =========  ===============  ===============
 leaves                      197        206              200
 balance target (ps)         474.4      528.3            536.9
@@ -62,7 +63,7 @@ hold after repair (ps)      -4.1       -26.2            -7.8
 release loop (ps)           -42.9      -86.8            -41.7
 ==========================  =========  ===============  ===============
 
-On the first start's restitch database, the four spares of islands 03, 04,
+On that start's restitch database, the four spares of islands 03, 04,
 13 and 14 sat two to a leaf and arrived 950 to 970 ps at the placement
 estimate, against 830 ps for the latest other flop. The tree stage now takes
 the spare flops off their clock and joins each to the leaf of its region's
@@ -79,12 +80,35 @@ target at 536.9 ps (a probe of the timing stage's first balance pass)::
   probe: net17730 536.5 ps driver clk_reach_buffer_317731 sinks 2: spare_03_flop spare_04_flop
   probe: net17731 487.2 ps driver clk_reach_buffer_417732 sinks 2: spare_69_flop spare_68_flop
 
-Setup and the release loop after the timing stage's repair came out as good
-as release_8's or better, so release 1.1 was run with this tree. The cost is
-750 more balance buffers and a clock about 48 ps later at the registers
-(``clk`` mean 408.7 against 360.8 ps). Leaving spare-only leaves out of the
-target, or joining far spares one level up the tree as the SRAM clock pins
-are, was not tried.
+The third form leaves spare-only leaves out of the target
+(``flow/cts.tcl``, b65c4a0). They are still balanced when early, but they no
+longer pull every other leaf up to them. A probe ran the CTS and global
+route stages with it from release_10's restitch database (``make
+flow-groute`` at 8 threads in a copy of that build):
+
+==============================  =========  ==============  =============
+Stage report                    release_8  release_10      target from
+                                           (second form)   functional
+                                                           leaves
+==============================  =========  ==============  =============
+balance target (ps)             474.4      536.9           470.4
+balance buffers                 883        1,633           830
+leaves still early              0          26              0
+CTS setup after repair (ps)     -64.3      -51.1           -60.8
+CTS hold after repair (ps)      -4.1       -14.4           -5.1
+CTS release loop (ps)           -42.9      -42.4           -27.0
+``clk`` mean at the registers   360.8      408.7           357.7
+global route setup (ps)         0.0        0.0             0.0
+global route hold (ps)          -25.5      -43.0           -36.7
+global route release loop (ps)  +56.1      +67.7           +62.6
+==============================  =========  ==============  =============
+
+The spare-only leaves now arrive up to 66 ps after the target (536.9 against
+470.4 ps at the placement estimate). Their flops have no functional path
+until a fix takes one into use, but ``make check-clocks`` counts them in the
+``clk`` spread, which was 60.5 ps in release_8 against its 100 ps bound, so
+it has to be read on the final layout. Joining far spares one level up the
+tree, as the SRAM clock pins are, was not tried.
 
 Not checked
 -----------

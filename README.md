@@ -18,17 +18,19 @@ bit as an ECO on the metal-fix revision's routed database.
 ## Release 1.1
 
 Release 1.1 is not signed off yet, and release 1.0 remains the signed-off
-release. Its first whole run, release_9, was stopped three
-times before the end of the flow (`runs/release_9.rst`). The second,
-release_10, a clean clone of 867c7b5 at 8 threads, was in the post-route
-stage's first round when this was written: that round's hold repair changed
-3,514 nets, over the 2,000 at which every signal net is routed again from the
-guides, and its route stood at 426 violations after 17 iterations. No
-revision of release 1.1 has reached sign-off yet. The metal fix and the late
-change were tried on release_10's own databases instead (`runs/metal_1.rst`):
-the fix rewired two spares and routed five nets with every base cell in
-place, and sign-off's equivalence and frozen checks passed on both revisions'
-probes.
+release. Three whole runs have been started and none has reached
+sign-off yet. Release_9 was stopped three times before the end of the flow
+(`runs/release_9.rst`). Release_10, with the repeatable flow, was stopped in
+its first post-route round, whose route from the guides stood at 451
+violations after 23 iterations: its tree had taken the leaf balance target
+from spare flops behind reach buffers, and the much worse hold that followed
+made the round touch 3,514 nets (`runs/release_10.rst`). Release_11, a clean
+clone of b65c4a0, whose tree takes the target from functional leaves only
+(`runs/spares_1.rst`), was started at 00:36 and was still in the flow when
+this was written. The metal fix and the late change were tried on
+release_10's own databases instead (`runs/metal_1.rst`): the fix rewired two
+spares and routed five nets with every base cell in place, and sign-off's
+equivalence and frozen checks passed on both revisions' probes.
 
 What release 1.1 changes, each derived in the plan:
 
@@ -94,15 +96,16 @@ them yet. What has run of the new ones:
 ## Open
 
 - Release 1.1 is not signed off: no revision has reached sign-off in a whole
-  run (release_9 stopped, release_10 in its post-route rounds when this was
+  run (release_9 and release_10 stopped, release_11 running when this was
   written), so the timing, drop, DRC and LVS of all three, and the project
   checks on their final layouts, are still to come.
 - The spare flops that lie over 60 um from every leaf driver get leaves of
-  their own behind reach buffers, which set the leaf balance target at 536.9
-  ps against release_8's 474.4, with 1,633 balance buffers against 883
-  (`runs/spares_1.rst`). Setup after the tree stage's repair was no worse.
-- Release_10's first post-route round changed 3,514 nets, so it routed every
-  signal net again from the guides, which release_8's rounds did not need.
+  their own behind reach buffers. Until b65c4a0 these set the leaf balance
+  target (536.9 ps against release_8's 474.4, 1,633 balance buffers against
+  883), and release_10's hold suffered for it. They are now left out of the
+  target (470.4 ps, 830 buffers in a probe), so they arrive up to 66 ps
+  after the other leaves, which `make check-clocks` has yet to judge on a
+  final layout (`runs/spares_1.rst`).
 - The flow now repeats through global route in scratch reruns. Detailed
   route and the post-route rounds have not been run twice on one input.
 - Two mutants survive, each with its reading on the verification page
