@@ -42,6 +42,40 @@ The log of the stage as released::
 (``ok: floorplan utilization 53.3%``), against 53.0% on the global placement
 database.
 
+The spare list
+--------------
+
+The stage writes the list of spares with their places and regions
+(``build/flow/spares/spares.txt``) and the counts (``counts.txt``). Each
+flop's leaf and chain exist only once the tree is built and the chains are
+stitched again, so ``make check-spares`` writes the full list from the layout
+(``build/checks/spares/spares.txt``). On release_10's CTS database, the island
+that the metal fix uses, and the counts::
+
+  instance              cell                    x_um     y_um  region  clock leaf                                 chain
+  spare_72_tie          TIELOx1_ASAP7_75t_L  395.793   50.085  csr     -                                          -
+  spare_72_inverter_0   INVx1_ASAP7_75t_L    393.633   50.085  csr     -                                          -
+  spare_72_nand_1       NAND2x1_ASAP7_75t_L  394.092   49.815  csr     -                                          -
+  spare_72_nor_2        NOR2x1_ASAP7_75t_L   395.550   50.085  csr     -                                          -
+  spare_72_aoi_3        AOI21x1_ASAP7_75t_L  394.686   49.545  csr     -                                          -
+  spare_72_oai_4        OAI21x1_ASAP7_75t_L  394.686   50.625  csr     -                                          -
+  spare_72_ao_5         AO22x1_ASAP7_75t_L   394.497   49.815  csr     -                                          -
+  spare_72_xor_6        XOR2x1_ASAP7_75t_L   394.578   50.355  csr     -                                          -
+  spare_72_buffer_7     BUFx2_ASAP7_75t_L    394.659   51.165  csr     -                                          -
+  spare_72_nor_8        NOR2x1_ASAP7_75t_L   394.308   49.545  csr     -                                          -
+  spare_72_buffer_9     BUFx2_ASAP7_75t_L    395.307   49.545  csr     -                                          -
+  spare_72_buffer_10    BUFx2_ASAP7_75t_L    395.037   49.545  csr     -                                          -
+  spare_72_buffer_11    BUFx2_ASAP7_75t_L    394.335   50.625  csr     -                                          -
+  spare_72_buffer_12    BUFx2_ASAP7_75t_L    394.713   49.005  csr     -                                          -
+  spare_72_flop         SDFHx1_ASAP7_75t_L   394.713   50.085  csr     clknet_2_2__leaf_csr_clock_regs (csr_clk)  4
+
+  AO22x1 102, AOI21x1 73, BUFx2 170, INVx1 79, NAND2x1 95, NOR2x1 84,
+  OAI21x1 73, SDFHx1 73, TIELOx1 73, XOR2x1 73; total 895
+  islands 73, 104.5 um2, 0.26% of the core
+
+The 73 spare flops lie on 10 of the 16 chains (16 on chain 4, which runs
+through the CSR block), and every chain holds 494 flops.
+
 Spare flops and the tree
 ------------------------
 
