@@ -839,7 +839,9 @@ took other ids.
 
 From release 1.1 the mirroring of the place and CTS stages runs at the start
 of the next stage, straight after ``read_db``, and restitch takes the nets in
-id order. In scratch reruns the tree, CTS and global route stages then wrote
-the same databases every time, in the same run time (runs repeat_1). The
-detailed route and the post-route rounds were not rerun twice, so they are
-not yet shown to repeat.
+id order. Two clean runs (release_10 and release_11) then wrote the same
+databases byte for byte from synthesis to restitch, and release_11's CTS and
+global route databases equal those of a probe made from release_10's
+restitch database, at no cost in run time (runs repeat_1). The detailed
+route and the post-route rounds have not been run twice on one input, so
+they are not yet shown to repeat.

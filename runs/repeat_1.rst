@@ -163,13 +163,25 @@ The two right-hand columns are the reruns of this record, from the fixed
 restitch database. Hold at global route is repaired later in the post-route
 rounds and was not followed further.
 
+The change in whole runs
+------------------------
+
+The change went into 867c7b5, with ``flow/metal_fix.tcl`` taking its nets in
+name order as well. Release_10 (867c7b5) and release_11 (b65c4a0, whose only
+flow change is in the CTS stage's leaf balance) were separate clean clones,
+each run through make at 8 threads. Their stage stamps are equal from
+synthesis to restitch, and so are the databases, byte for byte (synthesis
+netlist ``e2fc6da82f80``, restitch database ``44ce4b786c7f``, the first 12
+hex digits of their sha256). The CTS and global route stages of release_11
+then wrote byte-identical databases to those of a probe that ran b65c4a0's
+two stages from release_10's restitch database an hour earlier (CTS
+``baf7a64a46b9``, global route ``b1fc7f36276f``), so the flow repeats through
+global route.
+
 What was not checked
 --------------------
 
-Detailed route, the post-route rounds and the final stage were not rerun,
-since one detailed route takes 35 to 43 minutes. Whether they repeat from an
-equal input is open. The place stage change was followed only as far as the
-tree stage, and the proposed scripts were not run through make. rebuild_1's
-+14.2 ps has no logs, so it could not be traced. ``flow/metal_fix.tcl``, which
-is in neither commit, sorts ``dbNet`` handles with ``lsort -unique`` in the
-same way and was not looked at further.
+Detailed route, the post-route rounds and the final stage have not been run
+twice on one input, since one detailed route takes 35 to 43 minutes. Whether
+they repeat is open. rebuild_1's +14.2 ps has no logs, so it could not be
+traced.

@@ -51,7 +51,10 @@ What release 1.1 changes, each derived in the plan:
   fix's, so its `CTRL` write is cut at the reset edge too.
 - The flow repeats from run to run: the placement mirroring that made two
   runs of one commit differ now runs straight after `read_db` of the next
-  stage (Wicklow-ICB plan, Repeatability; `runs/repeat_1.rst`).
+  stage. Release_10 and release_11 wrote byte-identical databases from
+  synthesis to restitch, and release_11's CTS and global route databases
+  equal a probe's from the same input (Wicklow-ICB plan, Repeatability;
+  `runs/repeat_1.rst`).
 
 The targets of release 1.1 against what has been measured so far. A blank
 cell has no figure yet, because no whole run has reached it.
@@ -106,8 +109,8 @@ them yet. What has run of the new ones:
   target (470.4 ps, 830 buffers in a probe), so they arrive up to 66 ps
   after the other leaves, which `make check-clocks` has yet to judge on a
   final layout (`runs/spares_1.rst`).
-- The flow now repeats through global route in scratch reruns. Detailed
-  route and the post-route rounds have not been run twice on one input.
+- The flow repeats through global route in whole runs. Detailed route and
+  the post-route rounds have not been run twice on one input.
 - Two mutants survive, each with its reading on the verification page
   (Wicklow-ICB verification, Mutants).
 - The long nets named in the review (the 256-bit read mux, ingress to
