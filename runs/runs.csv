@@ -51,3 +51,4 @@ spares_1,a060f54,2026-12-27,spares,,,,,,,,"spare stage on release_8's global pla
 repeat_1,c09d44c,2026-12-27,repeat,,,,,,,,"release_7's and release_8's builds equal through the tree stage; restitch differs in free lists (nets destroyed in handle order), CTS differs at optimize_mirroring; mirroring after read_db of the next stage repeats through global route (runs/repeat_1.rst)"
 release_9,236785f,2026-12-27,detail route,,,,,,,,"make signoff in clean clones of efd1ff8, a060f54 (fast-forwarded to a483d20) and 236785f, stopped three times: unpowered spares, spare leaves raising the balance target to 528.3 ps, and one M2 short from detailed route's 19th to 49th iteration; no sign-off (runs/release_9.rst)"
 metal_1,3f080ad,2026-12-28,metal fix,,,,,0,,,"metal stage on release_10's detailed route database: 2 spares, 5 nets routed, 0 other wires moved, frozen check with base_layers and equivalence pass; late-change ECO on it: 61 cells, frozen and equivalence pass; fix's paths +415.9 ps setup at SS, +61.8 ps hold at FF on the flow's extraction (runs/metal_1.rst)"
+release_10,867c7b5,2026-12-28,post-route,,,,,,,,"make signoff in a clean clone of 867c7b5 (repeatable flow), fast-forwarded to 3f080ad in the post-route stage; spare-only leaves set the balance target at 536.9 ps (1,633 buffers); first round touched 3,514 nets and its route from the guides stood at 451 violations after 23 iterations; stopped, no sign-off (runs/release_10.rst)"
