@@ -26,8 +26,9 @@ violations after 23 iterations: its tree had taken the leaf balance target
 from spare flops behind reach buffers, and the much worse hold that followed
 made the round touch 3,514 nets (`runs/release_10.rst`). Release_11, a clean
 clone of b65c4a0, whose tree takes the target from functional leaves only
-(`runs/spares_1.rst`), was started at 00:36 and was still in the flow when
-this was written. The metal fix and the late change were tried on
+(`runs/spares_1.rst`), was in its second post-route round when this was
+written: its tree is back to release_8's size, and its first round's route
+from the guides converged in 7 iterations (`runs/release_11.rst`). The metal fix and the late change were tried on
 release_10's own databases instead (`runs/metal_1.rst`): the fix rewired two
 spares and routed five nets with every base cell in place, and sign-off's
 equivalence and frozen checks passed on both revisions' probes.
@@ -94,7 +95,7 @@ them yet. What has run of the new ones:
 | Spare cells (`make check-spares`, `check-spares-bad`) | pass on release_10's CTS database: 895 spares with their masters, ties, supplies and `dont_touch`, every spare flop on a free-running leaf of its region's clock, 16 chains of 494 flops; the bad input's resized, unpowered spare and gated spare flop caught; not yet run on a final layout |
 | Metal-fix revision's bench (`make metal-bench`) and the base's race (`make metal-bench-bad`) | 14 of 14 runs pass on the patched RTL; `reset_write` fails on the base with 16 writes at the reset edge taking effect, one a register |
 | Late-change revision's bench (`make eco-bench`) | 22 of 22 runs pass, `reset_write` with `CTRL` among them |
-| CI (`bash .ci/run`) | 4 of 4 on a clean clone of 236785f with an empty HOME |
+| CI (`bash .ci/run`) | 4 of 4 on clean clones of 236785f, 69778e2 and 1f72612 with an empty HOME |
 
 ## Open
 
@@ -109,6 +110,10 @@ them yet. What has run of the new ones:
   target (470.4 ps, 830 buffers in a probe), so they arrive up to 66 ps
   after the other leaves, which `make check-clocks` has yet to judge on a
   final layout (`runs/spares_1.rst`).
+- The first post-route round of release 1.1 touches over 2,000 nets
+  (release_10 3,514, release_11 2,251, release_8 1,398), so it routes every
+  signal net again from the guides. Release_10's route did not converge in
+  23 iterations, release_11's did in 7.
 - The flow repeats through global route in whole runs. Detailed route and
   the post-route rounds have not been run twice on one input.
 - Two mutants survive, each with its reading on the verification page
