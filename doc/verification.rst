@@ -960,7 +960,9 @@ only ``SLOT_LIMIT[5]`` ungated in a copy of the fix gave exactly one failure
 each. The second revision's bench runs ``reset_write`` as well, with ``CTRL``
 added, which makes it 153 cases (``make eco-bench``, 22 runs). Sign-off's
 benches of both revisions take the run (``eco/metal.json``,
-``eco/design.json``).
+``eco/design.json``). Sign-off takes at most 12 runs, so the metal-fix
+revision's list leaves out ``short`` and the second revision's
+``reserve_held``, which ``make metal-bench`` and ``make eco-bench`` still run.
 
 The run keeps its own expectations, so the scoreboard still applies every
 write at its handshake in the other runs. Writes that wait through a reset

@@ -67,7 +67,6 @@
       "+test=random +seed=1",
       "+test=reserve_on",
       "+test=reserve_free",
-      "+test=reserve_held",
       "+test=reserve_toggle",
       "+test=reserve_reset_csr",
       "+test=reserve_workload",

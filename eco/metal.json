@@ -62,7 +62,6 @@
       "+test=contain",
       "+test=errors",
       "+test=limits",
-      "+test=short",
       "+test=order",
       "+test=reset_core",
       "+test=reset_csr",
