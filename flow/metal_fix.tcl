@@ -15,6 +15,11 @@ foreach {layer adjustment} $::env(ROUTE_ADJUSTMENT) {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
+# The incremental route starts before any edit. A net made before it gets no
+# guide, and the router left the fix's two new nets open with no violation
+# reported (release_11's first metal stage, LVS opens at sign-off).
+global_route -start_incremental -critical_nets_percentage $::env(GROUTE_CRITICAL_PCT) -resistance_aware
+
 proc driver_of {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -279,7 +284,6 @@ foreach net [$block getNets] {
 
 # Only the touched nets lose their wires. No filler, tie or repair step runs,
 # and no cell is placed, so the base layers stay as signed off.
-global_route -start_incremental -critical_nets_percentage $::env(GROUTE_CRITICAL_PCT) -resistance_aware
 set routed [open $out/nets_routed.txt w]
 foreach net $touched {
   puts $routed [$net getName]
@@ -295,6 +299,22 @@ detailed_route -output_drc $out/drc.rpt -droute_end_iter $::env(DROUTE_END_ITER)
 set handle [open $out/drc.rpt]
 puts "metal: [regexp -all {violation type} [read $handle]] violations left"
 close $handle
+
+# every touched net routed, with a guide behind its wire
+foreach net $touched {
+  if {[$net getWire] eq "NULL"} {
+    error "metal: net [$net getName] has no wire after the route"
+  }
+}
+set guided 0
+foreach net $touched {
+  if {[llength [$net getGuides]]} {
+    incr guided
+  }
+}
+if {$guided != [llength $touched]} {
+  error "metal: [expr {[llength $touched] - $guided}] of the touched nets had no guide"
+}
 
 set touched_names [lmap net $touched {$net getName}]
 set moved_wires {}
