@@ -50,14 +50,16 @@ OWN_CHECKS := check-power-sources check-floorplan check-floorplan-chains check-f
   handoff check-liberty check-liberty-bad
 REVISION_LOGS := build/signoff/run.log build/signoff/run_metal.log build/signoff/run_eco.log
 
-# The metal-fix revision is built once, and the three sign-off runs then go
-# side by side, the late-change revision's after its own ECO stage. The
+# The metal-fix and late-change revisions are built one after the other, and
+# the three sign-off runs then go side by side. With the late change's route
+# beside two sign-off runs the machine ran out of memory (release_11). The
 # project's checks follow, since check-clocks and metal-timing
 # read their extracted parasitics.
 signoff: flow-gds flow-pictures
 	@mkdir -p build/signoff
 	@for log in $(REVISION_LOGS); do echo "signoff: the revision was not built" > $$log; done
 	-$(MAKE) --no-print-directory flow-metal
+	-test -s $(METAL_FIX_DIR)/$(DESIGN_TOP).gds && $(MAKE) --no-print-directory flow-eco-revision eco-tb
 	-$(MAKE) --no-print-directory -j3 signoff-base signoff-metal signoff-eco
 	@$(MAKE) --no-print-directory signoff-checks
 	@tail -1 build/signoff/run.log | grep -q '^SIGNOFF PASS' || { echo "signoff: the base revision did not pass"; exit 1; }
@@ -81,8 +83,7 @@ signoff-metal:
 signoff-eco:
 	@mkdir -p build/signoff
 	@echo "signoff-eco: the revision was not built" > build/signoff/run_eco.log
-	@test -s $(METAL_FIX_DIR)/$(DESIGN_TOP).gds || { echo "signoff-eco: FAILED, flow-metal did not build its start"; exit 1; }
-	$(MAKE) --no-print-directory flow-eco-revision eco-tb
+	@test -s $(ECO_FINAL_DIR)/$(DESIGN_TOP).gds || { echo "signoff-eco: FAILED, flow-eco-revision did not build the revision"; exit 1; }
 	-signoff run $(ECO_CONFIG) -j $(REVISION_CORES) $(SIGNOFF_FLAGS) --out $(ECO_SIGNOFF_DIR) 2>&1 | tee build/signoff/run_eco.log
 
 signoff-checks:
