@@ -45,7 +45,12 @@ On release_10's detailed route database the whole stage ran in 12 minutes::
   metal: every cell of the base in place
 
 The five nets are the flop's output, the tapped reset net, the island's tie
-net and the two new nets. Sign-off's frozen check, with that database as the
+net and the two new nets. The two new nets were in fact left open: the stage
+made them before starting the incremental route, so they had no guide, and
+the router reported 0 violations without routing them. Neither the stage nor
+the partial sign-off run here looked for opens. Release_11's metal sign-off
+found them (LVS and parasitics), and fe0128b starts the route before the
+rewiring and fails the stage on a touched net without a wire or guide. Sign-off's frozen check, with that database as the
 start and ``base_layers``, ports, pins, pin order, outline and clock tree
 kept, passed (6 of 6), with ``cells_added``, ``cells_removed``,
 ``cells_resized`` and ``cells_moved`` all 0 (the goal

@@ -52,3 +52,4 @@ repeat_1,c09d44c,2026-12-27,repeat,,,,,,,,"release_7's and release_8's builds eq
 release_9,236785f,2026-12-27,detail route,,,,,,,,"make signoff in clean clones of efd1ff8, a060f54 (fast-forwarded to a483d20) and 236785f, stopped three times: unpowered spares, spare leaves raising the balance target to 528.3 ps, and one M2 short from detailed route's 19th to 49th iteration; no sign-off (runs/release_9.rst)"
 metal_1,3f080ad,2026-12-28,metal fix,,,,,0,,,"metal stage on release_10's detailed route database: 2 spares, 5 nets routed, 0 other wires moved, frozen check with base_layers and equivalence pass; late-change ECO on it: 61 cells, frozen and equivalence pass; fix's paths +415.9 ps setup at SS, +61.8 ps hold at FF on the flow's extraction (runs/metal_1.rst)"
 release_10,867c7b5,2026-12-28,post-route,,,,,,,,"make signoff in a clean clone of 867c7b5 (repeatable flow), fast-forwarded to 3f080ad in the post-route stage; spare-only leaves set the balance target at 536.9 ps (1,633 buffers); first round touched 3,514 nets and its route from the guides stood at 451 violations after 23 iterations; stopped, no sign-off (runs/release_10.rst)"
+release_11,b65c4a0,2026-12-28,sign-off,0.0107,0.0,-0.00147,0,0,8319.4,,"make signoff in a clean clone of b65c4a0, fast-forwarded to 737a764 (documents and bench lists) at 02:20; base SIGNOFF FAIL on hold/shift/FF only (-1.47 ps, 8 endpoints); metal-fix revision (second clone of d8808c4 on this base) SIGNOFF FAIL on the same item only, late-change revision SIGNOFF PASS (+10.8 ps setup, +0.49 ps hold); checks pass but check-vt-bad's bad case (fixed in 17b2d19) (runs/release_11.rst)"

@@ -13,25 +13,32 @@ base with the CSR reset race fixed in metal and via layers only, on its spare
 cells; and `wicklow_icb_eco`, which adds a slot reserve behind one register
 bit as an ECO on the metal-fix revision's routed database.
 
-![Routed design of release 1.0 (release_8), cells coloured by unit](doc/layout_routed.png)
+![Routed base revision of release 1.1 (release_11), cells coloured by unit](doc/layout_routed.png)
 
 ## Release 1.1
 
-Release 1.1 is not signed off yet, and release 1.0 remains the signed-off
-release. Three whole runs have been started and none has reached
-sign-off yet. Release_9 was stopped three times before the end of the flow
-(`runs/release_9.rst`). Release_10, with the repeatable flow, was stopped in
-its first post-route round, whose route from the guides stood at 451
-violations after 23 iterations: its tree had taken the leaf balance target
-from spare flops behind reach buffers, and the much worse hold that followed
-made the round touch 3,514 nets (`runs/release_10.rst`). Release_11, a clean
-clone of b65c4a0, whose tree takes the target from functional leaves only
-(`runs/spares_1.rst`), was in its second post-route round when this was
-written: its tree is back to release_8's size, and its first round's route
-from the guides converged in 7 iterations (`runs/release_11.rst`). The metal fix and the late change were tried on
-release_10's own databases instead (`runs/metal_1.rst`): the fix rewired two
-spares and routed five nets with every base cell in place, and sign-off's
-equivalence and frozen checks passed on both revisions' probes.
+Release 1.1 is not signed off, and release 1.0 remains the signed-off
+release. Release_11 (`runs/release_11.rst`), `make signoff` in a clean clone
+of b65c4a0, built the base to GDS and signed it off with one item open: hold
+in the shift mode at FF, -1.47 ps on 8 endpoints from `axil_wdata` into the
+CSR block's write capture flops. Every other check and every project check on
+the base passed, except the bad case of `check-vt-bad`, which could not make
+its bad input and has been fixed since. The metal-fix and late-change
+revisions failed in that run (two open nets from the metal stage, and the
+late change's route killed for memory), were fixed, and were built again
+from release_11's base in a second clean clone of d8808c4:
+
+- `wicklow_icb_metal`: `SIGNOFF FAIL`, 27 checks passed, only the base's
+  hold item open (-1.48 ps, 7 endpoints). Frozen check with the base layers
+  kept, 0 cells added, removed, resized or moved, 5 nets routed again,
+  equivalent to the patched RTL, LVS clean.
+- `wicklow_icb_eco`: **`SIGNOFF PASS`**, 28 checks, on top of the metal fix:
+  61 cells added, hold in the shift mode at FF +0.49 ps.
+
+The base's hold item stands in `signoff/pending` for the base and the
+metal-fix revision. Release_9 and release_10 were stopped before sign-off
+(`runs/release_9.rst`, `runs/release_10.rst`), and the metal fix and the late
+change were first tried on release_10's databases (`runs/metal_1.rst`).
 
 What release 1.1 changes, each derived in the plan:
 
@@ -57,23 +64,29 @@ What release 1.1 changes, each derived in the plan:
   equal a probe's from the same input (Wicklow-ICB plan, Repeatability;
   `runs/repeat_1.rst`).
 
-The targets of release 1.1 against what has been measured so far. A blank
-cell has no figure yet, because no whole run has reached it.
+Targets against results. Timing figures are sign-off's, on extracted
+parasitics with propagated clocks, 5% derates, 10% on the typical-only SRAM
+views and 30 ps of setup uncertainty; paths through the SRAMs, power and the
+static drop rest on those views, so they are estimates.
 
-| Target | Specification | `wicklow_icb` | `wicklow_icb_metal` | `wicklow_icb_eco` |
+| Target | Specification | `wicklow_icb` (release_11, b65c4a0) | `wicklow_icb_metal` (release_11's base, d8808c4) | `wicklow_icb_eco` (release_11's base, d8808c4) |
 |---|---|---|---|---|
-| Sign-off | SIGNOFF PASS | not reached | not reached | not reached |
-| Setup, hold, slew, drop, DRC, LVS | as release 1.0 | | | |
-| Throughput, sustained workload | 100% | 100% (`make bench`) | 100% (`make metal-bench`) | 100% (`make eco-bench`) |
+| Sign-off | SIGNOFF PASS | FAIL, hold/shift/FF open | FAIL, the base's hold/shift/FF open | **SIGNOFF PASS** |
+| Core clock, setup | 1.0 GHz at SS | met, +10.7 ps (TT +117.8, FF +170.1) | met, +10.7 ps | met, +10.8 ps |
+| Hold, every corner and mode | met with 10 ps uncertainty | missed in shift at FF, -1.47 ps on 8 endpoints; func +10.0 ps | missed in shift at FF, -1.48 ps on 7 endpoints | met, +0.49 ps at worst (shift, FF) |
+| Release loop, one cycle | met at 1.0 GHz | met, +44.1 ps (`make routed-timing` on sign-off's SS extraction) | not measured | not measured |
+| Clock at port registers | within 50 ps of the mean | 27.4 ps at SS | the base's tree | the base's tree |
+| Clock-pin slew | at most 60 ps at TT | 51.6 ps | the same | the same |
+| Slew, capacitance, fanout | no item at any corner | met | met | met |
+| Static IR drop | at most 3% per rail | VDD 1.77%, VSS 1.80% at 152.3 mW (estimate) | the same | the same |
+| Routing, DRC, LVS, equivalence | clean, pass | pass | pass, against the patched RTL | pass, against both patches |
+| Throughput, sustained workload | 100% | 100% | 100% | 100% |
 | Verdict to first released flit | at most 7 cycles | 7 cycles | 7 cycles | 7 cycles |
 | Writes at and after the CSR reset edge | none takes effect | the race of E5 kept | none (`reset_write`, 144 cases) | none, `CTRL` included (153 cases) |
-| Spare cells | about 1 to 2% of the logic cells, in islands | 895 cells (2.0%), 73 islands (spares_1) | 2 used | as `wicklow_icb_metal` |
-| Floorplan utilization | under one point above release 1.0's 53.0% | 53.3% (`make check-floorplan`, spares_1) | the same | the same |
-| Cells added, removed, resized, moved | 0 for the metal fix, at most 300 for the late change | | 0, 5 nets routed (metal_1 probe) | 61 added, 0 resized or moved (metal_1 probe) |
-| Equivalence | pass | pass on the CTS database (metal_1) | pass against the patched RTL (metal_1 probe) | pass against both patches (metal_1 probe) |
-
-The bench figures are those of `make bench`, `make metal-bench` and `make
-eco-bench` on 3f080ad, whose bench and RTL are those of a483d20.
+| Spare cells | about 1 to 2% of the logic cells, in islands | 895 cells (2.0%), 73 islands | 2 used | as the metal fix |
+| Floorplan utilization | under one point above release 1.0's 53.0% | 53.3% (`make check-floorplan`) | the same | the same |
+| Cells added, removed, resized, moved | 0 for the metal fix, at most 300 for the late change | | 0, 0, 0, 0; 5 nets routed again | 61, 0, 0, 0; 198 nets routed again |
+| SLVT share | at most 25% of cells | 2.17% (`make check-vt`) | | |
 
 ## Release 1.0
 
@@ -84,36 +97,50 @@ check passing, and rebuilt from e3126e5 by rebuild_1 with the same verdicts
 
 ## Project checks
 
-Release 1.1's `make signoff` runs every check of release 1.0 on each
-revision and adds `check-spares`, `check-spares-bad`, `check-spares-metal`,
-`metal-bench`, `metal-bench-bad` and `metal-timing`. No whole run has reached
-them yet. What has run of the new ones:
+The project's checks ran in release_11's `make signoff` on the base, each
+with its bad input. All passed except `check-vt-bad`, whose bad database
+could not be made (a `dont_touch` spare refused the swap); fixed in 17b2d19,
+it caught 34.30% SLVT on release_11's final database.
 
-| Check | Result |
+| Check | Result (release_11) |
 |---|---|
-| Floorplan utilization with the spares (`make check-floorplan`) | pass, 53.3% (spares_1) |
-| Spare cells (`make check-spares`, `check-spares-bad`) | pass on release_10's CTS database: 895 spares with their masters, ties, supplies and `dont_touch`, every spare flop on a free-running leaf of its region's clock, 16 chains of 494 flops; the bad input's resized, unpowered spare and gated spare flop caught; not yet run on a final layout |
-| Metal-fix revision's bench (`make metal-bench`) and the base's race (`make metal-bench-bad`) | 14 of 14 runs pass on the patched RTL; `reset_write` fails on the base with 16 writes at the reset edge taking effect, one a register |
-| Late-change revision's bench (`make eco-bench`) | 22 of 22 runs pass, `reset_write` with `CTRL` among them |
+| Feed points, floorplan, chains (`check-power-sources`, `check-floorplan`, `check-floorplan-chains`) | pass, 53.3% with the spares; the cut chain caught |
+| Spare cells (`check-spares`, `-bad`, `-metal`) | pass: 895 spares with masters, ties, supplies and `dont_touch`, every spare flop on a free-running leaf of its region's clock, chains of 494; the four planted faults caught; 2 spares in use on the metal fix |
+| Scan shift (`scan-shift`) | pass, 16 chains of 494 flops, 988 bits each; the crossed chains caught |
+| Four-state simulation (`four-state`) | pass; the unknown outputs caught |
+| SLVT share (`check-vt`) | pass, 2.17% |
+| Clock latency and skew (`check-clocks`) | pass: `clk` skew 53.4 ps at SS against 100, `csr_clk` mean +8.4 / -4.7 / -16.0 ps from `clk`'s at SS / TT / FF against 50 |
+| Original RTL comparison (`compare-original`) | pass, 12 of 12 |
+| Benches (`eco-bench`, `metal-bench`, `metal-bench-bad`) | 22 of 22; 14 of 14; `reset_write` fails on the base as it must |
+| Hand-off views and Liberty read-back (`handoff`, `check-liberty`) | base: 11 views, every model within 0.8 ps; the scaled arc caught. Not written for the two later revisions |
 | CI (`bash .ci/run`) | 4 of 4 on clean clones of 236785f, 69778e2 and 1f72612 with an empty HOME |
 
 ## Open
 
-- Release 1.1 is not signed off: no revision has reached sign-off in a whole
-  run (release_9 and release_10 stopped, release_11 running when this was
-  written), so the timing, drop, DRC and LVS of all three, and the project
-  checks on their final layouts, are still to come.
+- Hold in the shift mode at FF on the base, -1.47 ps on 8 endpoints
+  (`axil_wdata` into `u_csr.write_data`), which the metal-fix revision
+  inherits. One attempt. The post-route shift round repaired it to 10 ps on
+  the flow's extraction, and why sign-off reads 11.5 ps less there was not
+  read. A hold repair on sign-off's FF parasitics as a scripted round on the
+  routed database is the next step.
+- Release 1.1's `make signoff` has not yet run through in one clean
+  checkout: the later revisions' sign-offs come from a second clone on
+  release_11's base, and their hand-off views were not written.
+- The late-change revision passes hold at FF by 0.49 ps.
 - The spare flops that lie over 60 um from every leaf driver get leaves of
   their own behind reach buffers. Until b65c4a0 these set the leaf balance
   target (536.9 ps against release_8's 474.4, 1,633 balance buffers against
   883), and release_10's hold suffered for it. They are now left out of the
-  target (470.4 ps, 830 buffers in a probe), so they arrive up to 66 ps
-  after the other leaves, which `make check-clocks` has yet to judge on a
-  final layout (`runs/spares_1.rst`).
+  target (470.4 ps, 830 buffers), so they arrive after the other leaves;
+  `make check-clocks` read the `clk` spread at 53.4 ps on release_11
+  (`runs/spares_1.rst`).
 - The first post-route round of release 1.1 touches over 2,000 nets
   (release_10 3,514, release_11 2,251, release_8 1,398), so it routes every
   signal net again from the guides. Release_10's route did not converge in
   23 iterations, release_11's did in 7.
+- `make signoff` ran out of memory with the late change's route beside two
+  sign-off runs; it now builds that revision first (d8808c4), which no whole
+  run has exercised yet.
 - The flow repeats through global route in whole runs. Detailed route and
   the post-route rounds have not been run twice on one input.
 - Two mutants survive, each with its reading on the verification page
