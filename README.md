@@ -113,7 +113,7 @@ it caught 34.30% SLVT on release_11's final database.
 | Original RTL comparison (`compare-original`) | pass, 12 of 12 |
 | Benches (`eco-bench`, `metal-bench`, `metal-bench-bad`) | 22 of 22; 14 of 14; `reset_write` fails on the base as it must |
 | Hand-off views and Liberty read-back (`handoff`, `check-liberty`) | base: 11 views, every model within 0.8 ps; the scaled arc caught. Not written for the two later revisions |
-| CI (`bash .ci/run`) | 4 of 4 on clean clones of 236785f, 69778e2 and 1f72612 with an empty HOME |
+| CI (`bash .ci/run`) | 4 of 4 on clean clones of 236785f, 69778e2, 1f72612 and e7e8f11 with an empty HOME |
 
 ## Open
 
