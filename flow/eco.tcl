@@ -14,14 +14,6 @@ foreach {layer adjustment} $::env(ROUTE_ADJUSTMENT) {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
-# The shift mode's constraints cannot follow the functional ones in one
-# session (their input delays name reference pins the first set has timed),
-# so each mode has a session of its own.
-if {$mode eq "shift"} {
-  read_sdc $::env(SDC_SHIFT)
-} else {
-  read_sdc $::env(SDC_FUNC)
-}
 load_parasitics
 dont_use_cells
 
@@ -72,8 +64,28 @@ touch_unrouted_nets $block
 # touched nets come before it, since a net left invalid before a repair
 # starts stops it with EST-0104.
 estimate_parasitics -placement
-read_spef -corner slow $::env(ECO_SPEF)
-read_spef -corner fast $::env(ECO_SPEF)
+foreach corner $corners {
+  read_spef -corner $corner $::env(ECO_SPEF)
+}
+
+# The constraints come after the parasitics, as in sign-off's timing. Their
+# port delays count from the register clock pin nearest the mean clock
+# arrival, and that pin is chosen when the SDC is read, from the arrivals
+# timed then. Read before the SPEF, the choice followed unannotated clock
+# nets: on release_11's final database the shift round's session chose a
+# pin 257.3 ps into the tree at FF and read axil_wdata[1] to
+# u_csr.write_data[1] at +10.0 ps, where sign-off chose one at 245.9 ps and
+# read -1.47 ps. With the SPEF first, a session with the fast corner alone
+# chose sign-off's pin and read -1.47 ps; one with both corners chose the pin
+# nearest the mean at both and read -0.58 ps (runs/hold_1.rst).
+# The shift mode's constraints cannot follow the functional ones in one
+# session (their input delays name reference pins the first set has timed),
+# so each mode has a session of its own.
+if {$mode eq "shift"} {
+  read_sdc $::env(SDC_SHIFT)
+} else {
+  read_sdc $::env(SDC_FUNC)
+}
 
 with_output_to_variable before {
   report_worst_slack -max -digits 1

@@ -10,7 +10,6 @@ source $::env(FLOW_DIR)/common.tcl
 
 read_db $::env(ECO_INPUT)
 set ::clock_tree_built 1
-read_sdc $::env(SDC_FUNC)
 load_parasitics
 # The swaps leave the SPEF's annotation of the nets they touch stale (the
 # first probe's timing after them read -1018 ps where a new session read
@@ -20,6 +19,9 @@ proc read_parasitics {} {
   read_spef -corner fast $::env(ECO_SPEF)
 }
 read_parasitics
+# after the parasitics, so that the port delays count from the register
+# clock pin that they give (flow/eco.tcl)
+read_sdc $::env(SDC_FUNC)
 set block [ord::get_db_block]
 set out $::env(ECO_DIR)
 # slacks in the SDC's unit, ps

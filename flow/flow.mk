@@ -352,16 +352,22 @@ flow-droute: flow-groute
 # new nets with no wire, stopped on DRT-1231 instead.
 # Each round has a stamp of its own over its input and settings, so that a
 # stopped stage starts again at the round that did not finish.
-ECO_ROUND_SETTINGS := $(ROUTE_SETTINGS) TIELO_CELL TIEHI_CELL ECO_HOLD_MARGIN_PS ECO_REROUTE_ALL_NETS SLEW_SPLIT_CELL
+ECO_ROUND_SETTINGS := $(ROUTE_SETTINGS) TIELO_CELL TIEHI_CELL ECO_HOLD_MARGIN_PS ECO_REROUTE_ALL_NETS SLEW_SPLIT_CELL ECO_SHIFT_CORNERS
+# The shift round times the fast corner alone: its repair is hold, which
+# binds at FF, and sign-off times each corner in a session of its own, so
+# only then do the port delays count from the same register clock pin as
+# sign-off's (flow/eco.tcl). Its round in release_11 found no slew or
+# capacitance to repair at either corner.
+ECO_SHIFT_CORNERS := fast
 eco_round_hash = { sha256sum $(3) $(FLOW_DIR)/common.tcl $(FLOW_DIR)/extract.tcl $(FLOW_DIR)/eco.tcl $(SDC_FUNC) $(SDC_SHIFT); \
-  printf '%s\n' 'round=$(1) mode=$(2)' $(foreach v,$(ECO_ROUND_SETTINGS),'$(v)=$($(v))'); } | sha256sum | cut -c1-64
-eco_round = round_hash=$$($(call eco_round_hash,$(1),$(2),$(3))); \
+  printf '%s\n' 'round=$(1) mode=$(2) corners=$(5)' $(foreach v,$(ECO_ROUND_SETTINGS),'$(v)=$($(v))'); } | sha256sum | cut -c1-64
+eco_round = round_hash=$$($(call eco_round_hash,$(1),$(2),$(3),$(4),$(5))); \
   if [ -s $(4) ] && [ "$$(cat $(4).stamp 2>/dev/null)" = "$$round_hash" ]; then \
     echo "eco: $(1), up to date"; \
   else \
     rm -f $(4).stamp && \
     EXTRACT_INPUT=$(3) EXTRACT_SPEF=$(ECO_DIR)/$(1).spef $(OPENROAD) $(FLOW_DIR)/extract.tcl && \
-    ECO_NAME=$(1) ECO_MODE=$(2) ECO_INPUT=$(3) ECO_SPEF=$(ECO_DIR)/$(1).spef ECO_OUTPUT=$(4) $(OPENROAD) $(FLOW_DIR)/eco.tcl && \
+    FLOW_CORNERS="$(5)" ECO_NAME=$(1) ECO_MODE=$(2) ECO_INPUT=$(3) ECO_SPEF=$(ECO_DIR)/$(1).spef ECO_OUTPUT=$(4) $(OPENROAD) $(FLOW_DIR)/eco.tcl && \
     echo $$round_hash > $(4).stamp; \
   fi
 
@@ -392,9 +398,9 @@ eco_vt = vt_hash=$$($(call eco_vt_hash,$(1))); \
   fi
 flow-eco: flow-droute
 	$(call stage,eco,$(DROUTE_DIR)/$(DESIGN_TOP).odb $(FLOW_DIR)/common.tcl $(FLOW_DIR)/extract.tcl $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/eco_vt.tcl $(SDC_FUNC) $(SDC_SHIFT),$(ECO_ROUND_SETTINGS) $(VT_SWAP_SETTINGS),\
-	  $(call eco_round,func,func,$(DROUTE_DIR)/$(DESIGN_TOP).odb,$(ECO_DIR)/func.odb) && \
-	  $(call eco_round,func2,func,$(ECO_DIR)/func.odb,$(ECO_DIR)/func2.odb) && \
-	  $(call eco_round,shift,shift,$(ECO_DIR)/func2.odb,$(ECO_DIR)/shift.odb) && \
+	  $(call eco_round,func,func,$(DROUTE_DIR)/$(DESIGN_TOP).odb,$(ECO_DIR)/func.odb,slow fast) && \
+	  $(call eco_round,func2,func,$(ECO_DIR)/func.odb,$(ECO_DIR)/func2.odb,slow fast) && \
+	  $(call eco_round,shift,shift,$(ECO_DIR)/func2.odb,$(ECO_DIR)/shift.odb,$(ECO_SHIFT_CORNERS)) && \
 	  $(call eco_vt,$(ECO_DIR)/shift.odb,$(ECO_DIR)/$(DESIGN_TOP).odb))
 
 # The GDS is streamed from the final folder, because the generated .lyt names

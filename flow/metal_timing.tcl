@@ -3,8 +3,9 @@ source $::env(FLOW_DIR)/common.tcl
 
 read_db $::env(TIMING_ODB)
 set ::clock_tree_built 1
-read_sdc $::env(SDC_FUNC)
 read_spef $::env(TIMING_SPEF)
+# after the parasitics, as in sign-off's timing (flow/eco.tcl)
+read_sdc $::env(SDC_FUNC)
 set corner $::env(FLOW_CORNERS)
 set delay [expr {$corner eq "fast" ? "min" : "max"}]
 set report [open $::env(TIMING_REPORT) w]

@@ -6,10 +6,11 @@
 source $::env(FLOW_DIR)/common.tcl
 read_db $::env(ROUTED_ODB)
 set ::clock_tree_built 1
-read_sdc $::env(SDC_FUNC)
 load_parasitics
 read_spef -corner slow $::env(ROUTED_SPEF)
 read_spef -corner fast $::env(ROUTED_SPEF)
+# after the parasitics, as in sign-off's timing (flow/eco.tcl)
+read_sdc $::env(SDC_FUNC)
 report_worst_slack -max -digits 1
 report_tns -digits 1
 report_worst_slack -min -digits 1
