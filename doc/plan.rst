@@ -845,3 +845,22 @@ global route databases equal those of a probe made from release_10's
 restitch database, at no cost in run time (runs repeat_1). The detailed
 route and the post-route rounds have not been run twice on one input, so
 they are not yet shown to repeat.
+
+Timing after routing
+--------------------
+
+The port budgets count from the register clock pin nearest the mean clock
+arrival, and sign-off's SDC helper chooses that pin when the SDC is read,
+from the arrivals timed at that moment. Sign-off reads the SPEF first, then
+the SDC, one corner a session. Up to release_11 the flow's post-route
+sessions read the SDC first with the slow and fast corners loaded, so they
+chose another pin: on release_11's final database one 11.4 ps later in the
+tree at FF, and the shift round repaired hold on port paths to 10 ps where
+sign-off read -1.47 ps (runs hold_1).
+
+From 783a769 every session that times a routed database reads the SPEF
+before the SDC. The shift round, whose work is hold at FF, times the fast
+corner alone and so counts from sign-off's pin. The functional rounds keep
+both corners for slew, capacitance and hold at SS as well; their pin is the
+one nearest the mean at both corners, 0.9 ps from sign-off's FF choice on
+release_11's database, which their 10 ps margin covers.

@@ -35,8 +35,8 @@ from release_11's base in a second clean clone of d8808c4:
 - `wicklow_icb_eco`: **`SIGNOFF PASS`**, 28 checks, on top of the metal fix:
   61 cells added, hold in the shift mode at FF +0.49 ps.
 
-The base's hold item stands in `signoff/pending` for the base and the
-metal-fix revision. Release_9 and release_10 were stopped before sign-off
+The base's hold item stood in `signoff/pending` for the base and the
+metal-fix revision until its cause was found (`runs/hold_1.rst`). Release_9 and release_10 were stopped before sign-off
 (`runs/release_9.rst`, `runs/release_10.rst`), and the metal fix and the late
 change were first tried on release_10's databases (`runs/metal_1.rst`).
 
@@ -118,11 +118,15 @@ it caught 34.30% SLVT on release_11's final database.
 ## Open
 
 - Hold in the shift mode at FF on the base, -1.47 ps on 8 endpoints
-  (`axil_wdata` into `u_csr.write_data`), which the metal-fix revision
-  inherits. One attempt. The post-route shift round repaired it to 10 ps on
-  the flow's extraction, and why sign-off reads 11.5 ps less there was not
-  read. A hold repair on sign-off's FF parasitics as a scripted round on the
-  routed database is the next step.
+  (`axil_wdata` into `u_csr.write_data`) in release_11, which the metal-fix
+  revision inherited. Cause: the flow's post-route sessions read the SDC
+  before the SPEF with two corners loaded, so the port delays counted from a
+  register clock pin 11.4 ps later in the tree than sign-off's. 783a769
+  reads the SPEF first and times the shift round at FF alone; on release_11's
+  route the shift round then read -8.5 ps before repair, and sign-off's
+  timing checks read +8.9 ps after it (`runs/hold_1.rst`, Wicklow-ICB plan,
+  Timing after routing). The pending rows are removed (e7eec2b); a whole run
+  of the fix (release_12) has yet to report.
 - Release 1.1's `make signoff` has not yet run through in one clean
   checkout: the later revisions' sign-offs come from a second clone on
   release_11's base, and their hand-off views were not written.
