@@ -842,9 +842,11 @@ of the next stage, straight after ``read_db``, and restitch takes the nets in
 id order. Two clean runs (release_10 and release_11) then wrote the same
 databases byte for byte from synthesis to restitch, and release_11's CTS and
 global route databases equal those of a probe made from release_10's
-restitch database, at no cost in run time (runs repeat_1). The detailed
-route and the post-route rounds have not been run twice on one input, so
-they are not yet shown to repeat.
+restitch database, at no cost in run time (runs repeat_1). Release_12 then
+wrote release_11's global and detailed route databases byte for byte, and a
+third detailed route from the same input wrote them again. The post-route
+rounds have not been run twice on one input, so they are not yet shown to
+repeat.
 
 Timing after routing
 --------------------

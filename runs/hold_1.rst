@@ -98,6 +98,15 @@ shift   TT          +7350.3 ps  +11.6 ps
 shift   FF          +7445.5 ps  +8.9 ps     ``log_free[1]`` from ``u_containment.log_free_level_q[0]``
 ======  ==========  ==========  ==========  ==========
 
-No hold path from a port is the worst any more. The pending rows for the
+No hold path from a port is the worst any more.
+
+The metal stage and the late change then ran on the probe's final database
+(``make flow-metal flow-eco-revision``, 4 threads): the metal stage used
+island spare_72's inverter and NAND2, routed 5 nets with 0 violations and
+left every base cell in place; the late change added 61 cells and routed
+196 nets to 0 violations. ``signoff run signoff/wicklow_icb_eco.toml --only
+timing`` passed all four checks (63 items): setup +13.3 ps at SS, hold
++10.0 ps (func, FF) and +9.6 ps (shift, FF), where release_11's base gave
+the late change +0.49 ps. The pending rows for the
 base and the metal-fix revision were removed (e7eec2b), and release_12 is
 the whole run of the fix.

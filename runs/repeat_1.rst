@@ -178,10 +178,21 @@ two stages from release_10's restitch database an hour earlier (CTS
 ``baf7a64a46b9``, global route ``b1fc7f36276f``), so the flow repeats through
 global route.
 
+Detailed route
+--------------
+
+Release_12 (e7eec2b, a clean clone at 8 threads) wrote the same global route
+database as release_11 (``b1fc7f36276f``), and its detailed route database
+equals release_11's byte for byte (``0ec69dc304cf``). A third detailed route
+from release_12's global route database, in a copy of its build folder with
+a clone of e7eec2b at 8 threads, beside release_12's own post-route rounds,
+wrote ``0ec69dc304cf`` again, with the same violation count at every
+iteration (0 left after the 9th stubborn-tiles iteration). So the flow
+repeats through detailed route.
+
 What was not checked
 --------------------
 
-Detailed route, the post-route rounds and the final stage have not been run
-twice on one input, since one detailed route takes 35 to 43 minutes. Whether
-they repeat is open. rebuild_1's +14.2 ps has no logs, so it could not be
-traced.
+The post-route rounds and the final stage have not been run twice on one
+input: release_12's first round reads its SPEF before its SDC, unlike
+release_11's, so their databases differ from that round on by design.
