@@ -397,7 +397,7 @@ and five findings came back, each with a test or run.
        gated write.
      - ``make eco-bench`` with ``reset_write`` and ``CTRL``, and sign-off's
        equivalence of ``wicklow_icb_eco`` against the RTL with both patches.
-       Passed: ``make eco-bench`` 22 of 22, and ``wicklow_icb_eco`` signed off on release_11's base (SIGNOFF PASS, equivalence against both patches).
+       Passed: ``make eco-bench`` 22 of 22, and ``wicklow_icb_eco`` SIGNOFF PASS with equivalence against both patches (release_12).
    * - S3
      - Spare flops on gated leaves load only when their group is written,
        and a metal-only fix cannot add hold buffers.
@@ -406,7 +406,7 @@ and five findings came back, each with a test or run.
        the tree is built. The CSR and credit islands carry four ``BUFx2``.
      - ``make check-spares`` on the final layout (every flop's leaf, clock
        and chain, listed) and the metal-fix revision's hold at FF in
-       sign-off. Passed on release_11's final layout: every spare flop on a free-running leaf of its region's clock, 16 chains of 494 (``make check-spares``). The metal-fix revision's hold at FF misses by 1.48 ps in the shift mode at the base's endpoints, not on the fix's path (release_11).
+       sign-off. Passed on release_12's final layout: every spare flop on a free-running leaf of its region's clock, 16 chains of 494 (``make check-spares``); the metal-fix revision's hold at FF +9.0 ps, and +17.7 ps from ``write_pending`` (release_12).
    * - S4
      - An ECO that places fill again or repairs fails a check that keeps the
        base layers, and the router may move wires on a base with +10 ps of
@@ -416,7 +416,7 @@ and five findings came back, each with a test or run.
        database, places nothing, runs no filler, tie or repair step, and
        routes only the nets it touches.
      - Sign-off's frozen check of ``wicklow_icb_metal`` with ``base_layers``
-       kept, and its setup and hold at every corner. Frozen check passed with the base layers kept, 0 cells changed, 5 nets routed again; setup met at every corner; hold missed only by the base's shift-mode item at FF (release_11's base).
+       kept, and its setup and hold at every corner. Passed: frozen check with the base layers kept, 0 cells changed, 5 nets routed again; setup +11.1 ps and hold +9.0 ps at worst (release_12).
    * - S5
      - Spare cells change the base's flow and add cells that the RTL does
        not name.
@@ -424,7 +424,7 @@ and five findings came back, each with a test or run.
      - They are a provision of the next base, like taps and fill. Release
        1.0 stays buildable at its commit with its own record.
      - Release 1.1's ``make signoff`` of all three revisions, and release
-       1.0's line kept in the README. Open: release_11 signed off the base with one hold item open, the late change passed, and the metal fix carries the base's item; the later revisions came from a second clone.
+       1.0's line kept in the README. Passed: release_12's one ``make signoff`` from a clean clone of e7eec2b gave SIGNOFF PASS for all three revisions, and release 1.0's line is kept.
 
 The spare stage, the fix and the metal stage as built were then reviewed by
 a reviewer who had no part in them, with the requirements and the plan. The
@@ -446,7 +446,7 @@ databases of spares_1. The findings:
      - serious
      - The stage lifts the flag on the spares it uses and on their tie net
        for the change and sets it again afterwards.
-     - ``make flow-metal`` and ``make check-spares-metal``. Passed: release_11's metal stage (0 violations, every base cell in place, the two new nets routed after fe0128b; LVS clean).
+     - ``make flow-metal`` and ``make check-spares-metal``. Passed: release_12's metal stage (0 violations, every base cell in place, 5 nets routed; LVS clean) and ``check-spares-metal`` (2 spares in use).
    * - V2
      - ``global_connect`` passes over ``dont_touch`` cells, and it ran after
        the flag was set, so 752 spares had no supply.
@@ -474,7 +474,7 @@ databases of spares_1. The findings:
      - low
      - The metal stage is built once before the sign-off runs, which only
        check that it exists.
-     - ``make signoff``. release_11's run showed a further memory fault (the late change's route beside two sign-off runs); d8808c4 builds it first, not yet run whole.
+     - ``make signoff``. Passed: release_12 built the metal fix and the late change once, one after the other, before the three sign-off runs (d8808c4's order).
    * - V6
      - That only the touched nets are routed again was not checked, and the
        router may move neighbours.
@@ -482,7 +482,7 @@ databases of spares_1. The findings:
      - The stage compares every other net's wire before and after the route
        and lists those that changed.
      - The metal stage's ``nets_moved.txt`` and sign-off's
-       ``nets_rerouted``. release_11's metal stage: 0 other nets changed, sign-off's ``nets_rerouted`` 5.
+       ``nets_rerouted``. release_12's metal stage: 0 other nets changed, sign-off's ``nets_rerouted`` 5.
    * - V7
      - A repair buffer that drove both a scan input and functional loads
        would have been moved behind the gate, putting ``csr_rst_n`` into a

@@ -865,4 +865,6 @@ before the SDC. The shift round, whose work is hold at FF, times the fast
 corner alone and so counts from sign-off's pin. The functional rounds keep
 both corners for slew, capacitance and hold at SS as well; their pin is the
 one nearest the mean at both corners, 0.9 ps from sign-off's FF choice on
-release_11's database, which their 10 ps margin covers.
+release_11's database, which their 10 ps margin covers. Release_12 then
+signed off all three revisions with hold at +9.0 ps at worst (shift, FF),
+on an internal path rather than a port (runs release_12).

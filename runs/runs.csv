@@ -53,3 +53,5 @@ release_9,236785f,2026-12-27,detail route,,,,,,,,"make signoff in clean clones o
 metal_1,3f080ad,2026-12-28,metal fix,,,,,0,,,"metal stage on release_10's detailed route database: 2 spares, 5 nets routed, 0 other wires moved, frozen check with base_layers and equivalence pass; late-change ECO on it: 61 cells, frozen and equivalence pass; fix's paths +415.9 ps setup at SS, +61.8 ps hold at FF on the flow's extraction (runs/metal_1.rst)"
 release_10,867c7b5,2026-12-28,post-route,,,,,,,,"make signoff in a clean clone of 867c7b5 (repeatable flow), fast-forwarded to 3f080ad in the post-route stage; spare-only leaves set the balance target at 536.9 ps (1,633 buffers); first round touched 3,514 nets and its route from the guides stood at 451 violations after 23 iterations; stopped, no sign-off (runs/release_10.rst)"
 release_11,b65c4a0,2026-12-28,sign-off,0.0107,0.0,-0.00147,0,0,8319.4,,"make signoff in a clean clone of b65c4a0, fast-forwarded to 737a764 (documents and bench lists) at 02:20; base SIGNOFF FAIL on hold/shift/FF only (-1.47 ps, 8 endpoints); metal-fix revision (second clone of d8808c4 on this base) SIGNOFF FAIL on the same item only, late-change revision SIGNOFF PASS (+10.8 ps setup, +0.49 ps hold); checks pass but check-vt-bad's bad case (fixed in 17b2d19) (runs/release_11.rst)"
+hold_1,783a769,2026-12-28,post-route,0.0134,0.0,0.0089,0,0,,,"release_11's 11.5 ps hold gap at FF traced to the port delays' reference pin, chosen from the SDC read before the SPEF with two corners; with the SPEF first and the shift round at FF alone, a probe on release_11's route read hold/shift/FF +8.9 ps and the late change +9.6 ps in sign-off's timing checks (runs/hold_1.rst)"
+release_12,e7eec2b,2026-12-28,sign-off,0.011069,0.0,0.008986,0,0,8320.7,,"make signoff in a clean clone of e7eec2b, 8 threads, 04:17 to 07:14: SIGNOFF PASS for wicklow_icb (27 checks), wicklow_icb_metal (28, 0 cells changed, 5 nets) and wicklow_icb_eco (28, 61 cells, hold +9.4 ps); views of all three written, signoff-checks all passed; detailed route equal to release_11's byte for byte (runs/release_12.rst)"

@@ -13,30 +13,32 @@ base with the CSR reset race fixed in metal and via layers only, on its spare
 cells; and `wicklow_icb_eco`, which adds a slot reserve behind one register
 bit as an ECO on the metal-fix revision's routed database.
 
-![Routed base revision of release 1.1 (release_11), cells coloured by unit](doc/layout_routed.png)
+![Routed base revision of release 1.1 (release_12), cells coloured by unit](doc/layout_routed.png)
 
 ## Release 1.1
 
-Release 1.1 is not signed off, and release 1.0 remains the signed-off
-release. Release_11 (`runs/release_11.rst`), `make signoff` in a clean clone
-of b65c4a0, built the base to GDS and signed it off with one item open: hold
-in the shift mode at FF, -1.47 ps on 8 endpoints from `axil_wdata` into the
-CSR block's write capture flops. Every other check and every project check on
-the base passed, except the bad case of `check-vt-bad`, which could not make
-its bad input and has been fixed since. The metal-fix and late-change
-revisions failed in that run (two open nets from the metal stage, and the
-late change's route killed for memory), were fixed, and were built again
-from release_11's base in a second clean clone of d8808c4:
+Release 1.1 is signed off at e7eec2b by release_12 (`runs/release_12.rst`):
+one `make SIGNOFF_FLAGS=--record signoff` in a clean clone, 8 threads, empty
+HOME, 04:17 to 07:14, built the three revisions to GDS and gave
 
-- `wicklow_icb_metal`: `SIGNOFF FAIL`, 27 checks passed, only the base's
-  hold item open (-1.48 ps, 7 endpoints). Frozen check with the base layers
-  kept, 0 cells added, removed, resized or moved, 5 nets routed again,
-  equivalent to the patched RTL, LVS clean.
-- `wicklow_icb_eco`: **`SIGNOFF PASS`**, 28 checks, on top of the metal fix:
-  61 cells added, hold in the shift mode at FF +0.49 ps.
+- `wicklow_icb`: **`SIGNOFF PASS`**, 27 checks;
+- `wicklow_icb_metal`: **`SIGNOFF PASS`**, 28 checks, with the base layers,
+  ports, pins, pin order, outline and clock tree frozen, 0 cells added,
+  removed, resized or moved, and 5 nets routed again;
+- `wicklow_icb_eco`: **`SIGNOFF PASS`**, 28 checks, 61 cells added on the
+  metal fix;
 
-The base's hold item stood in `signoff/pending` for the base and the
-metal-fix revision until its cause was found (`runs/hold_1.rst`). Release_9 and release_10 were stopped before sign-off
+then wrote the hand-off views of all three and ran every project check with
+its bad input (`signoff-checks: all passed`). The pending list is empty.
+
+Release_11 (`runs/release_11.rst`) had missed hold in the shift mode at FF on
+the base by 1.47 ps, from `axil_wdata` into the CSR block's write capture
+flops. The cause was the flow's timing sessions after routing, which read
+the SDC before the SPEF with two corners loaded, so the port delays counted
+from a register clock pin 11.4 ps later in the tree than sign-off's. From
+783a769 they read the SPEF first, and the shift round times the fast corner
+alone (`runs/hold_1.rst`; Wicklow-ICB plan, Timing after routing).
+Release_9 and release_10 were stopped before sign-off
 (`runs/release_9.rst`, `runs/release_10.rst`), and the metal fix and the late
 change were first tried on release_10's databases (`runs/metal_1.rst`).
 
@@ -60,93 +62,77 @@ What release 1.1 changes, each derived in the plan:
 - The flow repeats from run to run: the placement mirroring that made two
   runs of one commit differ now runs straight after `read_db` of the next
   stage. Release_10 and release_11 wrote byte-identical databases from
-  synthesis to restitch, and release_11's CTS and global route databases
-  equal a probe's from the same input (Wicklow-ICB plan, Repeatability;
-  `runs/repeat_1.rst`).
+  synthesis to restitch, release_12 wrote release_11's databases byte for
+  byte through detailed route, and a third detailed route from the same
+  input did too (Wicklow-ICB plan, Repeatability; `runs/repeat_1.rst`).
+- Every timing session after routing reads the SPEF before the SDC, as
+  sign-off does, so the port delays count from sign-off's register clock
+  pin; the shift round times FF alone (Wicklow-ICB plan, Timing after
+  routing).
 
 Targets against results. Timing figures are sign-off's, on extracted
 parasitics with propagated clocks, 5% derates, 10% on the typical-only SRAM
 views and 30 ps of setup uncertainty; paths through the SRAMs, power and the
 static drop rest on those views, so they are estimates.
 
-| Target | Specification | `wicklow_icb` (release_11, b65c4a0) | `wicklow_icb_metal` (release_11's base, d8808c4) | `wicklow_icb_eco` (release_11's base, d8808c4) |
+| Target | Specification | `wicklow_icb` | `wicklow_icb_metal` | `wicklow_icb_eco` |
 |---|---|---|---|---|
-| Sign-off | SIGNOFF PASS | FAIL, hold/shift/FF open | FAIL, the base's hold/shift/FF open | **SIGNOFF PASS** |
-| Core clock, setup | 1.0 GHz at SS | met, +10.7 ps (TT +117.8, FF +170.1) | met, +10.7 ps | met, +10.8 ps |
-| Hold, every corner and mode | met with 10 ps uncertainty | missed in shift at FF, -1.47 ps on 8 endpoints; func +10.0 ps | missed in shift at FF, -1.48 ps on 7 endpoints | met, +0.49 ps at worst (shift, FF) |
-| Release loop, one cycle | met at 1.0 GHz | met, +44.1 ps (`make routed-timing` on sign-off's SS extraction) | not measured | not measured |
-| Clock at port registers | within 50 ps of the mean | 27.4 ps at SS | the base's tree | the base's tree |
-| Clock-pin slew | at most 60 ps at TT | 51.6 ps | the same | the same |
+| Sign-off (release_12, e7eec2b) | SIGNOFF PASS | **SIGNOFF PASS** | **SIGNOFF PASS** | **SIGNOFF PASS** |
+| Core clock, setup | 1.0 GHz at SS | met, +11.1 ps (TT +115.9, FF +167.7) | met, +11.1 ps | met, +11.1 ps |
+| Hold, every corner and mode | met with 10 ps uncertainty | met, +9.0 ps at worst (shift, FF); func +10.0 ps | met, +9.0 ps (shift, FF) | met, +9.4 ps (func and shift, FF) |
+| Release loop, one cycle | met at 1.0 GHz | met, +45.5 ps (`make routed-timing` on sign-off's SS extraction) | not measured | not measured |
+| Clock at port registers | within 50 ps of the mean | 27.1 ps at SS | 27.1 ps | 27.1 ps |
+| Clock-pin slew | at most 60 ps at TT | 52.0 ps | 52.0 ps | 52.0 ps |
 | Slew, capacitance, fanout | no item at any corner | met | met | met |
-| Static IR drop | at most 3% per rail | VDD 1.77%, VSS 1.80% at 152.3 mW (estimate) | the same | the same |
+| Static IR drop | at most 3% per rail | VDD 1.77%, VSS 1.81% at 152.3 mW (estimate) | the same | the same |
 | Routing, DRC, LVS, equivalence | clean, pass | pass | pass, against the patched RTL | pass, against both patches |
 | Throughput, sustained workload | 100% | 100% | 100% | 100% |
 | Verdict to first released flit | at most 7 cycles | 7 cycles | 7 cycles | 7 cycles |
 | Writes at and after the CSR reset edge | none takes effect | the race of E5 kept | none (`reset_write`, 144 cases) | none, `CTRL` included (153 cases) |
 | Spare cells | about 1 to 2% of the logic cells, in islands | 895 cells (2.0%), 73 islands | 2 used | as the metal fix |
 | Floorplan utilization | under one point above release 1.0's 53.0% | 53.3% (`make check-floorplan`) | the same | the same |
-| Cells added, removed, resized, moved | 0 for the metal fix, at most 300 for the late change | | 0, 0, 0, 0; 5 nets routed again | 61, 0, 0, 0; 198 nets routed again |
-| SLVT share | at most 25% of cells | 2.17% (`make check-vt`) | | |
+| Cells added, removed, resized, moved | 0 for the metal fix, at most 300 for the late change | | 0, 0, 0, 0; 5 nets routed again | 61, 0, 0, 0; 202 nets routed again |
+| SLVT share | at most 25% of cells | 2.35% (`make check-vt`) | | |
 
 ## Release 1.0
 
-Release 1.0 is commit 5628f10, built by run release_8 (`runs/release_8.rst`)
-with `SIGNOFF PASS` for `wicklow_icb` and `wicklow_icb_eco` and every project
-check passing, and rebuilt from e3126e5 by rebuild_1 with the same verdicts
-(`runs/rebuild_1.rst`). It stays buildable at its commit.
+Release 1.0: commit 5628f10, run release_8 (`runs/release_8.rst`; rebuilt from e3126e5 by `runs/rebuild_1.rst`).
 
 ## Project checks
 
-The project's checks ran in release_11's `make signoff` on the base, each
-with its bad input. All passed except `check-vt-bad`, whose bad database
-could not be made (a `dont_touch` spare refused the swap); fixed in 17b2d19,
-it caught 34.30% SLVT on release_11's final database.
+The project's checks ran in release_12's `make signoff` after the three
+sign-off runs, each with its bad input, and all passed.
 
-| Check | Result (release_11) |
+| Check | Result (release_12) |
 |---|---|
 | Feed points, floorplan, chains (`check-power-sources`, `check-floorplan`, `check-floorplan-chains`) | pass, 53.3% with the spares; the cut chain caught |
-| Spare cells (`check-spares`, `-bad`, `-metal`) | pass: 895 spares with masters, ties, supplies and `dont_touch`, every spare flop on a free-running leaf of its region's clock, chains of 494; the four planted faults caught; 2 spares in use on the metal fix |
+| Spare cells (`check-spares`, `-bad`, `-metal`) | pass: 895 spares with masters, ties, supplies and `dont_touch`, every spare flop on a free-running leaf of its region's clock, chains of 494; the planted faults caught; 2 spares in use on the metal fix |
 | Scan shift (`scan-shift`) | pass, 16 chains of 494 flops, 988 bits each; the crossed chains caught |
-| Four-state simulation (`four-state`) | pass; the unknown outputs caught |
-| SLVT share (`check-vt`) | pass, 2.17% |
-| Clock latency and skew (`check-clocks`) | pass: `clk` skew 53.4 ps at SS against 100, `csr_clk` mean +8.4 / -4.7 / -16.0 ps from `clk`'s at SS / TT / FF against 50 |
-| Original RTL comparison (`compare-original`) | pass, 12 of 12 |
-| Benches (`eco-bench`, `metal-bench`, `metal-bench-bad`) | 22 of 22; 14 of 14; `reset_write` fails on the base as it must |
-| Hand-off views and Liberty read-back (`handoff`, `check-liberty`) | base: 11 views, every model within 0.8 ps; the scaled arc caught. Not written for the two later revisions |
-| CI (`bash .ci/run`) | 4 of 4 on clean clones of 236785f, 69778e2, 1f72612 and e7e8f11 with an empty HOME |
+| Four-state simulation (`four-state`) | pass, 430 cycles after reset; the unknown outputs caught |
+| SLVT share (`check-vt`) | pass, 2.35%; 34.42% caught |
+| Clock latency and skew (`check-clocks`) | pass: `clk` skew 50.7 ps at SS against 100, `csr_clk` mean +1.6 / -9.2 / -19.6 ps from `clk`'s at SS / TT / FF against 50; the ideal clocks and the 1 ps bound caught |
+| Original RTL comparison (`compare-original`) | pass, 12 of 12; the planted difference caught |
+| Patches and benches (`eco-rtl-bad`, `eco-tb-bad`, `eco-bench`, `metal-bench`, `metal-bench-bad`) | the stale and moved patches caught; 22 of 22; 14 of 14; `reset_write` fails on the base RTL as it must |
+| Metal-fix paths (`metal-timing`) | from `write_pending`: hold at FF +13.4 ps before, +17.7 ps after, +67.7 ps through the fix; setup at SS +1,564.0 ps before, +1,513.9 ps after |
+| Hand-off views and Liberty read-back (`handoff`, `check-liberty`) | 11 views for each of the three revisions, every model within 0.8 ps at SS, TT and FF; the scaled arc caught |
+| CI (`bash .ci/run`) | 4 of 4 on a clean clone of cc23bd4 (code as e7eec2b) with an empty HOME, at 4 threads |
 
 ## Open
 
-- Hold in the shift mode at FF on the base, -1.47 ps on 8 endpoints
-  (`axil_wdata` into `u_csr.write_data`) in release_11, which the metal-fix
-  revision inherited. Cause: the flow's post-route sessions read the SDC
-  before the SPEF with two corners loaded, so the port delays counted from a
-  register clock pin 11.4 ps later in the tree than sign-off's. 783a769
-  reads the SPEF first and times the shift round at FF alone; on release_11's
-  route the shift round then read -8.5 ps before repair, and sign-off's
-  timing checks read +8.9 ps after it (`runs/hold_1.rst`, Wicklow-ICB plan,
-  Timing after routing). The pending rows are removed (e7eec2b); a whole run
-  of the fix (release_12) has yet to report.
-- Release 1.1's `make signoff` has not yet run through in one clean
-  checkout: the later revisions' sign-offs come from a second clone on
-  release_11's base, and their hand-off views were not written.
-- The late-change revision passes hold at FF by 0.49 ps.
+- Hold margins stay near the post-route rounds' 10 ps: +9.0 ps on the base
+  and the metal fix (shift, FF), +9.4 ps on the late change.
 - The spare flops that lie over 60 um from every leaf driver get leaves of
-  their own behind reach buffers. Until b65c4a0 these set the leaf balance
-  target (536.9 ps against release_8's 474.4, 1,633 balance buffers against
-  883), and release_10's hold suffered for it. They are now left out of the
+  their own behind reach buffers. They are left out of the leaf balance
   target (470.4 ps, 830 buffers), so they arrive after the other leaves;
-  `make check-clocks` read the `clk` spread at 53.4 ps on release_11
+  `make check-clocks` read the `clk` spread at 50.7 ps at SS on release_12
   (`runs/spares_1.rst`).
 - The first post-route round of release 1.1 touches over 2,000 nets
-  (release_10 3,514, release_11 2,251, release_8 1,398), so it routes every
-  signal net again from the guides. Release_10's route did not converge in
-  23 iterations, release_11's did in 7.
-- `make signoff` ran out of memory with the late change's route beside two
-  sign-off runs; it now builds that revision first (d8808c4), which no whole
-  run has exercised yet.
-- The flow repeats through global route in whole runs. Detailed route and
-  the post-route rounds have not been run twice on one input.
+  (release_10 3,514, release_11 2,251, release_12 2,211, release_8 1,398),
+  so it routes every signal net again from the guides. Release_10's route
+  did not converge in 23 iterations; release_11's did in 7 and release_12's
+  in 10.
+- The flow repeats through detailed route (release_11, release_12 and a
+  third route). The post-route rounds have not been run twice on one input.
 - Two mutants survive, each with its reading on the verification page
   (Wicklow-ICB verification, Mutants).
 - The long nets named in the review (the 256-bit read mux, ingress to
@@ -173,7 +159,7 @@ holds every result and is not committed.
 | Command | What it does |
 |---|---|
 | `bash .ci/run` | The test command: the reference model's tests, sign-off's design, bench, coverage and mutant checks, the flow through placement with its constraint, floorplan and chain checks, and the early sign-off on the placed database |
-| `make signoff` | The three revisions from the RTL to GDS (the base, then the metal fix on its final database, then the late change on the metal fix's routed database), the sign-off command on each (`build/signoff/run.log`, `run_metal.log`, `run_eco.log`), the hand-off views, then the project's own checks with their bad inputs (release 1.0's two revisions took 3 hours 15 minutes on 8 cores) |
+| `make signoff` | The three revisions from the RTL to GDS (the base, then the metal fix on its final database, then the late change on the metal fix's routed database), the sign-off command on each (`build/signoff/run.log`, `run_metal.log`, `run_eco.log`), the hand-off views, then the project's own checks with their bad inputs (release_12: 2 hours 57 minutes on 8 cores) |
 | `make routed-timing ROUTED_ODB=... ROUTED_SPEF=...` | Setup, hold counts and the release loop's slack on a routed database and a post-route round's extraction, for the run records |
 | `make bench` | The testbench, every run, with the project's own macro and cell models |
 | `make eco-bench` | The late-change revision's bench on the RTL with both patches: the base runs, `reset_write` with `CTRL`, and the reserve runs |
