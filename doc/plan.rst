@@ -844,9 +844,9 @@ databases byte for byte from synthesis to restitch, and release_11's CTS and
 global route databases equal those of a probe made from release_10's
 restitch database, at no cost in run time (runs repeat_1). Release_12 then
 wrote release_11's global and detailed route databases byte for byte, and a
-third detailed route from the same input wrote them again. The post-route
-rounds have not been run twice on one input, so they are not yet shown to
-repeat.
+third detailed route from the same input wrote them again, followed by
+release_12's post-route rounds, each database byte for byte (runs
+repeat_1).
 
 Timing after routing
 --------------------

@@ -152,6 +152,7 @@ check-liberty, -bad                    pass for the three revisions at SS,
 Not checked
 -----------
 
-The post-route rounds were not run twice on one input, so their repeat is
-not shown. The hold margins stay near the rounds' 10 ps: +9.0 ps on the base
+A second build from release_12's global route database repeated its
+detailed route and post-route rounds byte for byte (runs/repeat_1.rst); fill
+and the two later revisions' stages were not run twice. The hold margins stay near the rounds' 10 ps: +9.0 ps on the base
 in the shift mode at FF, where the routes after the repair took about 1 ps.

@@ -190,9 +190,20 @@ wrote ``0ec69dc304cf`` again, with the same violation count at every
 iteration (0 left after the 9th stubborn-tiles iteration). So the flow
 repeats through detailed route.
 
+Post-route rounds
+-----------------
+
+In the same copy, ``make flow-eco`` at 8 threads then ran the three rounds
+and the threshold pass again from that detailed route database, after
+release_12 had finished. Each database equals release_12's byte for byte:
+first round ``93de1fa5832b``, second ``aea31304464e``, shift round
+``ce4f383aa9aa``, and the stage's result after the threshold swaps
+``99463909f43d``. Only the SPEF files differ, in their date line. So the
+flow repeats from synthesis to the end of the post-route stage at a fixed
+thread count.
+
 What was not checked
 --------------------
 
-The post-route rounds and the final stage have not been run twice on one
-input: release_12's first round reads its SPEF before its SDC, unlike
-release_11's, so their databases differ from that round on by design.
+The final stage (fill) and the metal and late-change stages were not run
+twice on one input.

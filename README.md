@@ -63,8 +63,9 @@ What release 1.1 changes, each derived in the plan:
   runs of one commit differ now runs straight after `read_db` of the next
   stage. Release_10 and release_11 wrote byte-identical databases from
   synthesis to restitch, release_12 wrote release_11's databases byte for
-  byte through detailed route, and a third detailed route from the same
-  input did too (Wicklow-ICB plan, Repeatability; `runs/repeat_1.rst`).
+  byte through detailed route, and a second build from release_12's global
+  route wrote its detailed route and every post-route round byte for byte
+  (Wicklow-ICB plan, Repeatability; `runs/repeat_1.rst`).
 - Every timing session after routing reads the SPEF before the SDC, as
   sign-off does, so the port delays count from sign-off's register clock
   pin; the shift round times FF alone (Wicklow-ICB plan, Timing after
@@ -115,7 +116,7 @@ sign-off runs, each with its bad input, and all passed.
 | Patches and benches (`eco-rtl-bad`, `eco-tb-bad`, `eco-bench`, `metal-bench`, `metal-bench-bad`) | the stale and moved patches caught; 22 of 22; 14 of 14; `reset_write` fails on the base RTL as it must |
 | Metal-fix paths (`metal-timing`) | from `write_pending`: hold at FF +13.4 ps before, +17.7 ps after, +67.7 ps through the fix; setup at SS +1,564.0 ps before, +1,513.9 ps after |
 | Hand-off views and Liberty read-back (`handoff`, `check-liberty`) | 11 views for each of the three revisions, every model within 0.8 ps at SS, TT and FF; the scaled arc caught |
-| CI (`bash .ci/run`) | 4 of 4 on a clean clone of cc23bd4 (code as e7eec2b) with an empty HOME, at 4 threads |
+| CI (`bash .ci/run`) | 4 of 4 on clean clones of cc23bd4 (4 threads) and 59f109b (8 threads) with an empty HOME |
 
 ## Open
 
@@ -131,8 +132,8 @@ sign-off runs, each with its bad input, and all passed.
   so it routes every signal net again from the guides. Release_10's route
   did not converge in 23 iterations; release_11's did in 7 and release_12's
   in 10.
-- The flow repeats through detailed route (release_11, release_12 and a
-  third route). The post-route rounds have not been run twice on one input.
+- The flow is shown to repeat through the post-route rounds; fill and the
+  metal and late-change stages were not run twice on one input.
 - Two mutants survive, each with its reading on the verification page
   (Wicklow-ICB verification, Mutants).
 - The long nets named in the review (the 256-bit read mux, ingress to
