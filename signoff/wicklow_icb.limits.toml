@@ -135,3 +135,9 @@ max = 7
 [[goal]]
 figure = "die_area_um2"
 max = 42700.0
+
+# release 1.2: power at the sustained workload with each idle SRAM's clock
+# stopped, from 152.3 mW in release 1.1 (typical-only SRAM models, estimate)
+[[goal]]
+figure = "power_mw"
+max = 125.0
