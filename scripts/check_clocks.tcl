@@ -96,42 +96,112 @@ proc summary {values} {
 # latency of every register and SRAM clock pin
 # The clock gates are left out, because they are nodes of the tree and not
 # its sinks. Each latency is taken midway between the early and late arrival.
-set skew_limit $::env(CLOCK_SKEW_LIMIT_PS)
-set offset_limit $::env(CSR_OFFSET_LIMIT_PS)
-set failures 0
-set means {}
-say "$corner: $parasitics"
-say [format "%-8s %-8s %-9s %6s %8s %8s %8s %8s" corner clock sinks count min_ps max_ps mean_ps skew_ps]
+# A pin with no rising arrival is counted as unclocked. The timer gives none
+# behind a clock gate whose enable is tied high.
+set registers {}
+set macros {}
+set unclocked {}
 foreach clock {clk csr_clk} {
-  set registers {}
-  set macros {}
+  dict set registers $clock {}
+  dict set macros $clock {}
   foreach pin [all_registers -clock $clock -clock_pins] {
     set inst [sta::sta_to_db_inst [$pin instance]]
     if {[string match ICG* [[$inst getMaster] getName]]} continue
-    set latency [expr {([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2.0}]
+    set late [get_property $pin arrival_max_rise]
+    set early [get_property $pin arrival_min_rise]
+    if {[catch {expr {($late + $early) / 2.0}} latency] || abs($latency) > 1e6} {
+      dict lappend unclocked $clock [get_full_name $pin]
+      continue
+    }
     if {[[$inst getMaster] isBlock]} {
-      lappend macros $latency
+      dict lappend macros $clock [$inst getName] $latency
     } else {
-      lappend registers $latency
+      dict lappend registers $clock $latency
     }
   }
-  if {![llength $registers]} {
+}
+
+# register skew
+set skew_limit $::env(CLOCK_SKEW_LIMIT_PS)
+set failures 0
+set means {}
+say "$corner: $parasitics"
+dict for {clock pins} $unclocked {
+  say "CHECK-CLOCKS FAIL: $corner: $clock has no rising arrival at [llength $pins] clock pins, [lindex $pins 0] among them"
+  incr failures
+}
+say [format "%-8s %-8s %-9s %6s %8s %8s %8s %8s" corner clock sinks count min_ps max_ps mean_ps skew_ps]
+foreach clock {clk csr_clk} {
+  lassign [summary [dict get $registers $clock]] count low high mean
+  if {!$count} {
     say "CHECK-CLOCKS FAIL: $corner: $clock reaches no register"
     incr failures
     continue
   }
-  foreach {label values} [list registers $registers SRAMs $macros all [concat $registers $macros]] {
-    lassign [summary $values] count low high mean
-    if {!$count} continue
-    say [format "%-8s %-8s %-9s %6d %8.1f %8.1f %8.1f %8.1f" $corner $clock $label $count $low $high $mean [expr {$high - $low}]]
-  }
-  lassign [summary [concat $registers $macros]] count low high mean
+  say [format "%-8s %-8s %-9s %6d %8.1f %8.1f %8.1f %8.1f" $corner $clock registers $count $low $high $mean [expr {$high - $low}]]
   dict set means $clock $mean
   if {$high - $low > $skew_limit} {
-    say [format "CHECK-CLOCKS FAIL: %s: %s skew %.1f ps, over %s ps" $corner $clock [expr {$high - $low}] $skew_limit]
+    say [format "CHECK-CLOCKS FAIL: %s: %s register skew %.1f ps, over %s ps" $corner $clock [expr {$high - $low}] $skew_limit]
     incr failures
   }
 }
+
+# SRAM clock pins against their target
+# The SRAMs are left out of the skew, because each is clocked through a gate
+# of its own and the tree stage balances it to the clock's register mean less
+# MACRO_OFFSET_PS. A planned offset would otherwise count as skew.
+set macro_offset $::env(MACRO_OFFSET_PS)
+set macro_window $::env(MACRO_WINDOW_PS)
+say [format "%-8s %-8s %-9s %6s %8s %8s %8s %9s %8s" corner clock sinks count min_ps max_ps mean_ps target_ps worst_ps]
+foreach clock {clk csr_clk} {
+  set pins [dict get $macros $clock]
+  if {![llength $pins] || ![dict exists $means $clock]} continue
+  set target [expr {[dict get $means $clock] - $macro_offset}]
+  set worst 0.0
+  set late {}
+  set lines {}
+  foreach {name latency} $pins {
+    set deviation [expr {$latency - $target}]
+    if {abs($deviation) > abs($worst)} {
+      set worst $deviation
+    }
+    lappend lines [format "%-8s %-8s SRAM %-44s %8.1f ps %+7.1f ps" $corner $clock $name $latency $deviation]
+    if {abs($deviation) > $macro_window} {
+      lappend late [format "CHECK-CLOCKS FAIL: %s: SRAM %s clock pin at %.1f ps, %+.1f ps from its target %.1f ps, over %s ps" \
+        $corner $name $latency $deviation $target $macro_window]
+    }
+  }
+  lassign [summary [lmap {name latency} $pins {set latency}]] count low high mean
+  say [format "%-8s %-8s %-9s %6d %8.1f %8.1f %8.1f %9.1f %+8.1f" $corner $clock SRAMs $count $low $high $mean $target $worst]
+  foreach line $late {
+    say $line
+    incr failures
+  }
+  puts $report [join $lines \n]
+}
+
+# every SRAM on clk
+set blocks {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend blocks [$inst getName]
+  }
+}
+set found [dict keys [dict get $macros clk]]
+if {[llength $blocks] && ![llength $found]} {
+  say "CHECK-CLOCKS FAIL: $corner: clk reaches none of the [llength $blocks] SRAM clock pins"
+  incr failures
+} else {
+  foreach name $blocks {
+    if {$name ni $found} {
+      say "CHECK-CLOCKS FAIL: $corner: clk does not reach the clock pin of SRAM $name"
+      incr failures
+    }
+  }
+}
+
+# CSR clock against the core clock
+set offset_limit $::env(CSR_OFFSET_LIMIT_PS)
 if {[dict exists $means clk] && [dict exists $means csr_clk]} {
   set offset [expr {[dict get $means csr_clk] - [dict get $means clk]}]
   say [format "%-8s csr_clk mean arrival %+.1f ps from clk's" $corner $offset]

@@ -89,8 +89,9 @@ check-vt-bad:
 
 # clock latency and skew
 # The documents bound no skew over all sinks. Twice the 50 ps that a port
-# register may lie from the mean arrival is taken, and the CSR clock's mean
-# is held within those 50 ps of the core clock's.
+# register may lie from the mean arrival is taken for the registers, and the
+# CSR clock's mean is held within those 50 ps of the core clock's. Each SRAM
+# clock pin is held within half that skew of its own target.
 CLOCKS_ODB ?= $(FINAL_DIR)/$(DESIGN_TOP).odb
 # Sign-off's extracted parasitics, one file a corner, serve when they are
 # there; %CORNER% stands for SS, TT or FF.
@@ -100,21 +101,28 @@ CLOCKS_IDEAL_ODB ?= $(PLACED_ODB)
 CLOCK_SKEW_LIMIT_PS ?= 100
 CSR_OFFSET_LIMIT_PS ?= 50
 CLOCK_FANOUT_LIMIT ?= 64
+MACRO_OFFSET_PS ?= 0
+MACRO_WINDOW_PS ?= 50
 CLOCKS_DIR := $(CHECKS_DIR)/clocks
 
+# The report's own lines for each SRAM are kept out of the log.
 define check_clocks
 	@mkdir -p $(1)
-	@echo "bounds: skew over the register and SRAM clock pins at most $(CLOCK_SKEW_LIMIT_PS) ps for each clock, csr_clk mean arrival within $(CSR_OFFSET_LIMIT_PS) ps of clk's"
+	@echo "bounds: skew over the register clock pins at most $(CLOCK_SKEW_LIMIT_PS) ps for each clock, csr_clk mean arrival within $(CSR_OFFSET_LIMIT_PS) ps of the clk registers' mean"
+	@echo "bounds: every SRAM clock pin within $(MACRO_WINDOW_PS) ps of its target, the clk registers' mean arrival less $(MACRO_OFFSET_PS) ps"
+	@echo "bounds: the SRAMs are left out of the skew because each is clocked through a gate of its own and the tree stage balances it to that target, so an offset planned for them would otherwise count as skew"
 	@echo "bounds: Wicklow-ICB plan (Clocks and scan) and Wicklow-ICB integration notes (Clocks) hold the port registers within 50 ps of the clk mean arrival"
-	@echo "bounds: neither document bounds the skew over all sinks, so twice 50 ps is the default"
+	@echo "bounds: neither document bounds the skew over all sinks, so twice 50 ps is the default, and the SRAM window is half of it to hold the SRAMs as tightly as before when there is no offset"
 	@echo "bounds: neither bounds the insertion delay, which is reported only"
 	@status=0; for corner in slow typical fast; do \
 	  rm -f $(1)/$$corner.rpt; \
 	  case $$corner in slow) suffix=SS ;; typical) suffix=TT ;; fast) suffix=FF ;; esac; \
 	  FLOW_CORNERS=$$corner THREADS=4 CLOCKS_ODB=$(2) CLOCKS_SPEF=$$(echo "$(3)" | sed "s/%CORNER%/$$suffix/") CLOCKS_REPORT=$(1)/$$corner.rpt \
 	    CLOCK_SKEW_LIMIT_PS=$(CLOCK_SKEW_LIMIT_PS) CSR_OFFSET_LIMIT_PS=$(CSR_OFFSET_LIMIT_PS) CLOCK_FANOUT_LIMIT=$(CLOCK_FANOUT_LIMIT) \
+	    MACRO_OFFSET_PS=$(MACRO_OFFSET_PS) MACRO_WINDOW_PS=$(MACRO_WINDOW_PS) \
 	    $(CHECK_OPENROAD) scripts/check_clocks.tcl > $(1)/$$corner.log 2>&1 || status=1; \
-	  if [ -s $(1)/$$corner.rpt ]; then cat $(1)/$$corner.rpt; else grep -E 'CHECK-CLOCKS|Error' $(1)/$$corner.log || tail -3 $(1)/$$corner.log; fi; \
+	  if [ -s $(1)/$$corner.rpt ]; then grep -v -E '^[a-z]+ +[a-z_]+ +SRAM ' $(1)/$$corner.rpt; \
+	  else grep -E 'CHECK-CLOCKS|Error' $(1)/$$corner.log || tail -3 $(1)/$$corner.log; fi; \
 	done; \
 	if [ $$status = 0 ]; then echo "CHECK-CLOCKS PASS: clk and csr_clk within the bounds at slow, typical and fast"; \
 	else echo "CHECK-CLOCKS FAIL: see $(1)"; exit 1; fi
@@ -123,8 +131,11 @@ endef
 check-clocks:
 	$(call check_clocks,$(CLOCKS_DIR),$(CLOCKS_ODB),$(CLOCKS_SPEF))
 
-# The check must fail on the placed database, whose clocks are ideal, and on
-# the final one with the skew bound set below what it measures.
+# The check must fail on the placed database, whose clocks are ideal, on the
+# final one with the skew bound set below what it measures, and on the final
+# one with a buffer chain in front of one SRAM's clock pin. That database is
+# timed on estimated parasitics, because sign-off's no longer match it, and
+# it must fail on that SRAM alone.
 check-clocks-bad:
 	@mkdir -p $(CLOCKS_DIR)
 	@if $(CHECKS_MAKE) check-clocks \
@@ -139,9 +150,21 @@ check-clocks-bad:
 	  echo "check-clocks-bad: FAILED, a 1 ps skew bound passed"; exit 1; \
 	fi
 	@grep 'CHECK-CLOCKS FAIL' $(CLOCKS_DIR)/tight.log
-	@grep -q 'CHECK-CLOCKS FAIL: slow: clk skew .* over 1 ps' $(CLOCKS_DIR)/tight.log || \
+	@grep -q 'CHECK-CLOCKS FAIL: slow: clk register skew .* over 1 ps' $(CLOCKS_DIR)/tight.log || \
 	  { echo "check-clocks-bad: FAILED, the 1 ps bound failed for another reason"; exit 1; }
-	@echo "check-clocks-bad: the ideal clocks and the 1 ps skew bound were caught"
+	@CHECK_ODB=$(CLOCKS_ODB) BAD_ODB=$(CLOCKS_DIR)/macro_pin_off_target.odb \
+	  $(CHECK_OPENROAD) tests/cases/macro_pin_off_target.tcl > $(CLOCKS_DIR)/macro_pin_off_target.log 2>&1 || \
+	  { tail -5 $(CLOCKS_DIR)/macro_pin_off_target.log; echo "check-clocks-bad: FAILED, no database with an SRAM off its target"; exit 1; }
+	@if $(CHECKS_MAKE) check-clocks \
+	    CLOCKS_ODB=$(CLOCKS_DIR)/macro_pin_off_target.odb CLOCKS_SPEF= CLOCKS_DIR=$(CLOCKS_DIR)/off_target > $(CLOCKS_DIR)/off_target.log 2>&1; then \
+	  echo "check-clocks-bad: FAILED, an SRAM clock pin off its target passed"; exit 1; \
+	fi
+	@grep 'CHECK-CLOCKS FAIL' $(CLOCKS_DIR)/off_target.log
+	@macro=$$(sed -n 's|^macro_pin_off_target: .* in front of \(.*\)/clk$$|\1|p' $(CLOCKS_DIR)/macro_pin_off_target.log); \
+	  [ -n "$$macro" ] && grep -q -F "CHECK-CLOCKS FAIL: slow: SRAM $$macro clock pin at " $(CLOCKS_DIR)/off_target.log && \
+	  ! grep 'CHECK-CLOCKS FAIL: [a-z]*: ' $(CLOCKS_DIR)/off_target.log | grep -q -v -F ": SRAM $$macro clock pin at " || \
+	  { echo "check-clocks-bad: FAILED, the SRAM off its target failed for another reason"; exit 1; }
+	@echo "check-clocks-bad: the ideal clocks, the 1 ps skew bound and the SRAM clock pin off its target were caught"
 
 # floorplan targets with the scan chains, on the first database that has them
 CHAINS_ODB ?= $(PLACED_ODB)
