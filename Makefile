@@ -16,6 +16,7 @@ include model/model.mk
 include flow/flow.mk
 include scripts/checks.mk
 include scripts/handoff.mk
+include scripts/power.mk
 include eco/eco.mk
 include eco/metal.mk
 include eco/metal_bench.mk
@@ -47,7 +48,7 @@ SIGNOFF_FLAGS ?=
 OWN_CHECKS := check-power-sources check-floorplan check-floorplan-chains check-floorplan-chains-bad check-spares check-spares-bad check-spares-metal \
   scan-shift scan-shift-bad four-state four-state-bad check-vt check-vt-bad check-clocks check-clocks-bad \
   compare-original compare-original-bad eco-rtl-bad eco-tb-bad eco-bench metal-bench metal-bench-bad metal-timing \
-  handoff check-liberty check-liberty-bad
+  handoff check-liberty check-liberty-bad power-breakdown power-breakdown-bad idle-power hold-buffers
 REVISION_LOGS := build/signoff/run.log build/signoff/run_metal.log build/signoff/run_eco.log
 
 # The metal-fix and late-change revisions are built one after the other, and
@@ -105,7 +106,8 @@ EARLY_ODB ?= $(GLOBAL_DIR)/$(DESIGN_TOP).odb
 signoff-early: flow-global
 	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --early $(EARLY_ODB) --out build/signoff/early
 
-# full testbench on the original and the current RTL, every output every cycle
+# full testbench on the original and the current RTL, every output every
+# cycle, eg_hdr on first flits
 .PHONY: compare-original
 compare-original:
 	python3 scripts/compare_original.py
@@ -118,7 +120,12 @@ compare-original-bad:
 	fi
 	@grep -q "COMPARE scan_out differs" build/compare/plant.log || \
 	  { echo "compare-original-bad: FAILED, the run failed for another reason"; exit 1; }
-	@echo "compare-original-bad: the planted difference was caught"
+	@if python3 scripts/compare_original.py --plant-header > build/compare/plant_header.log 2>&1; then \
+	  echo "compare-original-bad: FAILED, a planted header difference passed"; exit 1; \
+	fi
+	@grep -q "COMPARE eg_hdr differs" build/compare/plant_header.log || \
+	  { echo "compare-original-bad: FAILED, the header run failed for another reason"; exit 1; }
+	@echo "compare-original-bad: both planted differences were caught"
 
 # four-state simulation of the synthesized netlist: no control output unknown after reset
 FOUR_STATE_DIR := build/four_state

@@ -38,6 +38,14 @@ if "--plant" in sys.argv:
     top = new_sources["wicklow_icb.sv"]
     assert "assign scan_out = '0;" in top
     new_sources["wicklow_icb.sv"] = top.replace("assign scan_out = '0;", "assign scan_out = 16'h0001;")
+# --plant-header flips a header bit on every flit, which the comparison must
+# catch on the first flits
+if "--plant-header" in sys.argv:
+    scheduler = new_sources["release_scheduler.sv"]
+    line = "assign {eg_data, eg_hdr, eg_sop, eg_eop, eg_stream, eg_poison} = queue_q[0];"
+    assert line in scheduler
+    new_sources["release_scheduler.sv"] = scheduler.replace(line, "logic [127:0] planted_hdr;\n  " + line.replace("eg_hdr", "planted_hdr")
+                                                             + "\n  assign eg_hdr = planted_hdr ^ 128'd1;")
 new = renamed(new_sources, "current_", build / "current")
 
 # one bench build around the comparing top
