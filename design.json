@@ -10,6 +10,7 @@
     "rtl/free_pick.sv",
     "rtl/record_memory.sv",
     "rtl/payload_bank.sv",
+    "rtl/bank_enables.sv",
     "rtl/slot_allocator.sv",
     "rtl/ingress_writer.sv",
     "rtl/verdict_tracker.sv",

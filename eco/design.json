@@ -10,6 +10,7 @@
     "build/eco/rtl/free_pick.sv",
     "build/eco/rtl/record_memory.sv",
     "build/eco/rtl/payload_bank.sv",
+    "build/eco/rtl/bank_enables.sv",
     "build/eco/rtl/slot_allocator.sv",
     "build/eco/rtl/ingress_writer.sv",
     "build/eco/rtl/verdict_tracker.sv",

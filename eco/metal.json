@@ -10,6 +10,7 @@
     "build/metal/rtl/free_pick.sv",
     "build/metal/rtl/record_memory.sv",
     "build/metal/rtl/payload_bank.sv",
+    "build/metal/rtl/bank_enables.sv",
     "build/metal/rtl/slot_allocator.sv",
     "build/metal/rtl/ingress_writer.sv",
     "build/metal/rtl/verdict_tracker.sv",

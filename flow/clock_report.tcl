@@ -58,6 +58,26 @@ foreach clock {clk csr_clk} {
   puts $report [format "%-8s %-8s %6d %8.1f %8.1f %8.1f %8.1f" $corner $clock [llength $latencies] $low $high $mean [expr {$high - $low}]]
 }
 
+# SRAM clock pins against their target
+# The target is the mean arrival of the clk registers less the planned
+# offset. Each latency is taken midway between the early and late arrival.
+set register_latencies {}
+set macro_latencies {}
+foreach pin [all_registers -clock clk -clock_pins] {
+  set master [[sta::sta_to_db_inst [$pin instance]] getMaster]
+  set latency [expr {([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2.0}]
+  if {[$master isBlock]} {
+    lappend macro_latencies [get_full_name $pin] $latency
+  } elseif {![string match ICG* [$master getName]]} {
+    lappend register_latencies $latency
+  }
+}
+set macro_target [expr {[tcl::mathop::+ {*}$register_latencies] / [llength $register_latencies] - $::env(MACRO_OFFSET_PS)}]
+puts $report [format "%-8s SRAM target %.1f ps (clk register mean less %s ps), %d SRAM pins" $corner $macro_target $::env(MACRO_OFFSET_PS) [expr {[llength $macro_latencies] / 2}]]
+foreach {name latency} $macro_latencies {
+  puts $report [format "%-8s SRAM %-55s %7.1f ps %+6.1f ps" $corner $name $latency [expr {$latency - $macro_target}]]
+}
+
 # clock-pin slew of every register and macro
 set worst 0.0
 set worst_pin ""

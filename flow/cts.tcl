@@ -23,21 +23,15 @@ proc mean_latency {pins} {
   return [expr {$sum / [llength $pins]}]
 }
 
-# SRAM clock buffers
-# Each macro's clock pin is on the net above its nearest register leaf and
-# gets a buffer of its own at the pin. The tree net then carries one light
-# load over the distance, and the pin is driven over a short wire, so the
-# macro is clocked close to the leaf's flops. A buffer beside the leaf buffer
-# left the pins up to 120 ps late, driving 90 um to the macro's edge.
-set tree_cell [lindex $::env(CLOCK_TREE_CELL) 0]
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} continue
-  set clock_pin [$inst findITerm clk]
-  set box [$clock_pin getBBox]
-  set pin_x [$box xMin]
-  set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
-  insert_buffer -buffer_cell $tree_cell -load_pins [get_pins [$inst getName]/clk] \
-    -buffer_name clk_macro_buffer_[$inst getId] -location [list [expr {$pin_x / double($dbu) - 2.0}] [expr {$pin_y / double($dbu)}]]
+# SRAM clock gates
+# Each macro's gate replaces the buffer that release 1.1 put at the pin. The
+# gates leave the register balance below and are balanced to a target of
+# their own.
+source $::env(FLOW_DIR)/macro_gates.tcl
+set macro_pairs [macro_gates]
+set macro_gate_names {}
+foreach {gate macro} $macro_pairs {
+  dict set macro_gate_names [$gate getName] 1
 }
 
 # long leaf wires
@@ -45,6 +39,7 @@ foreach inst [$block getInsts] {
 # drive flops 80 um away with over 100 ps of slew (cts_2). Flops more than
 # LEAF_REACH_UM from their driver get a buffer for each square of that size
 # that holds some of them, at their centre.
+set tree_cell [lindex $::env(CLOCK_TREE_CELL) 0]
 set reach [expr {$::env(LEAF_REACH_UM) * $dbu}]
 set leaf_nets {}
 foreach inst [$block getInsts] {
@@ -92,7 +87,7 @@ puts "cts: $split buffers for flops beyond $::env(LEAF_REACH_UM) um of their lea
 # The builder balances the gates' clock pins as one tree and the free flops
 # as another, and each gate then adds its own delay, so leaves can differ by
 # over 100 ps. Every leaf net that clocks registers is measured by the mean
-# arrival of the registers and macros below it, and a leaf that is early
+# arrival of the registers below it, and a leaf that is early
 # against the target gets delay buffers in front of all its loads, in passes
 # until it is within LEAF_BALANCE_PS. The target is fixed at the first pass,
 # because leaves raised past it would otherwise drag it up.
@@ -108,9 +103,11 @@ proc tree_leaves {root} {
         if {[$iterm isOutputSignal]} continue
         set inst [$iterm getInst]
         set master [$inst getMaster]
-        if {[$master isBlock] || [string match SDFH* [$master getName]]} {
+        if {[string match SDFH* [$master getName]]} {
           lappend sinks $iterm
           lappend direct $iterm
+        } elseif {[dict exists $::macro_gate_names [$inst getName]]} {
+          continue
         } elseif {[string match ICG* [$master getName]]} {
           lappend direct $iterm
           foreach gated [[[$inst findITerm GCLK] getNet] getITerms] {
@@ -142,18 +139,14 @@ proc leaf_means {root} {
   foreach leaf [tree_leaves $root] {
     lassign $leaf net sinks direct
     set sum 0.0
-    set macros 1
     set spares 1
     foreach iterm $sinks {
       set sum [expr {$sum + [sink_arrival $iterm]}]
-      if {![[[$iterm getInst] getMaster] isBlock]} {
-        set macros 0
-      }
       if {![string match spare_*_flop [[$iterm getInst] getName]]} {
         set spares 0
       }
     }
-    lappend means [list $net [expr {$sum / [llength $sinks]}] $direct $macros $spares]
+    lappend means [list $net [expr {$sum / [llength $sinks]}] $direct $spares]
   }
   return $means
 }
@@ -174,23 +167,20 @@ for {set pass 0} {$pass < 10} {incr pass} {
   if {$pass == 0} {
     set counted {}
     foreach leaf $means {
-      if {![lindex $leaf 4]} {
+      if {![lindex $leaf 3]} {
         lappend counted [lindex $leaf 1]
       }
     }
     set target [quantile $counted $::env(LEAF_TARGET_QUANTILE)]
   }
   set early {}
-  set late_macros {}
   foreach leaf $means {
     if {[lindex $leaf 1] < $target - $tolerance} {
       lappend early $leaf
-    } elseif {[lindex $leaf 3] && [lindex $leaf 1] > $target + $tolerance} {
-      lappend late_macros $leaf
     }
   }
-  puts [format "cts: leaf balance pass %d, %d leaves, target %.1f ps, %d early, %d SRAMs late, spread %.1f to %.1f ps" $pass [llength $means] \
-    $target [llength $early] [llength $late_macros] [tcl::mathfunc::min {*}[lmap leaf $means {lindex $leaf 1}]] [tcl::mathfunc::max {*}[lmap leaf $means {lindex $leaf 1}]]]
+  puts [format "cts: leaf balance pass %d, %d leaves, target %.1f ps, %d early, spread %.1f to %.1f ps" $pass [llength $means] \
+    $target [llength $early] [tcl::mathfunc::min {*}[lmap leaf $means {lindex $leaf 1}]] [tcl::mathfunc::max {*}[lmap leaf $means {lindex $leaf 1}]]]
   if {![llength $early]} break
   foreach leaf $early {
     lassign $leaf net mean direct
@@ -208,8 +198,66 @@ for {set pass 0} {$pass < 10} {incr pass} {
   }
 
 }
-set leaf_report "leaf balance: $added $balance_cell, target [format %.1f $target] ps, [llength $early] leaves still early, [llength $late_macros] SRAMs still late"
+set leaf_report "leaf balance: $added $balance_cell, target [format %.1f $target] ps, [llength $early] leaves still early"
 puts "cts: $leaf_report"
+
+# SRAM branches to their own target
+# A macro is measured at its clock pin, behind its gate. One that is late
+# is tapped one tree level higher, and one that is early gets delay buffers
+# in front of its gate, beside it, until it is within LEAF_BALANCE_PS.
+set macro_target [expr {$target - $::env(MACRO_OFFSET_PS)}]
+proc macro_arrival {macro} {
+  return [get_property [get_pins [$macro getName]/clk] arrival_max_rise]
+}
+set raised 0
+foreach {gate macro} $macro_pairs {
+  estimate_parasitics -placement
+  if {[macro_arrival $macro] <= $macro_target + $tolerance} continue
+  set tap [[$gate findITerm CLK] getNet]
+  foreach iterm [$tap getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {![string match BUF* [[$driver getMaster] getName]]} continue
+  set upper [[$driver findITerm A] getNet]
+  [$gate findITerm CLK] disconnect
+  [$gate findITerm CLK] connect $upper
+  incr raised
+  puts [format "cts: %s tapped up from %s to %s" [$gate getName] [$tap getName] [$upper getName]]
+}
+set macro_added 0
+for {set pass 0} {$pass < 10} {incr pass} {
+  estimate_parasitics -placement
+  set early {}
+  foreach {gate macro} $macro_pairs {
+    if {[macro_arrival $macro] < $macro_target - $tolerance} {
+      lappend early $gate
+    }
+  }
+  puts [format "cts: SRAM balance pass %d, target %.1f ps, %d early" $pass $macro_target [llength $early]]
+  if {![llength $early]} break
+  foreach gate $early {
+    lassign [$gate getLocation] x y
+    incr macro_added
+    insert_buffer -buffer_cell $balance_cell -load_pins [get_pins [$gate getName]/CLK] -buffer_name clk_macro_balance_buffer_$macro_added \
+      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+  }
+}
+estimate_parasitics -placement
+set late 0
+set macro_lines {}
+foreach {gate macro} $macro_pairs {
+  set arrival [macro_arrival $macro]
+  if {$arrival > $macro_target + $tolerance} {
+    incr late
+  }
+  lappend macro_lines [format "SRAM %s at %.1f ps, %+.1f ps from its target, gate %s on %s" [$macro getName] $arrival \
+    [expr {$arrival - $macro_target}] [[$gate getMaster] getName] [[[$gate findITerm CLK] getNet] getName]]
+}
+set macro_report [format "SRAM balance: %d %s, %d taps raised, target %.1f ps (offset %s ps), %d still early, %d late" \
+  $macro_added $balance_cell $raised $macro_target $::env(MACRO_OFFSET_PS) [llength $early] $late]
+puts "cts: $macro_report"
 
 # csr_clk to the mean latency of clk
 # Buffers go between the csr_clk pin and the clock mux until the CSR flops
@@ -301,12 +349,21 @@ with_output_to_variable after {
   report_worst_slack -min -digits 1
 }
 set report [open $out/timing.rpt w]
-puts $report "before repair\n[string trim $before]\n\nafter repair\n[string trim $after]\n\n$leaf_report\n$balance\n$test_clock"
+puts $report "before repair\n[string trim $before]\n\nafter repair\n[string trim $after]\n\n$leaf_report\n$macro_report\n$balance\n$test_clock"
 set pointer_outputs [get_pins $::env(NEXT_POINTER_OUTPUTS)]
 set address_pins [get_pins */addr_in*]
 set release [lindex [find_timing_paths -path_delay max -corner slow -through $pointer_outputs -to $address_pins] 0]
 puts $report [format "release loop slack %.1f ps at %s" [sta::time_sta_ui [$release slack]] [get_full_name [$release pin]]]
+set enables {}
+foreach {gate macro} $macro_pairs {
+  set enable [get_pins [$gate getName]/ENA]
+  lappend enables $enable
+  set path [lindex [find_timing_paths -path_delay max -corner slow -to $enable] 0]
+  puts $report [format "enable slack %.1f ps at %s" [sta::time_sta_ui [$path slack]] [get_full_name $enable]]
+}
+puts $report [join $macro_lines \n]
 close $report
+report_checks -path_delay max -corner slow -to $enables -format full_clock_expanded -digits 1 > $out/enable_path.rpt
 report_checks -path_delay max -corner slow -fields {slew cap fanout} -digits 1 > $out/worst_path.rpt
 report_checks -path_delay min -corner fast -fields {slew cap fanout} -digits 1 > $out/worst_hold.rpt
 report_checks -path_delay max -group_path_count 10 -corner slow -format end > $out/worst_endpoints.rpt

@@ -16,17 +16,14 @@ set dbu [$block getDefUnits]
 
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock $::env(CLOCK_LAYERS)
 
-# SRAM clock pins
-# The tree builder would give the macros a tree of their own, clocked well
-# ahead of the flops, so their pins are taken off and joined to the register
-# tree once it is built.
+# SRAM clock gates
+# The tree builder would give the gates a tree of their own, clocked well
+# ahead of the flops, so their clock pins are taken off and tapped on the
+# register tree once it is built.
+source $::env(FLOW_DIR)/macro_gates.tcl
 set macro_clocks {}
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} continue
-  set iterm [$inst findITerm clk]
-  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-    error "cts: macro [$inst getName] has no clock pin on a net"
-  }
+foreach {gate macro} [macro_gates] {
+  set iterm [$gate findITerm CLK]
   lappend macro_clocks $iterm [[$iterm getNet] getName]
   $iterm disconnect
 }
@@ -142,11 +139,12 @@ clock_tree_synthesis -clk_nets [list clk [$csr_clock_net getName]] \
   -repair_clock_nets -apply_ndr none
 set clock_net [$block findNet clk]
 
-# SRAM clock pins beside the nearest leaf of the register tree
+# SRAM clock gates on the tree
 # A leaf is a tree buffer's net that clocks flops, outside any clock gate.
-# Each SRAM gets a buffer of its own at the timing stage, so its pin joins
-# the net that drives the leaf buffer, and the SRAM is clocked with the
-# leaf's flops rather than one buffer later.
+# Each gate sits at its macro's clock pin and is tapped on the net that
+# drives the nearest leaf buffer, so the macro is clocked about one gate
+# delay after that buffer's input, close to the leaf's flops. The timing
+# stage balances the gated branches to their own target.
 proc register_leaves {root} {
   set leaves {}
   set front [list $root]
@@ -181,9 +179,7 @@ if {![llength $leaves]} {
   error "cts: no leaf of the register tree found"
 }
 foreach {iterm net_name} $macro_clocks {
-  set box [$iterm getBBox]
-  set x [$box xMin]
-  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  lassign [[$iterm getInst] getLocation] x y
   set best ""
   set best_distance 0
   foreach leaf $leaves {
@@ -204,7 +200,7 @@ foreach {iterm net_name} $macro_clocks {
   }
   set parent [[$leaf_buffer findITerm A] getNet]
   $iterm connect $parent
-  puts [format "cts: %s/clk on %s, beside %s %.1f um away" [[$iterm getInst] getName] [$parent getName] [$leaf_buffer getName] [expr {$best_distance / double($dbu)}]]
+  puts [format "cts: %s/CLK tapped on %s, beside %s %.1f um away" [[$iterm getInst] getName] [$parent getName] [$leaf_buffer getName] [expr {$best_distance / double($dbu)}]]
 }
 
 # spare flops on the nearest leaf of their own clock, by distance to the

@@ -11,6 +11,18 @@ set out $::env(PLACE_DIR)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock M4-$::env(MAX_ROUTING_LAYER)
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.25
 
+# SRAM clock gates
+# Each gate goes beside its macro's clock pin. With ideal clocks the gate's
+# clock pin would arrive with the macro's, so its lead (the gate's own delay)
+# is given as a clock latency on the gate, and the enables are repaired with
+# it in place.
+source $::env(FLOW_DIR)/macro_gates.tcl
+place_macro_gates
+foreach {gate macro} [macro_gates] {
+  set_clock_latency [expr {-$::env(MACRO_GATE_LEAD_PS)}] [get_pins [$gate getName]/CLK]
+  set_clock_latency 0 [get_pins [$macro getName]/clk]
+}
+
 # repair at both corners, SLVT only where setup needs it
 estimate_parasitics -placement
 buffer_ports
@@ -40,7 +52,18 @@ set address_pins [get_pins */addr_in*]
 report_checks -path_delay max -corner slow -through $pointer_outputs -to $address_pins -digits 1 > $out/release_loop.rpt
 set release [lindex [find_timing_paths -path_delay max -corner slow -through $pointer_outputs -to $address_pins] 0]
 puts $report [format "release loop slack %.1f ps at %s" [sta::time_sta_ui [$release slack]] [get_full_name [$release pin]]]
+
+# gate enables, lead included
+set enables {}
+foreach {gate macro} [macro_gates] {
+  set enable [get_pins [$gate getName]/ENA]
+  lappend enables $enable
+  set path [lindex [find_timing_paths -path_delay max -corner slow -to $enable] 0]
+  puts $report [format "enable slack %.1f ps at %s (%s, lead %s ps)" [sta::time_sta_ui [$path slack]] \
+    [get_full_name $enable] [[$gate getMaster] getName] $::env(MACRO_GATE_LEAD_PS)]
+}
 close $report
+report_checks -path_delay max -corner slow -to $enables -format full_clock_expanded -digits 1 > $out/enable_path.rpt
 
 # cells by Vt
 set counts {LVT 0 SLVT 0 other 0}

@@ -96,9 +96,19 @@ export SLVT_LIMIT_PCT := 25.0
 export HOLD_MARGIN_PS := 10
 export SETUP_MARGIN_PS := 10
 
+# SRAM clock gates
+# One gate at each macro's clock pin. Its lead on the macro at SS (about
+# 35 ps for ICGx5 SLVT into 25 fF) is given to the placement stage as a clock
+# latency, and the tree stage balances the macros to the registers' target
+# less MACRO_OFFSET_PS (Wicklow-ICB plan, Clocks and scan).
+export MACRO_GATE_CELL := ICGx5_ASAP7_75t_SL
+export MACRO_GATE_GAP_UM := 1.0
+export MACRO_GATE_LEAD_PS := 40
+export MACRO_OFFSET_PS := 0
+
 # spare cells
 # Islands on a grid over the standard-cell area and at half its pitch over
-# the CSR block and the allocator's credit logic (doc/plan.rst, Spare cells).
+# the CSR block and the allocator's credit logic (Wicklow-ICB plan, Spare cells).
 export SPARE_DIR := $(FLOW_BUILD)/spares
 export SPARE_PITCH := 20.0
 export SPARE_MACRO_CLEARANCE := 2.0
@@ -206,8 +216,8 @@ endef
 check_mode = CHECK_MODE=$(1) CHECK_SDC=$(2) CHECK_ODB=$(GLOBAL_DIR)/$(DESIGN_TOP).odb $(OPENROAD) $(FLOW_DIR)/check_timing.tcl
 
 SCAN_SETTINGS := SCAN_CHAINS BUFFER_CELL SCAN_ENABLE_CELL SCAN_ENABLE_FANOUT
-TREE_SETTINGS := PLACE_VT CLOCK_LAYERS CLOCK_TREE_CELL CSR_CLOCK_MUX DONT_USE_CELLS GATE_FANOUT GATE_REACH_UM GATE_SMALL_FANOUT GATE_CELL CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER GATE_CLUSTER_SIZE GATE_CLUSTER_DIAMETER
-CTS_SETTINGS := PLACE_VT CLOCK_LAYERS CLOCK_TREE_CELL CSR_CLOCK_MUX LEAF_REACH_UM BALANCE_CELL LEAF_BALANCE_PS LEAF_TARGET_QUANTILE CSR_DELAY_CELL CSR_BALANCE_PS \
+TREE_SETTINGS := MACRO_GATE_CELL MACRO_GATE_GAP_UM PLACE_VT CLOCK_LAYERS CLOCK_TREE_CELL CSR_CLOCK_MUX DONT_USE_CELLS GATE_FANOUT GATE_REACH_UM GATE_SMALL_FANOUT GATE_CELL CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER GATE_CLUSTER_SIZE GATE_CLUSTER_DIAMETER
+CTS_SETTINGS := MACRO_GATE_CELL MACRO_OFFSET_PS PLACE_VT CLOCK_LAYERS CLOCK_TREE_CELL CSR_CLOCK_MUX LEAF_REACH_UM BALANCE_CELL LEAF_BALANCE_PS LEAF_TARGET_QUANTILE CSR_DELAY_CELL CSR_BALANCE_PS \
   HOLD_MARGIN_PS SETUP_MARGIN_PS HOLD_BUFFER_PCT DONT_USE_CELLS NEXT_POINTER_OUTPUTS MIN_ROUTING_LAYER MAX_ROUTING_LAYER
 ROUTE_SETTINGS := MIN_ROUTING_LAYER MAX_ROUTING_LAYER CLOCK_LAYERS ROUTE_ADJUSTMENT GROUTE_HOLD_REPAIR GROUTE_CRITICAL_PCT DROUTE_END_ITER DONT_USE_CELLS HOLD_MARGIN_PS SETUP_MARGIN_PS HOLD_BUFFER_PCT
 FINAL_SETTINGS := FILL_CELLS FINAL_SOURCE GDS_FILES
@@ -217,7 +227,7 @@ FLOORPLAN_SETTINGS := PLACE_VT CORE_WIDTH CORE_HEIGHT CORE_UTILIZATION_MAX CORE_
   PAYLOAD_PATTERN NEXT_POINTER_PATTERN DESCRIPTOR_PATTERN HEADER_PATTERN
 PDN_SETTINGS := BUMP_PITCH BUMP_SIZE BUMP_OFFSET M6_PITCH M7_PITCH MESH_PITCH MESH_WIDTH PDN_MACRO_HALO MACRO_NAMES
 IR_SETTINGS := BUMP_PITCH BUMP_SIZE BUMP_OFFSET POWER_DENSITY_W_MM2 IR_LIMIT_PCT SUPPLY_V TAP_CELL
-PLACE_SETTINGS := NEXT_POINTER_OUTPUTS PLACE_VT PLACE_DENSITY MIN_ROUTING_LAYER MAX_ROUTING_LAYER DONT_USE_CELLS SLVT_LIMIT_PCT HOLD_MARGIN_PS SETUP_MARGIN_PS
+PLACE_SETTINGS := MACRO_GATE_CELL MACRO_GATE_GAP_UM MACRO_GATE_LEAD_PS NEXT_POINTER_OUTPUTS PLACE_VT PLACE_DENSITY MIN_ROUTING_LAYER MAX_ROUTING_LAYER DONT_USE_CELLS SLVT_LIMIT_PCT HOLD_MARGIN_PS SETUP_MARGIN_PS
 
 .PHONY: flow-libs flow-synth flow-scan-swap flow-floorplan flow-pdn flow-power-sources power-sources check-power-sources flow-ir flow-global flow-spares flow-scan flow-place ci-place \
   flow-tree flow-restitch flow-cts flow-clock-report flow-groute flow-droute flow-eco flow-final flow-gds flow-handoff flow-pictures \
@@ -274,7 +284,7 @@ flow-scan: flow-spares
 	$(call stage,scan,$(SPARE_DIR)/$(DESIGN_TOP).odb $(FLOW_DIR)/common.tcl $(FLOW_DIR)/scan_stitch.tcl,$(SCAN_SETTINGS),$(OPENROAD) $(FLOW_DIR)/scan_stitch.tcl)
 
 flow-place: flow-scan
-	$(call stage,place,$(SCAN_DIR)/$(DESIGN_TOP).odb $(FLOW_DIR)/common.tcl $(FLOW_DIR)/detail_place.tcl $(SDC_FUNC) $(SDC_SHIFT),$(PLACE_SETTINGS),$(OPENROAD) $(FLOW_DIR)/detail_place.tcl)
+	$(call stage,place,$(SCAN_DIR)/$(DESIGN_TOP).odb $(FLOW_DIR)/common.tcl $(FLOW_DIR)/macro_gates.tcl $(FLOW_DIR)/detail_place.tcl $(SDC_FUNC) $(SDC_SHIFT),$(PLACE_SETTINGS),$(OPENROAD) $(FLOW_DIR)/detail_place.tcl)
 
 # the floorplan's utilization with the spare cells in
 CHECK_SETTINGS := CHECK_ODB=$(SPARE_DIR)/$(DESIGN_TOP).odb SCAN_STITCHED=0
@@ -315,19 +325,19 @@ $(PLACED_ODB): flow-place
 
 # The tree is built in one stage and timed with the real clocks in the next.
 flow-tree: flow-place
-	$(call stage,tree,$(PLACE_DIR)/$(DESIGN_TOP).odb $(FLOW_DIR)/common.tcl $(FLOW_DIR)/cts_tree.tcl $(SDC_FUNC),$(TREE_SETTINGS),$(OPENROAD) $(FLOW_DIR)/cts_tree.tcl)
+	$(call stage,tree,$(PLACE_DIR)/$(DESIGN_TOP).odb $(FLOW_DIR)/common.tcl $(FLOW_DIR)/macro_gates.tcl $(FLOW_DIR)/cts_tree.tcl $(SDC_FUNC),$(TREE_SETTINGS),$(OPENROAD) $(FLOW_DIR)/cts_tree.tcl)
 
 # chains again along the tree's leaves
 flow-restitch: flow-tree
 	$(call stage,restitch,$(TREE_DIR)/$(DESIGN_TOP).odb $(FLOW_DIR)/common.tcl $(FLOW_DIR)/scan_restitch.tcl,SCAN_CHAINS BUFFER_CELL,$(OPENROAD) $(FLOW_DIR)/scan_restitch.tcl)
 
 flow-cts: flow-restitch
-	$(call stage,cts,$(RESTITCH_DIR)/$(DESIGN_TOP).odb $(FLOW_DIR)/common.tcl $(FLOW_DIR)/cts.tcl $(SDC_FUNC),$(CTS_SETTINGS),$(OPENROAD) $(FLOW_DIR)/cts.tcl)
+	$(call stage,cts,$(RESTITCH_DIR)/$(DESIGN_TOP).odb $(FLOW_DIR)/common.tcl $(FLOW_DIR)/macro_gates.tcl $(FLOW_DIR)/cts.tcl $(SDC_FUNC),$(CTS_SETTINGS),$(OPENROAD) $(FLOW_DIR)/cts.tcl)
 
 # port-register latency, one corner a session
 clock_report = FLOW_CORNERS=$(1) REPORT_ODB=$(2) REPORT_FILE=$(3) $(OPENROAD) $(FLOW_DIR)/clock_report.tcl
 flow-clock-report: flow-cts
-	$(call stage,clock_report,$(CTS_DIR)/$(DESIGN_TOP).odb $(FLOW_DIR)/common.tcl $(FLOW_DIR)/clock_report.tcl $(SDC_FUNC),PLACE_VT,\
+	$(call stage,clock_report,$(CTS_DIR)/$(DESIGN_TOP).odb $(FLOW_DIR)/common.tcl $(FLOW_DIR)/clock_report.tcl $(SDC_FUNC),PLACE_VT MACRO_OFFSET_PS,\
 	  $(foreach corner,slow typical fast,$(call clock_report,$(corner),$(CTS_DIR)/$(DESIGN_TOP).odb,$(FLOW_BUILD)/clock_report/$(corner).rpt) && ) \
 	  cat $(foreach corner,slow typical fast,$(FLOW_BUILD)/clock_report/$(corner).rpt))
 

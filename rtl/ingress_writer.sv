@@ -55,6 +55,8 @@ module ingress_writer (
 
   // next-pointer writes
   output logic [3:0]        link_enable,
+  output logic              link_direct,
+  output logic [1:0]        link_direct_bank,
   output logic [3:0][7:0]   link_index,
   output logic [3:0][9:0]   link_data,
   output logic              link_valid,
@@ -399,6 +401,8 @@ module ingress_writer (
     end
   end
 
+  assign link_direct = direct;
+  assign link_direct_bank = previous_slot_q[9:8];
   assign link_valid = link_valid_q;
   assign link_slot = link_slot_q;
   assign link_next = link_next_q;

@@ -1,6 +1,15 @@
-// One payload bank: four 64-bit payload macros and the next-pointer macro
+// One payload bank: four 64-bit payload macros and the next-pointer macro.
+// Each macro is clocked through a gate of its own at its clock pin, enabled
+// by the macro's chip enable for that edge, so an idle macro sees no clock
+// edge (Wicklow-ICB specification, Clocking). A deselected macro does nothing
+// on an edge but set its read data unknown, which no reader uses: the read
+// data is taken only in the cycle after a read.
 module payload_bank (
   input  logic         clk,
+  input  logic         scan_en,
+
+  input  logic         payload_ce,
+  input  logic         next_ce,
 
   input  logic         read_enable,
   input  logic [7:0]   read_index,
@@ -17,15 +26,22 @@ module payload_bank (
 );
 
   // payload quarters
-  logic       payload_ce;
   logic [7:0] payload_addr;
 
-  assign payload_ce = read_enable || write_enable;
   assign payload_addr = read_enable ? read_index : write_index;
 
   for (genvar q = 0; q < 4; q++) begin : g_quarter
+    logic macro_clk;
+
+    clock_gate u_macro_gate (
+      .clk         (clk),
+      .enable      (payload_ce),
+      .test_enable (scan_en),
+      .gated_clk   (macro_clk)
+    );
+
     sram_256x64 u_payload (
-      .clk   (clk),
+      .clk   (macro_clk),
       .ce    (payload_ce),
       .we    (write_enable),
       .addr  (payload_addr),
@@ -35,15 +51,22 @@ module payload_bank (
   end
 
   // next pointer
-  logic        next_ce;
   logic [7:0]  next_addr;
   logic [31:0] next_rdata;
 
-  assign next_ce = read_enable || link_enable;
   assign next_addr = read_enable ? read_index : link_index;
 
+  logic next_clk;
+
+  clock_gate u_next_gate (
+    .clk         (clk),
+    .enable      (next_ce),
+    .test_enable (scan_en),
+    .gated_clk   (next_clk)
+  );
+
   sram_256x32 u_next (
-    .clk   (clk),
+    .clk   (next_clk),
     .ce    (next_ce),
     .we    (link_enable),
     .addr  (next_addr),

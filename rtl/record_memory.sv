@@ -2,7 +2,8 @@
 // Reads own the macro. A queued write goes in a cycle without a read, and a
 // full queue takes the macro whatever the read port wants, so the caller must
 // hold its read off while full is high. A read of a record that still waits in
-// the queue returns the youngest queued word for it.
+// the queue returns the youngest queued word for it. The macro is clocked
+// through a gate at its clock pin, enabled by its chip enable for that edge.
 module record_memory #(
   parameter int WIDTH = 128
 ) (
@@ -84,9 +85,18 @@ module record_memory #(
   assign macro_ce = read_valid || drain;
   assign macro_addr = drain ? entry_record_q[head_q] : read_record;
 
+  logic macro_clk;
+
+  clock_gate u_macro_gate (
+    .clk         (clk),
+    .enable      (macro_ce),
+    .test_enable (scan_en),
+    .gated_clk   (macro_clk)
+  );
+
   if (WIDTH == 128) begin : g_header
     sram_256x128 u_sram (
-      .clk   (clk),
+      .clk   (macro_clk),
       .ce    (macro_ce),
       .we    (drain),
       .addr  (macro_addr),
@@ -97,7 +107,7 @@ module record_memory #(
     logic [31:0] sram_rdata;
 
     sram_256x32 u_sram (
-      .clk   (clk),
+      .clk   (macro_clk),
       .ce    (macro_ce),
       .we    (drain),
       .addr  (macro_addr),

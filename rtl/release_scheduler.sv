@@ -48,6 +48,8 @@ module release_scheduler #(
   // payload banks and allocator
   input  logic [3:0]               bank_block,
   output logic [3:0]               bank_read,
+  output logic [1:0]               read_bank,
+  output logic [3:0]               read_grant,
   output logic [7:0]               read_index,
   input  logic [3:0][255:0]        bank_data,
   input  logic [3:0][9:0]          bank_next,
@@ -165,7 +167,9 @@ module release_scheduler #(
   assign read_slot = busy_q ? (hold_q ? hold_slot_q : next_from_bank) : pick_slot_q;
   assign read_decode = 4'b0001 << read_slot[9:8];
   assign continue_ok = busy_q && (room || current_drop_q);
-  assign bank_read = read_decode & (({4{continue_ok}} & ~bank_block) | {4{start}});
+  assign read_grant = ({4{continue_ok}} & ~bank_block) | {4{start}};
+  assign bank_read = read_decode & read_grant;
+  assign read_bank = read_slot[9:8];
   assign read = |bank_read;
   assign read_index = read_slot[7:0];
   assign forward = link_valid && (link_slot == read_slot);

@@ -26,6 +26,8 @@ module slot_allocator (
   output logic [3:0][7:0]   bank_write_index,
   output logic [9:0]        write_slot,
   output logic [3:0]        bank_block,
+  output logic [3:0]        write_first,
+  output logic [3:0]        write_second,
 
   input  logic              record_take,
   output logic [7:0]        record_candidate,
@@ -133,6 +135,8 @@ module slot_allocator (
     end
   end
 
+  assign write_first = first_choice_q;
+  assign write_second = second_choice_q;
   assign first_taken = |(bank_read & first_choice_q);
   assign bank_write = write_valid ? (first_taken ? second_choice_q : first_choice_q) : 4'd0;
   assign write_slot = first_taken ? second_slot : first_slot;

@@ -176,6 +176,8 @@ module wicklow_icb #(
   logic              record_take;
   logic [7:0]        record_candidate;
   logic [3:0]        link_enable;
+  logic              link_direct;
+  logic [1:0]        link_direct_bank;
   logic [3:0][7:0]   link_index;
   logic [3:0][9:0]   link_data;
   logic              link_valid;
@@ -234,6 +236,8 @@ module wicklow_icb #(
     .record_take       (record_take),
     .record_candidate  (record_candidate),
     .link_enable       (link_enable),
+    .link_direct       (link_direct),
+    .link_direct_bank  (link_direct_bank),
     .link_index        (link_index),
     .link_data         (link_data),
     .link_valid        (link_valid),
@@ -258,6 +262,8 @@ module wicklow_icb #(
   logic [3:0]      bank_write;
   logic [3:0][7:0] bank_write_index;
   logic [3:0]      bank_block;
+  logic [3:0]      write_first;
+  logic [3:0]      write_second;
   logic            free_valid;
   logic [9:0]      free_slot;
   logic [2:0]      free_stream;
@@ -285,6 +291,8 @@ module wicklow_icb #(
     .bank_write_index  (bank_write_index),
     .write_slot        (write_slot),
     .bank_block        (bank_block),
+    .write_first       (write_first),
+    .write_second      (write_second),
     .record_take       (record_take),
     .record_candidate  (record_candidate),
     .bank_read         (bank_read),
@@ -392,6 +400,31 @@ module wicklow_icb #(
     .full        (descriptor_full)
   );
 
+  // macro enables for the clock gates
+  logic [1:0] read_bank;
+  logic [3:0] read_grant;
+  logic [3:0] payload_ce;
+  logic [3:0] next_ce;
+
+  bank_enables u_enables (
+    .clk              (clk),
+    .rst_n            (core_rst_n),
+    .read_bank        (read_bank),
+    .read_grant       (read_grant),
+    .write_valid      (write_valid),
+    .write_first      (write_first),
+    .write_second     (write_second),
+    .link_parked      (link_valid),
+    .link_parked_bank (link_slot[9:8]),
+    .link_direct      (link_direct),
+    .link_direct_bank (link_direct_bank),
+    .payload_ce       (payload_ce),
+    .next_ce          (next_ce),
+    .bank_read        (bank_read),
+    .bank_write       (bank_write),
+    .link_enable      (link_enable)
+  );
+
   // payload banks
   logic [7:0]        read_index;
   logic [3:0][255:0] bank_data;
@@ -400,6 +433,9 @@ module wicklow_icb #(
   for (genvar b = 0; b < 4; b++) begin : g_bank
     payload_bank u_bank (
       .clk          (clk),
+      .scan_en      (scan_en),
+      .payload_ce   (payload_ce[b]),
+      .next_ce      (next_ce[b]),
       .read_enable  (bank_read[b]),
       .read_index   (read_index),
       .read_data    (bank_data[b]),
@@ -452,6 +488,8 @@ module wicklow_icb #(
     .start_first       (start_first),
     .bank_block        (bank_block),
     .bank_read         (bank_read),
+    .read_bank         (read_bank),
+    .read_grant        (read_grant),
     .read_index        (read_index),
     .bank_data         (bank_data),
     .bank_next         (bank_next),
