@@ -79,7 +79,7 @@ diff -ru a/rtl/slot_allocator.sv b/rtl/slot_allocator.sv
    output logic [7:0]        cr_slot,
    output logic [7:0]        credit_available,
    output logic [10:0]       occupancy,
-@@ -196,18 +197,21 @@
+@@ -200,18 +201,21 @@
    logic [7:0][4:0]  unspent_q;
    logic [7:0][10:0] held_q;
    logic [7:0]       grant;
@@ -102,7 +102,7 @@ diff -ru a/rtl/slot_allocator.sv b/rtl/slot_allocator.sv
      assign count_load = grant[s] || spend || release_free || !rst_n;
  
      clock_gate u_count_gate (
-@@ -263,4 +267,7 @@
+@@ -267,4 +271,7 @@
  
    assign occupancy = occupancy_q;
  
@@ -129,7 +129,7 @@ diff -ru a/rtl/wicklow_icb.sv b/rtl/wicklow_icb.sv
      .rekey        (rekey),
      .log_free     (log_free),
      .err_clear    (err_clear),
-@@ -273,6 +275,7 @@
+@@ -279,6 +281,7 @@
      .rst_n             (core_rst_n),
      .scan_en           (scan_en),
      .slot_limit        (slot_limit),
