@@ -681,13 +681,13 @@ out about 120 ps apart. The timing stage then balances leaf by leaf. Each net
 of the tree that clocks registers is measured by the mean arrival of the
 registers below it (through a gate where there is one), the latest of those
 means is the target, and an early leaf gets a ``BUFx12f`` in front of all
-its sinks, pass by pass, until it is within 15 ps of the target. The SRAM
-clock pins are disconnected while the tree is built, and each is then joined
-to the net that drives the nearest register leaf, through a buffer of its own
-placed at the macro's pin. Sign-off holds every port register's arrival
-within 50 ps of the mean arrival over all of ``clk``'s registers (5% of the
-period, which is more than the 30 ps floor), and our own check holds the
-spread over all register and SRAM clock pins to 100 ps at the slow corner.
+its sinks, pass by pass, until it is within 15 ps of the target. The SRAMs
+are clocked through gates of their own (SRAM clock gates, below), which leave
+this balance and are balanced to a target of their own. Sign-off holds every
+port register's arrival within 50 ps of the mean arrival over all of
+``clk``'s registers (5% of the period, which is more than the 30 ps floor).
+Our own check holds the spread over the register clock pins to 100 ps at
+every corner, and each SRAM clock pin to within 50 ps of its target.
 
 ``csr_clk`` enters at the east edge, and delay buffers between its pin and
 ``clock_mux`` bring the mean arrival at the CSR flops up to that of ``clk``'s
@@ -718,6 +718,73 @@ clock at 100 MHz. The shift mode's constraints set ``test_mode`` to 1 and leave
 on the test clock. This includes hold between core and CSR flops, which in
 capture launch from the core tree and are caught behind ``clock_mux`` (case P6
 in the design review table).
+
+SRAM clock gates
+----------------
+
+From release 1.2 every SRAM is clocked through a ``clock_gate`` of its own,
+placed at the macro's clock pin where release 1.1 had a tree buffer. The kit's
+SRAM models charge 1.345 pJ on every clock edge whether ``ce`` is set or not,
+so a macro that is idle in a cycle costs as much clock power as one that is
+accessed. Release 1.1 spent 34.1 mW of its 152.3 mW on such idle edges
+(runs/power_1.rst), and the gates take them out with the function unchanged
+cycle for cycle. The 22 gates form ten enable groups:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 15 50
+
+   * - Group
+     - Gates
+     - Enable
+   * - Payload macros of bank b (four groups)
+     - 4 each
+     - ``payload_ce[b]``, equal to ``bank_read[b] | bank_write[b]``
+   * - Next-pointer macro of bank b (four groups)
+     - 1 each
+     - ``next_ce[b]``, equal to ``bank_read[b] | link_enable[b]``
+   * - Header macro
+     - 1
+     - the record memory's read or queue drain
+   * - Descriptor macro
+     - 1
+     - the record memory's read or queue drain
+
+A gate's test enable is ``scan_en``, as for the register gates, so the SRAMs
+see every shift clock. The enable also stays on the macro's ``ce`` pin. One
+gate for a whole bank cannot work: a bank's four clock pins lie about 60 um
+apart at the north and south edges, and the load is over the limit of every
+gate in the kit. The flow makes every SRAM gate an ``ICGx5`` in SLVT, whose
+delay into the 25 fF pin is about 35 ps at SS.
+
+The payload and next-pointer enables are late, because the read bank comes
+out of the release loop (bits 9:8 of the next pointer, or of the pick at the
+start of a TLP) and the ingress write and the link write are steered off it
+in the same cycle. The gate's clock pin also leads the macro's by the gate's
+delay, and the gate asks 40 to 65 ps of setup, so an enable has about 40 ps
+less than ``ce`` had in release 1.1. ``bank_enables`` therefore works out both
+enables of every bank for each of the four banks that the read can take,
+from registered terms alone (the read grant of each bank, the allocator's
+first and second choices and the writer's parked and new links), and the read
+bank selects among the four results last. An assertion holds the result equal
+to the units' own ``bank_read | bank_write`` and ``bank_read | link_enable``
+in every cycle. With the enables written straight from the units' signals, the
+worst enable was -108.1 ps at the tree stage. With ``bank_enables`` it was
+-33.5 ps, against -46.6 ps for ``ce`` in release 1.1 at the same stage
+(runs/power_2.rst).
+
+The placement stage has ideal clocks, so the gate's lead does not exist there.
+It is given as a clock latency of -40 ps on each gate's clock pin, and the
+enables are repaired with it. The tree stage takes each gate's clock pin off
+the clock while the builder runs, and then taps it on the tree net that drives
+the register leaf nearest the gate, as release 1.1 did for the macro pins.
+After the register leaves are balanced, each SRAM is measured at its clock
+pin, behind its gate. The SRAM target is the register target less
+``MACRO_OFFSET_PS``. An SRAM later than the target by more than 15 ps is
+tapped one tree level higher, and an early one gets ``BUFx12f`` delay buffers
+in front of its gate, beside it, until it is within 15 ps. The tree stage
+and the clock report list every SRAM's arrival against its target at SS, TT
+and FF.
 
 Spare cells
 -----------
