@@ -24,6 +24,8 @@ CLOCK = ("Clock tree and reset", 0x303030, r"u_core_reset\.|u_csr_clock\.|clkbuf
 FLOW = ("Buffers added by the flow", 0xbdbdbd,
         r"place|rebuffer|hold|wire|split|clone|tie|load_slew|scan_en_buffer|input|output")
 FILLER_MASTERS = r"FILLER|TAPCELL|DECAP"
+GATES = ("SRAM clock gates", 0x00e5ff, r"(u_macro_gate|u_next_gate)\.u_icg$")
+SPARES = ("Spare islands", 0xff00ff, r"spare_(\d+)_")
 MACRO_LABELS = [
     (r"g_bank\[(\d+)\]\.u_bank\.g_quarter\[(\d+)\]", "P{0}.{1}"),
     (r"g_bank\[(\d+)\]\.u_bank\.u_next\.", "N{0}"),
@@ -31,6 +33,8 @@ MACRO_LABELS = [
     (r"u_descriptor\.", "DSC"),
 ]
 ROUTING_COLOUR = 0xe6e6e6
+MARK_PIXELS = 5
+ISLAND_PIXELS = 2
 OVERSAMPLING = 2
 
 # Clock, scan and very wide nets say nothing about where a gate belongs, so
@@ -161,6 +165,11 @@ def place_box(x, y, orient, size, microns):
     return pya.DBox(x / microns, y / microns, x / microns + width, y / microns + height)
 
 
+def diamond(centre, radius):
+    return pya.DPolygon([pya.DPoint(centre.x - radius, centre.y), pya.DPoint(centre.x, centre.y + radius),
+                         pya.DPoint(centre.x + radius, centre.y), pya.DPoint(centre.x, centre.y - radius)])
+
+
 def macro_label(name):
     for pattern, text in MACRO_LABELS:
         found = re.match(pattern, name)
@@ -197,12 +206,21 @@ flow_group = len(UNITS) + 1
 group_layers = [layout.layer(1000 + index, 0) for index in range(len(groups))]
 macro_layer = layout.layer(1100, 0)
 label_layer = layout.layer(1101, 0)
+gate_layer = layout.layer(1102, 0)
+island_layer = layout.layer(1103, 0)
 
 regions = [pya.Region() for _ in groups]
+gates = []
+islands = defaultdict(pya.DBox)
 for name, (master, x, y, orient) in components.items():
     if re.match(FILLER_MASTERS, master) or master not in sizes:
         continue
     box = place_box(x, y, orient, sizes[master], microns)
+    if re.search(GATES[2], name):
+        gates.append(box.center())
+    spare = re.match(SPARES[2], name)
+    if spare:
+        islands[int(spare.group(1))] += box
     if master in blocks:
         top.shapes(macro_layer).insert(box)
         label = pya.DText(macro_label(name), box.center().x, box.center().y)
@@ -225,33 +243,55 @@ for group, region in enumerate(regions):
 
 die_box = pya.DBox(*[value / microns for value in die])
 top.shapes(macro_layer).insert(die_box)
-
-# Legend below the die, laid out in pixels
 width = int(width)
 pixel = die_box.width() / (width - 16)
+
+# Clock gates and spare islands
+for centre in gates:
+    top.shapes(gate_layer).insert(diamond(centre, MARK_PIXELS * pixel))
+for box in islands.values():
+    top.shapes(island_layer).insert(box.enlarged(ISLAND_PIXELS * pixel, ISLAND_PIXELS * pixel))
+print("Marked %d SRAM clock gates and %d spare islands" % (len(gates), len(islands)))
+
+# Legend below the die, laid out in pixels
 columns = 4
 entries = [(text, group_layers[index]) for index, (text, _, _) in enumerate(groups)]
+
+# The macro label is as wide as two columns, so the column after it is left empty.
 entries.append(("SRAM macro (P payload, N next pointer)", macro_layer))
+entries.append(("", None))
+
+if gates:
+    entries.append((GATES[0], gate_layer))
+if islands:
+    entries.append((SPARES[0], island_layer))
 rows = (len(entries) + columns - 1) // columns
 picture_box = pya.DBox(die_box.left - 8 * pixel, die_box.bottom - (rows * 20 + 12) * pixel,
                  die_box.right + 8 * pixel, die_box.top + 8 * pixel)
 
 for index, (text, layer) in enumerate(entries):
+    if layer is None:
+        continue
     left = die_box.left + (index % columns) * die_box.width() / columns
     middle = die_box.bottom - (20 + (index // columns) * 20) * pixel
-    top.shapes(layer).insert(pya.DBox(left, middle - 5 * pixel, left + 14 * pixel, middle + 5 * pixel))
+    if layer == gate_layer:
+        top.shapes(layer).insert(diamond(pya.DPoint(left + 7 * pixel, middle), MARK_PIXELS * pixel))
+    else:
+        top.shapes(layer).insert(pya.DBox(left, middle - 5 * pixel, left + 14 * pixel, middle + 5 * pixel))
     label = pya.DText(text, left + 20 * pixel, middle)
     label.valign = pya.VAlign.VAlignCenter
     top.shapes(label_layer).insert(label)
 
 # Drawing order, later layers on top
-def show(layer, colour, frame=None, dither=0):
+def show(layer, colour, frame=None, dither=0, line=None):
     info = layout.get_info(layer)
     node = pya.LayerPropertiesNode()
     node.source = "%d/%d@1" % (info.layer, info.datatype)
     node.fill_color = colour
     node.frame_color = colour if frame is None else frame
     node.dither_pattern = dither
+    if line:
+        node.width = line
     view.insert_layer(view.end_layers(), node)
 
 
@@ -261,6 +301,8 @@ for number in shown_layers.split():
 for group in [flow_group, clock_group] + list(range(len(UNITS))):
     show(group_layers[group], groups[group][1])
 show(macro_layer, 0xffffff, 0x000000, 1)
+show(island_layer, SPARES[1], dither=1, line=2)
+show(gate_layer, GATES[1], 0x000000)
 
 # The text origin is drawn as a dot in the frame colour, so the label layer is
 # framed in white and the text colour is set on its own.
