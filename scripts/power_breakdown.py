@@ -201,6 +201,7 @@ def main():
     parser.add_argument("--activity", type=Path, help="annotated activity (default: ../activity/activity.tcl)")
     parser.add_argument("--netlist", type=Path, help="final netlist (default: ../layout/final.v)")
     parser.add_argument("--report", type=Path, help="sign-off report.json (default: ../report.json)")
+    parser.add_argument("--period-ns", type=float, default=1.0, help="clk period, for the edges at which ce is set")
     parser.add_argument("--limits", type=Path, default=Path("signoff/wicklow_icb.limits.toml"),
                         help="limits with [power.macro_mw]")
     arguments = parser.parse_args()
@@ -245,12 +246,16 @@ def main():
         if cell not in estimate_mw:
             raise InputError(f"{arguments.limits}: [power.macro_mw] has no entry for {cell}")
         label, order = macro_group(name)
-        group = groups.setdefault(label, {"order": order, "count": 0, "density": 0.0, "clock": 0.0, "idle": 0.0, "active": 0.0, "estimate": 0.0})
+        group = groups.setdefault(label, {"order": order, "count": 0, "density": 0.0, "duty": 0.0, "clock": 0.0, "idle": 0.0, "active": 0.0, "estimate": 0.0})
+        # A gated clock pin sees edges only where ce is set, so its edges are
+        # split by count rather than by the duty of ce.
+        active_w = min(density, 2.0 * ce_duty / (arguments.period_ns * 1e-9)) * clock_energy[cell]
         group["count"] += 1
         group["density"] += density
+        group["duty"] += ce_duty
         group["clock"] += clock_w
-        group["idle"] += clock_w * (1 - ce_duty)
-        group["active"] += clock_w * ce_duty
+        group["idle"] += clock_w - active_w
+        group["active"] += active_w
         group["estimate"] += estimate_mw[cell] * 1e-3
         macro_totals["other_internal"] += internal - clock_w
         macro_totals["switching"] += switching
@@ -285,13 +290,13 @@ def main():
           f"{'idle edges mW':>15}{'active edges mW':>17}{'estimate mW':>13}")
     ordered = sorted(groups.items(), key=lambda item: item[1]["order"])
     for label, group in ordered:
-        duty = group["active"] / group["clock"] if group["clock"] else 0.0
+        duty = group["duty"] / group["count"]
         print(f"{label:<22}{group['count']:>6}{group['density'] / group['count'] * 1e-9:>16.3f}{duty:>9.3f}"
               f"{group['clock'] * 1e3:>14.3f}{group['idle'] * 1e3:>15.3f}{group['active'] * 1e3:>17.3f}{group['estimate'] * 1e3:>13.2f}")
     clock_w = sum(group["clock"] for group in groups.values())
     idle_w = sum(group["idle"] for group in groups.values())
     active_w = sum(group["active"] for group in groups.values())
-    print(f"{'all SRAMs':<22}{len(macros):>6}{'':>16}{active_w / clock_w:>9.3f}{clock_w * 1e3:>14.3f}"
+    print(f"{'all SRAMs':<22}{len(macros):>6}{'':>16}{sum(group['duty'] for group in groups.values()) / len(macros):>9.3f}{clock_w * 1e3:>14.3f}"
           f"{idle_w * 1e3:>15.3f}{active_w * 1e3:>17.3f}{macro_totals['estimate'] * 1e3:>13.2f}")
     print()
 
