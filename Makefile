@@ -107,7 +107,7 @@ signoff-early: flow-global
 	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --early $(EARLY_ODB) --out build/signoff/early
 
 # full testbench on the original and the current RTL, every output every
-# cycle, eg_hdr on first flits
+# cycle, eg_hdr on valid flits
 .PHONY: compare-original
 compare-original:
 	python3 scripts/compare_original.py

@@ -180,10 +180,11 @@ module wicklow_icb #(
     if (eg_eop !== original_eg_eop) $error("COMPARE eg_eop differs from the original RTL at %0t", $time);
     if (eg_stream !== original_eg_stream) $error("COMPARE eg_stream differs from the original RTL at %0t", $time);
     if (eg_poison !== original_eg_poison) $error("COMPARE eg_poison differs from the original RTL at %0t", $time);
-    // eg_hdr is defined on first flits only. On other flits it carries the
-    // header macro's read data from a cycle without a read, which the SRAM
-    // model leaves unknown on an edge without ce and a gated macro holds.
-    if (eg_valid && eg_sop && eg_hdr !== original_eg_hdr) $error("COMPARE eg_hdr differs from the original RTL at %0t", $time);
+    // eg_hdr is compared on valid flits. With eg_valid low the queue may hold
+    // a dropped TLP's header, read on a cycle without a header read, which
+    // the SRAM model leaves unknown on an edge without ce and a gated macro
+    // holds.
+    if (eg_valid && eg_hdr !== original_eg_hdr) $error("COMPARE eg_hdr differs from the original RTL at %0t", $time);
     if (eg_data !== original_eg_data) $error("COMPARE eg_data differs from the original RTL at %0t", $time);
     if (scan_out !== original_scan_out) $error("COMPARE scan_out differs from the original RTL at %0t", $time);
   end
