@@ -576,6 +576,16 @@ changes the pulses on ``cr_group`` on purpose, so the RTL with the fix
 all twelve runs against it passes. The restructured free map (1bd6a24) was
 compared the same way against bf88c46, with no difference in any cycle.
 
+Release 1.2 clocks every SRAM through its own gate, so a macro without
+``ce`` sees no edge and holds its read data, where the bench's SRAM model sets
+it unknown (0 in the comparison's Verilator build). A dropped TLP's first
+flit may load a header read on a cycle without a header read into the egress
+queue, and ``eg_hdr`` then differs while ``eg_valid`` is low. From release 1.2
+the comparison checks ``eg_hdr`` only on valid flits, and every other output
+in every cycle. All twelve runs pass against bf88c46, and
+``compare-original-bad`` must catch a planted ``scan_out`` bit and a planted
+header bit on every flit.
+
 The one-free-bank phase first failed on the RTL: when the release is inside a
 TLP and a flit is written to the only bank with room, R1 skips the read, the
 egress queue runs dry, and ``eg_valid`` fell inside the TLP (14 failures in
