@@ -214,12 +214,13 @@ foreach {gate macro} $macro_pairs {
   estimate_parasitics -placement
   if {[macro_arrival $macro] <= $macro_target + $tolerance} continue
   set tap [[$gate findITerm CLK] getNet]
+  set driver ""
   foreach iterm [$tap getITerms] {
     if {[$iterm isOutputSignal]} {
       set driver [$iterm getInst]
     }
   }
-  if {![string match BUF* [[$driver getMaster] getName]]} continue
+  if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} continue
   set upper [[$driver findITerm A] getNet]
   [$gate findITerm CLK] disconnect
   [$gate findITerm CLK] connect $upper

@@ -130,8 +130,18 @@ puts "cts: [llength $gates] clock gates, $clones clones beside their flops"
 # the mux. Only those two nets are named, so the gates' own nets get no tree
 # and each gate drives its flops directly, one gate delay after the free
 # flops beside it. The timing stage evens that out leaf by leaf.
-estimate_parasitics -placement
+# clock pins on the two root nets before the tree is built
 set csr_clock_net [[$mux findITerm Y] getNet]
+set root_sinks {}
+foreach root [list [$block findNet clk] $csr_clock_net] {
+  foreach iterm [$root getITerms] {
+    if {![$iterm isOutputSignal]} {
+      lappend root_sinks $iterm [$root getName]
+    }
+  }
+}
+
+estimate_parasitics -placement
 clock_tree_synthesis -clk_nets [list clk [$csr_clock_net getName]] \
   -root_buf [lindex $::env(CLOCK_TREE_CELL) 0] -buf_list [lindex $::env(CLOCK_TREE_CELL) 0] \
   -sink_clustering_enable -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
@@ -231,6 +241,49 @@ foreach {iterm net_name} $spare_clocks {
   $iterm connect $best
   puts [format "cts: %s on %s of %s, %.1f um from its nearest flop" [[$iterm getInst] getName] [$best getName] $net_name \
     [expr {$best_distance / double($dbu)}]]
+}
+
+# sinks the builder dropped
+# In release_13 the builder left one gate clone's clock pin on no net, which
+# stopped three tracker flops. Any sink that was on a root net and is on none
+# now is joined to the nearest leaf of its clock, as a spare flop is.
+set dropped 0
+foreach {iterm net_name} $root_sinks {
+  if {[$iterm getNet] ne "NULL"} continue
+  if {![dict exists $root_leaves $net_name]} {
+    dict set root_leaves $net_name [register_leaves [$block findNet $net_name]]
+  }
+  lassign [[$iterm getInst] getLocation] x y
+  set best ""
+  set best_distance 0
+  foreach leaf [dict get $root_leaves $net_name] {
+    foreach pin [$leaf getITerms] {
+      if {![$pin isOutputSignal]} continue
+      lassign [[$pin getInst] getLocation] leaf_x leaf_y
+      set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $leaf
+        set best_distance $distance
+      }
+    }
+  }
+  if {$best eq ""} {
+    error "cts: no leaf of $net_name for [[$iterm getInst] getName]"
+  }
+  $iterm connect $best
+  incr dropped
+  puts [format "cts: %s/%s dropped by the builder, joined to %s %.1f um from its driver" [[$iterm getInst] getName] \
+    [[$iterm getMTerm] getName] [$best getName] [expr {$best_distance / double($dbu)}]]
+}
+puts "cts: $dropped sinks dropped by the builder and joined again"
+
+# every register and gate on a clock
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {![string match SDFH* $master] && ![string match ICG* $master]} continue
+  if {[[$inst findITerm CLK] getNet] eq "NULL"} {
+    error "cts: [$inst getName]/CLK is on no net"
+  }
 }
 
 detailed_placement -max_displacement {2000 400}

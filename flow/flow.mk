@@ -139,7 +139,9 @@ export CTS_CLUSTER_SIZE := 16
 export CTS_CLUSTER_DIAMETER := 30
 export GATE_CLUSTER_SIZE := 8
 export GATE_CLUSTER_DIAMETER := 30
-export LEAF_REACH_UM := 60
+# At 60 um, release_13's west leaf drove two spare flops and a reset flop
+# 50 to 55 um away at up to 73 ps of slew at TT, over the 60 ps limit.
+export LEAF_REACH_UM := 45
 export BALANCE_CELL := BUFx12f_ASAP7_75t_L
 export LEAF_BALANCE_PS := 15
 export LEAF_TARGET_QUANTILE := 1.0
