@@ -135,7 +135,9 @@ check-clocks:
 # final one with the skew bound set below what it measures, and on the final
 # one with a buffer chain in front of one SRAM's clock pin. That database is
 # timed on estimated parasitics, because sign-off's no longer match it, and
-# it must fail on that SRAM alone.
+# it must fail on that SRAM alone. The register bound is lifted there, since
+# the estimate read release_13's register skew at 100.1 ps where sign-off's
+# extraction read 81.1 ps.
 check-clocks-bad:
 	@mkdir -p $(CLOCKS_DIR)
 	@if $(CHECKS_MAKE) check-clocks \
@@ -155,7 +157,7 @@ check-clocks-bad:
 	@CHECK_ODB=$(CLOCKS_ODB) BAD_ODB=$(CLOCKS_DIR)/macro_pin_off_target.odb \
 	  $(CHECK_OPENROAD) tests/cases/macro_pin_off_target.tcl > $(CLOCKS_DIR)/macro_pin_off_target.log 2>&1 || \
 	  { tail -5 $(CLOCKS_DIR)/macro_pin_off_target.log; echo "check-clocks-bad: FAILED, no database with an SRAM off its target"; exit 1; }
-	@if $(CHECKS_MAKE) check-clocks \
+	@if $(CHECKS_MAKE) check-clocks CLOCK_SKEW_LIMIT_PS=1000 \
 	    CLOCKS_ODB=$(CLOCKS_DIR)/macro_pin_off_target.odb CLOCKS_SPEF= CLOCKS_DIR=$(CLOCKS_DIR)/off_target > $(CLOCKS_DIR)/off_target.log 2>&1; then \
 	  echo "check-clocks-bad: FAILED, an SRAM clock pin off its target passed"; exit 1; \
 	fi

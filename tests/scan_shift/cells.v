@@ -24,6 +24,18 @@ module ICGx3_ASAP7_75t_L (GCLK, ENA, SE, CLK);
   assign GCLK = CLK & enable;
 endmodule
 
+// the SRAM clock gates
+module ICGx5_ASAP7_75t_SL (GCLK, ENA, SE, CLK);
+  output GCLK;
+  input ENA, SE, CLK;
+  reg enable;
+
+  always @(*)
+    if (!CLK) enable = ENA | SE;
+
+  assign GCLK = CLK & enable;
+endmodule
+
 // physical only
 module TAPCELL_ASAP7_75t_L ();
 endmodule
