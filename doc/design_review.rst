@@ -495,3 +495,148 @@ databases of spares_1. The findings:
      - low
      - The plan gives both measures, with and without the tap cells.
      - The plan, Spare cells.
+
+Power recovery
+--------------
+
+Release 1.2 clocks every SRAM through a gate of its own (Wicklow-ICB plan,
+SRAM clock gates). The plan's section on power recovery was reviewed before
+it was built, and five findings came back, each fixed in the plan and each
+with a test or run. The IDs are those of that review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 9 30 26
+
+   * - ID
+     - Case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - A bank's four clock pins lie about 60 um apart, so one gate for the
+       bank would drive about 125 fF, over every kit gate's limit, and lead
+       the pins by 140 to 290 ps. With ideal clocks at placement the lead
+       is not seen at all.
+     - serious
+     - One gate per macro at its clock pin, in place of the pin buffer (22
+       gates in ten enable groups), and the enables judged with the lead in
+       place.
+     - The enable slack of every group at SS with the lead modelled, at
+       placement and on the built tree. runs/power_2.rst: with the enables
+       selected by the read bank last, the worst group was -56.6 ps at
+       placement and -33.5 ps on the tree. On release_13's routed database sign-off met setup at SS at +10.9 ps with every gate's enable timed.
+   * - P2
+     - An enable made from earlier signals is on in about 7 cycles of 8
+       during a TLP, so it saves about 7 mW instead of 31 mW.
+     - serious
+     - Exact enables on the payload and next-pointer groups. The first
+       exact enables missed by 108.1 ps on the tree, so ``bank_enables``
+       works every enable out for each read bank and selects by the read
+       bank last, cycle for cycle equal to the units' own (an assertion,
+       the bench and compare-original).
+     - ``power_mw`` of each revision at the workload against 125 mW, and the
+       SRAMs' clock-pin power by group, with and without ``ce``, from
+       ``make power-breakdown``. release_13: 117.59 mW on each revision, with no SRAM clock edge without ``ce`` (release_12: 34.1 mW of such edges, 152.3 mW in all; runs/release_13.rst).
+   * - P3
+     - The tree stage took each macro clock pin off and joined it to a
+       register leaf after the tree was built, which would leave the gates
+       unloaded and clock all 22 macros again, and its leaf balance would
+       remove a planned offset.
+     - serious
+     - Each gate is tapped on a named tree net, the gated branches leave the
+       register balance and are balanced to a target of their own, and the
+       tree stage and the clock report list each SRAM's arrival against it.
+     - Sign-off's equivalence of the final netlist with the RTL, and the
+       tree report of each SRAM's arrival at SS, TT and FF. release_13: equivalence failed, on three tracker flops whose gate clone the tree builder dropped and not on an SRAM (runs/release_13.rst). On sign-off's extraction its SRAMs came out 13.9 ps earlier than release_12's on average at SS and 4.4 ps at FF, but 8 to 11 of the 22 were later, by up to 11.5 ps at FF (bank 1's next-pointer macro), so the plan's "no later than release 1.1" is not met for every SRAM.
+   * - P4
+     - An offset made of tree delay shrinks at FF, where the SRAM hold
+       checks bind, and costs every flop-to-SRAM and flop-to-gate path its
+       full size at SS.
+     - serious
+     - An offset is sized at FF and adopted only if the hold buffers fall in
+       every endpoint class and the loop, the enables and the TLP start keep
+       their margins at SS.
+     - The before-and-after table of hold buffers by class, worst hold at FF
+       and the loop at SS against release_12, closure_2 and closure_3
+       (runs/power_2.rst). A 40 ps offset moved the SRAMs 33 ps at FF, cut
+       the buffers on SRAM data pins from 3,685 to 1,514 but raised those
+       between registers from 1,228 to 2,870, and took 9.7 ps from the worst
+       enable, so it was not adopted. No offset, so no post-route table for one.
+   * - P5
+     - The project's clock check bounds the spread over every register and
+       SRAM pin at 100 ps, so a planned SRAM offset over about 50 ps would
+       fail ``make signoff``.
+     - minor
+     - The registers keep the 100 ps bound, and each SRAM pin is held within
+       50 ps of its own target, the clk register mean less the planned
+       offset, with the reason printed with the bounds.
+     - ``make check-clocks`` on the new base, and ``make check-clocks-bad``
+       with an SRAM's pin moved about 120 ps off its target by four buffers.
+       release_13: ``check-clocks`` passed (register skew 81.1 ps at SS, every SRAM within 50 ps of its target). ``check-clocks-bad`` failed there, because on estimated parasitics the register skew also read 100.1 ps; with the register bound lifted for that case it caught the SRAM alone on release_13's database.
+
+The change as built was then read by a reviewer who had no part in it, with
+the requirements and the plan. The reviewer simulated ``bank_enables``
+against the units' own expressions over all 2,097,152 input combinations
+with no difference, and probed the tree-stage database. The findings:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 9 30 26
+
+   * - ID
+     - Case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - The gates of each bank's quarter 1 and next-pointer macros are placed
+       1 um outside the pin edge, in the 10 um channel that has no rows, and
+       legalization moves them 11 to 21 um away. Their lead is 50 to 81 ps
+       at SS on the tree against the 40 ps that placement assumes, and they
+       hold the worst enables (bank 0 quarter 1, -33.5 ps).
+     - medium
+     - Place each gate at the nearest legal site beside its pin, stop the
+       stage when a gate lands more than a few um away, and take each
+       gate's lead at placement from its own arc and wire.
+     - Open. Found after release_13 had started, whose flow keeps the
+       placement. The quarter-1 and next-pointer enables were met at sign-off in release_13.
+   * - G2
+     - ``power-breakdown`` split each SRAM's clock-pin power by the duty of
+       ``ce``, which behind a gate would report about 14 mW of edges
+       without ``ce`` that do not exist.
+     - medium
+     - The split counts edges: those with ``ce`` are at most twice the duty
+       over the period, and the rest are idle.
+     - ``make power-breakdown`` on release_12's sign-off folder (34.145 mW
+       without ``ce``, unchanged) and on release_13's. release_13: 0.000 mW without ``ce``, 25.035 mW with it.
+   * - G3
+     - compare-original compared ``eg_hdr`` on first flits only, though the
+       two designs differ only in cycles with ``eg_valid`` low.
+     - low
+     - ``eg_hdr`` is compared on every valid flit.
+     - ``make compare-original`` 12 of 12 and ``make compare-original-bad``
+       with both plants, at c7a5611.
+   * - G4
+     - The tap raise in the tree stage keeps ``driver`` from the loop
+       before it, so a gate on a net without an instance driver would be
+       joined to an unrelated net.
+     - low
+     - Clear the driver for each gate and skip a net without one.
+     - Open. No tap was raised in release_13, so the path has not run.
+   * - G5
+     - ``check-clocks`` checks only each SRAM's latency, so an SRAM clocked
+       straight from the tree at the right latency would pass.
+     - low
+     - Check in ``check-clocks`` that each SRAM is driven by a gate of its
+       own, with a bad case that moves one SRAM's clock pin onto a tree net.
+     - Open. The tree and timing stages stop on such an SRAM
+       (``macro_gates``), and sign-off's equivalence would fail on it.
+   * - G6
+     - The tree stage balances the SRAMs to the latest register leaf's late
+       arrival, and ``check-clocks`` holds them to the mean of the registers'
+       midpoint arrivals, so a nonzero offset would move the two apart.
+     - low
+     - With a 0 ps offset the 50 ps window covers the difference. A nonzero
+       offset needs both targets derived the same way.
+     - Open. Release_13 uses a 0 ps offset.

@@ -7,93 +7,82 @@ fabric in stream order. A failed check is contained: the group's requests are
 dropped, its completions go out poisoned, everything behind it on the stream
 is purged the same way, and the stream stays Insecure until software re-keys
 it. The block is one flat level, `wicklow_icb`, in ASAP7 at 1.0 GHz, with about
-48,000 standard cells and 22 SRAM macros. Release 1.1 has three revisions: the
-base `wicklow_icb`, which now carries spare cells; `wicklow_icb_metal`, the
-base with the CSR reset race fixed in metal and via layers only, on its spare
-cells; and `wicklow_icb_eco`, which adds a slot reserve behind one register
-bit as an ECO on the metal-fix revision's routed database.
+48,000 standard cells and 22 SRAM macros. There are three revisions: the base
+`wicklow_icb`, which carries spare cells; `wicklow_icb_metal`, the base with
+the CSR reset race fixed in metal and via layers only; and `wicklow_icb_eco`,
+which adds a slot reserve behind one register bit as an ECO on the metal-fix
+revision's routed database. Release 1.2 clocks every SRAM through a clock
+gate of its own, so an SRAM that is idle in a cycle sees no clock edge.
 
-![Routed base revision of release 1.1 (release_12), cells coloured by unit](doc/layout_routed.png)
+![Routed base revision (release_13), cells coloured by unit, SRAM clock gates and spare islands marked](doc/layout_routed.png)
 
-## Release 1.1
+## Release 1.2
 
-Release 1.1 is signed off at e7eec2b by release_12 (`runs/release_12.rst`):
-one `make SIGNOFF_FLAGS=--record signoff` in a clean clone, 8 threads, empty
-HOME, 04:17 to 07:14, built the three revisions to GDS and gave
+Release 1.2 is not signed off yet. Release 1.1 (below) is the signed-off
+release.
 
-- `wicklow_icb`: **`SIGNOFF PASS`**, 27 checks;
-- `wicklow_icb_metal`: **`SIGNOFF PASS`**, 28 checks, with the base layers,
-  ports, pins, pin order, outline and clock tree frozen, 0 cells added,
-  removed, resized or moved, and 5 nets routed again;
-- `wicklow_icb_eco`: **`SIGNOFF PASS`**, 28 checks, 61 cells added on the
-  metal fix;
+Its first `make signoff`, release_13 (`runs/release_13.rst`, clean clone of
+848ce02), met the power goal on all three revisions, 117.6 mW against 125 mW
+and 152.3 mW in release 1.1, with setup and hold met at every corner. It
+failed for two causes in the tree stage, which every failed item traces to:
 
-then wrote the hand-off views of all three and ran every project check with
-its bad input (`signoff-checks: all passed`). The pending list is empty.
+- the tree builder dropped one tracker gate clone from the clock, so three
+  flops had no clock in the final netlist (`gatesim`, `equiv`, `rtl`,
+  `structure`, `crossings`, `constrained`);
+- four clock pins of one west-edge leaf, two of them spare flops, read up to
+  73.3 ps of slew at TT against 60 ps (`clocks`).
 
-Release_11 (`runs/release_11.rst`) had missed hold in the shift mode at FF on
-the base by 1.47 ps, from `axil_wdata` into the CSR block's write capture
-flops. The cause was the flow's timing sessions after routing, which read
-the SDC before the SPEF with two corners loaded, so the port delays counted
-from a register clock pin 11.4 ps later in the tree than sign-off's. From
-783a769 they read the SPEF first, and the shift round times the fast corner
-alone (`runs/hold_1.rst`; Wicklow-ICB plan, Timing after routing).
-Release_9 and release_10 were stopped before sign-off
-(`runs/release_9.rst`, `runs/release_10.rst`), and the metal fix and the late
-change were first tried on release_10's databases (`runs/metal_1.rst`).
+1e9d694 joins any dropped sink again and stops the stage if a register or
+gate is left unclocked, and gives flops over 45 um from their leaf driver a
+reach buffer. Release_14 is that commit's `make signoff` from a clean clone
+(`runs/release_14.rst`).
 
-What release 1.1 changes, each derived in the plan:
+What release 1.2 changes, each derived in the plan (Wicklow-ICB plan, SRAM
+clock gates):
 
-- Spare cells in the base (Wicklow-ICB plan, Spare cells): 73 islands on a
-  20 um grid, denser over the CSR block and the allocator's credit logic, of
-  895 cells (2.0% of the logic cells with their ties, 104.5 um2). Each island
-  has the gates of a small fix, a scan flop on a free-running leaf of its
-  region's clock and on a chain, and a tie cell. The floorplan's utilization
-  goes from 53.0% to 53.3% (`make check-floorplan`), and the outline, macros
-  and pins stay (`runs/spares_1.rst`).
-- The CSR reset race (design review E5) fixed as a metal-only revision: no
-  write takes effect at or after the first `csr_clk` edge at which
-  `csr_rst_n` is sampled low (Wicklow-ICB ports and registers, Clocks and
-  resets). The fix is `eco/metal.patch`. `flow/metal_fix.tcl` rewires an
-  inverter and a NAND2 of a CSR island on the base's filled final database
-  and routes only the five nets it touches (`runs/metal_1.rst`).
-- The slot reserve is made on the metal-fix revision, its patch after the
-  fix's, so its `CTRL` write is cut at the reset edge too.
-- The flow repeats from run to run: the placement mirroring that made two
-  runs of one commit differ now runs straight after `read_db` of the next
-  stage. Release_10 and release_11 wrote byte-identical databases from
-  synthesis to restitch, release_12 wrote release_11's databases byte for
-  byte through detailed route, and a second build from release_12's global
-  route wrote its detailed route and every post-route round byte for byte
-  (Wicklow-ICB plan, Repeatability; `runs/repeat_1.rst`).
-- Every timing session after routing reads the SPEF before the SDC, as
-  sign-off does, so the port delays count from sign-off's register clock
-  pin; the shift round times FF alone (Wicklow-ICB plan, Timing after
-  routing).
+- 22 clock gates, one at each SRAM's clock pin in place of the tree buffer
+  there, in ten enable groups (each bank's four payload macros, each
+  next-pointer macro, the header macro and the descriptor macro). A gate's
+  enable is its macro's `ce` for that edge, and its test enable is
+  `scan_en`.
+- `bank_enables` works out every payload and next-pointer enable for each of
+  the four banks that the read can take and selects by the read bank last.
+  An assertion holds it equal to the units' own enables in every cycle.
+  With the enables taken straight from the units, the worst enable was
+  -108.1 ps at the tree stage; this way it was -33.5 ps (`runs/power_2.rst`).
+- The placement stage models each gate's lead as a clock latency. The tree
+  stage taps each gate on a named tree net and balances the SRAMs to a target
+  of their own, the register target less `MACRO_OFFSET_PS`. A 40 ps offset
+  was tried and not adopted, because it moved hold buffers from SRAM data
+  pins to register paths and cost the enables 9.7 ps (`runs/power_2.rst`).
+- `check-clocks` holds the registers to the 100 ps skew bound and each SRAM
+  to within 50 ps of its own target.
 
-Targets against results. Timing figures are sign-off's, on extracted
-parasitics with propagated clocks, 5% derates, 10% on the typical-only SRAM
-views and 30 ps of setup uncertainty; paths through the SRAMs, power and the
-static drop rest on those views, so they are estimates.
+Targets against results, release_13 (848ce02). Timing figures are
+sign-off's, on extracted parasitics with propagated clocks, 5% derates, 10%
+on the typical-only SRAM views and 30 ps of setup uncertainty. Power, the
+static drop and paths through the SRAMs rest on those views, so they are
+estimates. The SRAM models charge a deselected macro's clock edge in full,
+so the saving of the gates would be smaller on a real compiler's macro, which
+burns much less when deselected.
 
 | Target | Specification | `wicklow_icb` | `wicklow_icb_metal` | `wicklow_icb_eco` |
 |---|---|---|---|---|
-| Sign-off (release_12, e7eec2b) | SIGNOFF PASS | **SIGNOFF PASS** | **SIGNOFF PASS** | **SIGNOFF PASS** |
-| Core clock, setup | 1.0 GHz at SS | met, +11.1 ps (TT +115.9, FF +167.7) | met, +11.1 ps | met, +11.1 ps |
-| Hold, every corner and mode | met with 10 ps uncertainty | met, +9.0 ps at worst (shift, FF); func +10.0 ps | met, +9.0 ps (shift, FF) | met, +9.4 ps (func and shift, FF) |
-| Release loop, one cycle | met at 1.0 GHz | met, +45.5 ps (`make routed-timing` on sign-off's SS extraction) | not measured | not measured |
-| Clock at port registers | within 50 ps of the mean | 27.1 ps at SS | 27.1 ps | 27.1 ps |
-| Clock-pin slew | at most 60 ps at TT | 52.0 ps | 52.0 ps | 52.0 ps |
-| Slew, capacitance, fanout | no item at any corner | met | met | met |
-| Static IR drop | at most 3% per rail | VDD 1.77%, VSS 1.81% at 152.3 mW (estimate) | the same | the same |
-| Routing, DRC, LVS, equivalence | clean, pass | pass | pass, against the patched RTL | pass, against both patches |
-| Throughput, sustained workload | 100% | 100% | 100% | 100% |
-| Verdict to first released flit | at most 7 cycles | 7 cycles | 7 cycles | 7 cycles |
-| Writes at and after the CSR reset edge | none takes effect | the race of E5 kept | none (`reset_write`, 144 cases) | none, `CTRL` included (153 cases) |
-| Spare cells | about 1 to 2% of the logic cells, in islands | 895 cells (2.0%), 73 islands | 2 used | as the metal fix |
-| Floorplan utilization | under one point above release 1.0's 53.0% | 53.3% (`make check-floorplan`) | the same | the same |
-| Cells added, removed, resized, moved | 0 for the metal fix, at most 300 for the late change | | 0, 0, 0, 0; 5 nets routed again | 61, 0, 0, 0; 202 nets routed again |
-| SLVT share | at most 25% of cells | 2.35% (`make check-vt`) | | |
+| Sign-off (release_13, 848ce02) | SIGNOFF PASS | SIGNOFF FAIL (dropped sink, clock slew) | SIGNOFF FAIL (the same) | SIGNOFF FAIL (the same) |
+| Power at the sustained workload | at most 125 mW | met, 117.6 mW (release 1.1: 152.3 mW) | met, 117.6 mW | met, 117.6 mW |
+| Power with the clock running, no traffic | no target | 15.3 mW without the SRAM estimate (release 1.1: 74.2 mW), `make idle-power` | not measured | not measured |
+| Core clock, setup | 1.0 GHz at SS | met, +10.9 ps (TT +114.4, FF +170.7) | met, +10.9 ps | met, +10.5 ps |
+| Hold, every corner and mode | met with 10 ps uncertainty | met, +10.0 ps (FF) | met, +10.0 ps | met, +10.0 ps |
+| Clock at port registers | within 50 ps of the mean | 35.9 ps at SS | 35.9 ps | 35.9 ps |
+| Clock-pin slew | at most 60 ps at TT | **missed**, 73.3 ps on 4 pins | missed, the same | missed, the same |
+| Static IR drop | at most 3% per rail | 2.12% at 117.6 mW | the same | the same |
+| Equivalence with the RTL | pass | **failed**, three unclocked flops | failed, the same | failed, the same |
+| Cells added, removed, resized, moved | 0 for the metal fix, at most 300 for the late change | | 0, 0, 0, 0; 5 nets routed again | 61, 0, 0, 0; 199 nets routed again |
+| Throughput, latency (RTL bench) | 100%, at most 7 cycles | 100%, 7 cycles | 100%, 7 cycles | 100%, 7 cycles |
+
+## Release 1.1
+
+Release 1.1: commit e7eec2b, run release_12 (`runs/release_12.rst`), SIGNOFF PASS for all three revisions at 152.3 mW.
 
 ## Release 1.0
 
