@@ -47,6 +47,41 @@ foreach inst [$block getInsts] {
   if {$clock_pin eq "NULL" || ![string match SDFH* [[$inst getMaster] getName]]} continue
   dict lappend leaf_nets [[$clock_pin getNet] getName] $inst
 }
+
+# wide leaves
+# In release_13 one leaf buffer sat 47 um east of its west-edge flops, which
+# read up to 73 ps of slew at TT. A tree buffer whose farthest flop lies over
+# LEAF_CENTRE_UM away is moved to the centre of its flops.
+set centre [expr {$::env(LEAF_CENTRE_UM) * $dbu}]
+set centred 0
+dict for {net_name flops} $leaf_nets {
+  set net [$block findNet $net_name]
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} continue
+  lassign [$driver getLocation] driver_x driver_y
+  set farthest 0
+  set xs {}
+  set ys {}
+  foreach flop $flops {
+    lassign [$flop getLocation] x y
+    lappend xs $x
+    lappend ys $y
+    set farthest [expr {max($farthest, abs($x - $driver_x) + abs($y - $driver_y))}]
+  }
+  if {$farthest <= $centre} continue
+  set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+  set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+  $driver setLocation $x $y
+  incr centred
+  puts [format "cts: %s moved %.1f um to the centre of its %d flops, farthest was %.1f um" [$driver getName] \
+    [expr {(abs($x - $driver_x) + abs($y - $driver_y)) / double($dbu)}] [llength $flops] [expr {$farthest / double($dbu)}]]
+}
+puts "cts: $centred leaf buffers moved to the centre of their flops"
 set split 0
 dict for {net_name flops} $leaf_nets {
   set net [$block findNet $net_name]
