@@ -50,12 +50,13 @@ Pin on ``clknet_leaf_3_clk_regs``      slew at TT   distance (um)
 ``u_core_reset.stage_n[1]/CLK``        60.5 ps      26
 =====================================  ===========  ===============
 
-Fixes, in 1e9d694 and built by release_14: after the builder runs, the tree
-stage joins any sink that was on a root net and is on none to the nearest
-leaf of its clock, and stops if any register or gate is left without a
-clock. On this placement it found and joined exactly the one clone. Flops
-more than 45 um from their leaf driver now get a reach buffer (60 um
-before).
+Fixes: from 1e9d694, after the builder runs, the tree stage joins any sink
+that was on a root net and is on none to the nearest leaf of its clock, and
+stops if any register or gate is left without a clock. On this placement it
+found and joined exactly the one clone. For the slew, three changes were
+judged at the timing stage (runs/slew_1.rst), and c41e467 moves a leaf buffer
+whose farthest flop is over 40 um away to the centre of its flops.
+Release_15 is that commit's ``make signoff`` (runs/release_15.rst).
 
 Figures
 -------
@@ -117,11 +118,23 @@ account:
 
 - ``scan-shift`` and ``scan-shift-bad``: the simulation netlist had no model
   of ``ICGx5_ASAP7_75t_SL``, the SRAM gates' cell. The chain trace passed
-  (16 chains of 494 flops). The model is added in the commit after 1e9d694.
+  (16 chains of 494 flops). The model is added in 088b2ff.
 - ``check-clocks-bad``: the SRAM off its target was caught, but on
   estimated parasitics the register skew also read 100.1 ps against the
   100 ps bound, so the case failed for two reasons where it must fail for
   one. The register bound is now lifted for that case alone.
 
-Both were run again at that commit on release_13's databases (scan-shift
-and check-clocks-bad, below).
+Both were run again at 088b2ff on release_13's databases. ``check-clocks-bad``
+then caught all three bad inputs, the SRAM off its target alone. ``scan-shift``
+built its netlist and failed on chain 15, which stopped shifting (496 errors,
+the first change from the pattern after -80 shifts). That is what the three
+unclocked tracker flops would do if they lie on chain 15, but we did not
+trace which chain holds them.
+
+The other checks passed, each with its bad input: the feed points,
+floorplan and chains, the spare cells, four-state simulation, the SLVT share
+(1.74%), compare-original (12 of 12) with both plants, the patches,
+``eco-bench`` (22 of 22), ``metal-bench`` (14 of 14), the hand-off views (11
+for each revision) and ``check-liberty`` (every model within 1.0 ps at SS,
+TT and FF), and the power breakdown, idle power and hold-buffer counts
+above.

@@ -55,3 +55,7 @@ release_10,867c7b5,2026-12-28,post-route,,,,,,,,"make signoff in a clean clone o
 release_11,b65c4a0,2026-12-28,sign-off,0.0107,0.0,-0.00147,0,0,8319.4,,"make signoff in a clean clone of b65c4a0, fast-forwarded to 737a764 (documents and bench lists) at 02:20; base SIGNOFF FAIL on hold/shift/FF only (-1.47 ps, 8 endpoints); metal-fix revision (second clone of d8808c4 on this base) SIGNOFF FAIL on the same item only, late-change revision SIGNOFF PASS (+10.8 ps setup, +0.49 ps hold); checks pass but check-vt-bad's bad case (fixed in 17b2d19) (runs/release_11.rst)"
 hold_1,783a769,2026-12-28,post-route,0.0134,0.0,0.0089,0,0,,,"release_11's 11.5 ps hold gap at FF traced to the port delays' reference pin, chosen from the SDC read before the SPEF with two corners; with the SPEF first and the shift round at FF alone, a probe on release_11's route read hold/shift/FF +8.9 ps and the late change +9.6 ps in sign-off's timing checks (runs/hold_1.rst)"
 release_12,e7eec2b,2026-12-28,sign-off,0.011069,0.0,0.008986,0,0,8320.7,,"make signoff in a clean clone of e7eec2b, 8 threads, 04:17 to 07:14: SIGNOFF PASS for wicklow_icb (27 checks), wicklow_icb_metal (28, 0 cells changed, 5 nets) and wicklow_icb_eco (28, 61 cells, hold +9.4 ps); views of all three written, signoff-checks all passed; detailed route equal to release_11's byte for byte (runs/release_12.rst)"
+power_1,e7eec2b,2026-12-28,sign-off,,,,,,,,"release 1.1's power at the workload by part from sign-off's per-instance power: 152.3 mW, of which SRAM clock edges without ce 34.1 mW and with ce 25.0 mW; idle power 74.2 mW; 7,112 hold buffers by endpoint class (runs/power_1.rst)"
+power_2,6261107,2026-12-28,tree,-0.0335,-4.75,-0.0010,,,,,"gate enables with the lead modelled: straight from the units -108.1 ps at the tree, selected by the read bank last -33.5 ps; a 40 ps SRAM offset cut SRAM data hold buffers 3,685 to 1,514 but raised register ones 1,228 to 2,870 and cost the enables 9.7 ps, not adopted (runs/power_2.rst)"
+release_13,848ce02,2026-12-28,sign-off,0.010924,0.0,0.010022,0,0,8406.3,,"release 1.2's first make signoff, clean clone, 8 threads, 16:46 to 19:25: power 117.59 mW on all three revisions (goal 125), setup +10.9 ps, hold +10.0 ps; SIGNOFF FAIL on all three: a gate clone dropped by the tree builder left three tracker flops unclocked, and clock slew 73.3 ps at TT; scan-shift lacked the SLVT gate model and check-clocks-bad failed for two reasons (runs/release_13.rst)"
+slew_1,c41e467,2026-12-28,tree,-0.0729,-2.15,0.0026,,,,,"three changes for release_13's west-leaf clock slew at the timing stage: reach 45 um below the leaf (target 548.2 ps, 92 leaves early), reach 45 um beside it (loop -55.7 ps), wide leaves centred (target 458.9 ps, estimated slew -24%, worst enable -72.9 ps); release_14 (1e9d694) stopped at its timing stage (runs/slew_1.rst)"
