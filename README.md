@@ -32,10 +32,13 @@ failed for two causes in the tree stage, which every failed item traces to:
 - four clock pins of one west-edge leaf, two of them spare flops, read up to
   73.3 ps of slew at TT against 60 ps (`clocks`).
 
-1e9d694 joins any dropped sink again and stops the stage if a register or
-gate is left unclocked, and gives flops over 45 um from their leaf driver a
-reach buffer. Release_14 is that commit's `make signoff` from a clean clone
-(`runs/release_14.rst`).
+From 1e9d694 the tree stage joins any dropped sink again and stops if a
+register or gate is left unclocked. For the slew, three changes were judged
+at the timing stage (`runs/slew_1.rst`), and c41e467 moves a leaf buffer
+whose farthest flop is over 40 um away to the centre of its flops.
+Release_15 is c41e467's `make signoff` from a clean clone
+(`runs/release_15.rst`). Release_14, of 1e9d694, was stopped in its timing
+stage.
 
 What release 1.2 changes, each derived in the plan (Wicklow-ICB plan, SRAM
 clock gates):
@@ -90,39 +93,46 @@ Release 1.0: commit 5628f10, run release_8 (`runs/release_8.rst`; rebuilt from e
 
 ## Project checks
 
-The project's checks ran in release_12's `make signoff` after the three
-sign-off runs, each with its bad input, and all passed.
+The project's checks ran in release_13's `make signoff` after the three
+sign-off runs, each with its bad input. Those that failed there were run
+again at 088b2ff on release_13's databases.
 
-| Check | Result (release_12) |
+| Check | Result (release_13) |
 |---|---|
-| Feed points, floorplan, chains (`check-power-sources`, `check-floorplan`, `check-floorplan-chains`) | pass, 53.3% with the spares; the cut chain caught |
-| Spare cells (`check-spares`, `-bad`, `-metal`) | pass: 895 spares with masters, ties, supplies and `dont_touch`, every spare flop on a free-running leaf of its region's clock, chains of 494; the planted faults caught; 2 spares in use on the metal fix |
-| Scan shift (`scan-shift`) | pass, 16 chains of 494 flops, 988 bits each; the crossed chains caught |
+| Feed points, floorplan, chains (`check-power-sources`, `check-floorplan`, `check-floorplan-chains`) | pass; the cut chain caught |
+| Spare cells (`check-spares`, `-bad`, `-metal`) | pass; the planted faults caught |
+| Scan shift (`scan-shift`) | **fail**: no model of the SRAM gates' cell; at 088b2ff chain 15 stops shifting, consistent with the three unclocked flops (not traced) |
 | Four-state simulation (`four-state`) | pass, 430 cycles after reset; the unknown outputs caught |
-| SLVT share (`check-vt`) | pass, 2.35%; 34.42% caught |
-| Clock latency and skew (`check-clocks`) | pass: `clk` skew 50.7 ps at SS against 100, `csr_clk` mean +1.6 / -9.2 / -19.6 ps from `clk`'s at SS / TT / FF against 50; the ideal clocks and the 1 ps bound caught |
-| Original RTL comparison (`compare-original`) | pass, 12 of 12; the planted difference caught |
+| SLVT share (`check-vt`) | pass, 1.74%; 34.02% caught |
+| Clock latency and skew (`check-clocks`) | pass: `clk` register skew 81.1 ps at SS against 100, every SRAM within 50 ps of its target; `check-clocks-bad` failed, its SRAM case also tripping the register bound on estimated parasitics; at 088b2ff all three bad inputs caught |
+| Original RTL comparison (`compare-original`) | pass, 12 of 12; both planted differences caught |
 | Patches and benches (`eco-rtl-bad`, `eco-tb-bad`, `eco-bench`, `metal-bench`, `metal-bench-bad`) | the stale and moved patches caught; 22 of 22; 14 of 14; `reset_write` fails on the base RTL as it must |
-| Metal-fix paths (`metal-timing`) | from `write_pending`: hold at FF +13.4 ps before, +17.7 ps after, +67.7 ps through the fix; setup at SS +1,564.0 ps before, +1,513.9 ps after |
-| Hand-off views and Liberty read-back (`handoff`, `check-liberty`) | 11 views for each of the three revisions, every model within 0.8 ps at SS, TT and FF; the scaled arc caught |
-| CI (`bash .ci/run`) | 4 of 4 on clean clones of cc23bd4 (4 threads) and 59f109b (8 threads) with an empty HOME |
+| Hand-off views and Liberty read-back (`handoff`, `check-liberty`) | 11 views for each revision, every model within 1.0 ps at SS, TT and FF; the scaled arc caught |
+| Power (`power-breakdown`, `idle-power`, `hold-buffers`) | 117.585 mW in parts adding up to sign-off's, no SRAM clock edge without `ce`; 15.33 mW at idle; 8,541 hold buffers by class; the cut instance table caught |
+| CI (`bash .ci/run`) | 4 of 4 on a clean clone of 8a2fb0f (4 threads) with an empty HOME |
 
 ## Open
 
-- Hold margins stay near the post-route rounds' 10 ps: +9.0 ps on the base
-  and the metal fix (shift, FF), +9.4 ps on the late change.
-- The spare flops that lie over 60 um from every leaf driver get leaves of
-  their own behind reach buffers. They are left out of the leaf balance
-  target (470.4 ps, 830 buffers), so they arrive after the other leaves;
-  `make check-clocks` read the `clk` spread at 50.7 ps at SS on release_12
-  (`runs/spares_1.rst`).
-- The first post-route round of release 1.1 touches over 2,000 nets
-  (release_10 3,514, release_11 2,251, release_12 2,211, release_8 1,398),
-  so it routes every signal net again from the guides. Release_10's route
-  did not converge in 23 iterations; release_11's did in 7 and release_12's
-  in 10.
-- The flow is shown to repeat through the post-route rounds; fill and the
-  metal and late-change stages were not run twice on one input.
+- Release 1.2 is not signed off (release_13 above; release_15 running at the
+  time of this record).
+- The gates of each bank's quarter-1 and next-pointer macros are legalized 11
+  to 21 um from their pins, out of the channel beside the pin, so their lead
+  is up to 81 ps at SS against the 40 ps that placement assumes (design
+  review G1). Those gates hold the worst enables.
+- On release_13, 8 to 11 of the 22 SRAM clock pins arrived later than in
+  release 1.1, by up to 11.5 ps at FF (bank 1's next-pointer macro), though
+  the SRAMs were 4.4 to 13.9 ps earlier on average. The plan asks that none
+  be later (design review P3).
+- Release_13 had 8,541 hold buffers against release_12's 7,112, 611 more of
+  them on SRAM data pins. The cause of the rest was not traced.
+- `check-clocks` checks each SRAM's latency but not that a gate of its own
+  drives it (design review G5), and the tree stage and the check take the
+  SRAM target differently, which matters only with a nonzero offset (G6).
+  The tap raise of the tree stage has not run in any build (G4).
+- The first post-route round touches over 2,000 nets on release 1.1, so it
+  routes every signal net again from the guides.
+- The flow is shown to repeat through the post-route rounds on release 1.1;
+  fill and the metal and late-change stages were not run twice on one input.
 - Two mutants survive, each with its reading on the verification page
   (Wicklow-ICB verification, Mutants).
 - The long nets named in the review (the 256-bit read mux, ingress to
@@ -133,7 +143,9 @@ sign-off runs, each with its bad input, and all passed.
 - The slot reserve of the late-change revision has not been approved by the
   customer (Wicklow-ICB ports and registers, Second revision).
 - Power, the static drop and every path through an SRAM rest on the
-  typical-only SRAM models, so those figures are estimates.
+  typical-only SRAM models, so those figures are estimates. A deselected
+  macro's clock edge is charged in full by those models, so the gates would
+  save less on silicon.
 
 The closure of release 1.0 is tabled by class in the design review (Closure
 after signoff_1), and its release runs are recorded in `runs/`.
@@ -149,7 +161,7 @@ holds every result and is not committed.
 | Command | What it does |
 |---|---|
 | `bash .ci/run` | The test command: the reference model's tests, sign-off's design, bench, coverage and mutant checks, the flow through placement with its constraint, floorplan and chain checks, and the early sign-off on the placed database |
-| `make signoff` | The three revisions from the RTL to GDS (the base, then the metal fix on its final database, then the late change on the metal fix's routed database), the sign-off command on each (`build/signoff/run.log`, `run_metal.log`, `run_eco.log`), the hand-off views, then the project's own checks with their bad inputs (release_12: 2 hours 57 minutes on 8 cores) |
+| `make signoff` | The three revisions from the RTL to GDS (the base, then the metal fix on its final database, then the late change on the metal fix's routed database), the sign-off command on each (`build/signoff/run.log`, `run_metal.log`, `run_eco.log`), the hand-off views, then the project's own checks with their bad inputs (release_13: about 2 hours 40 minutes on 8 cores) |
 | `make routed-timing ROUTED_ODB=... ROUTED_SPEF=...` | Setup, hold counts and the release loop's slack on a routed database and a post-route round's extraction, for the run records |
 | `make bench` | The testbench, every run, with the project's own macro and cell models |
 | `make eco-bench` | The late-change revision's bench on the RTL with both patches: the base runs, `reset_write` with `CTRL`, and the reserve runs |
@@ -165,7 +177,8 @@ holds every result and is not committed.
 | `make compare-original` | The full testbench on the original and the current RTL side by side, comparing every output in every cycle |
 | `make four-state` | Icarus simulation of the synthesized netlist from both resets, failing on any unknown control output |
 | `make scan-shift` | The chains of the final netlist traced and flushed in simulation |
-| `make check-vt`, `make check-clocks` | SLVT share, and clock latency and skew per clock at each corner, on the final database |
+| `make check-vt`, `make check-clocks` | SLVT share, and clock latency and skew per clock at each corner, on the final database, with each SRAM against its own target |
+| `make power-breakdown`, `make idle-power`, `make hold-buffers` | Sign-off's power at the workload by part and by SRAM enable group, power with the clock running and no traffic, and hold buffers by endpoint class |
 
 Each of the project's own checks has a target with a `-bad` suffix that shows
 it failing on a bad input. `check-spares-metal` runs the script of
