@@ -681,7 +681,13 @@ out about 120 ps apart. The timing stage then balances leaf by leaf. Each net
 of the tree that clocks registers is measured by the mean arrival of the
 registers below it (through a gate where there is one), the latest of those
 means is the target, and an early leaf gets a ``BUFx12f`` in front of all
-its sinks, pass by pass, until it is within 15 ps of the target. The SRAMs
+its sinks, pass by pass, until it is within 15 ps of the target. Before
+that, a leaf buffer whose farthest flop lies over 40 um away is moved to the
+centre of its flops, and flops still over 60 um from their leaf buffer get a
+buffer of their own beside them. The builder once left a gate clone off the
+clock (release_13), so the tree stage joins any sink that was on a root net
+before the builder ran and is on none after it to the nearest leaf, and stops
+if a register or gate is still unclocked. The SRAMs
 are clocked through gates of their own (SRAM clock gates, below), which leave
 this balance and are balanced to a target of their own. Sign-off holds every
 port register's arrival within 50 ps of the mean arrival over all of
