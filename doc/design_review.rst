@@ -525,7 +525,7 @@ with a test or run. The IDs are those of that review.
      - The enable slack of every group at SS with the lead modelled, at
        placement and on the built tree. runs/power_2.rst: with the enables
        selected by the read bank last, the worst group was -56.6 ps at
-       placement and -33.5 ps on the tree. On release_13's routed database sign-off met setup at SS at +10.9 ps with every gate's enable timed.
+       placement and -33.5 ps on the tree. On release_13's and release_15's routed databases sign-off met setup at SS at +10.9 and +11.6 ps with every gate's enable timed.
    * - P2
      - An enable made from earlier signals is on in about 7 cycles of 8
        during a TLP, so it saves about 7 mW instead of 31 mW.
@@ -537,7 +537,7 @@ with a test or run. The IDs are those of that review.
        the bench and compare-original).
      - ``power_mw`` of each revision at the workload against 125 mW, and the
        SRAMs' clock-pin power by group, with and without ``ce``, from
-       ``make power-breakdown``. release_13: 117.59 mW on each revision, with no SRAM clock edge without ``ce`` (release_12: 34.1 mW of such edges, 152.3 mW in all; runs/release_13.rst).
+       ``make power-breakdown``. release_13: 117.59 mW on each revision, with no SRAM clock edge without ``ce`` (release_12: 34.1 mW of such edges, 152.3 mW in all; runs/release_13.rst). release_15: 116.26 mW on each revision.
    * - P3
      - The tree stage took each macro clock pin off and joined it to a
        register leaf after the tree was built, which would leave the gates
@@ -548,7 +548,7 @@ with a test or run. The IDs are those of that review.
        register balance and are balanced to a target of their own, and the
        tree stage and the clock report list each SRAM's arrival against it.
      - Sign-off's equivalence of the final netlist with the RTL, and the
-       tree report of each SRAM's arrival at SS, TT and FF. release_13: equivalence failed, on three tracker flops whose gate clone the tree builder dropped and not on an SRAM (runs/release_13.rst). On sign-off's extraction its SRAMs came out 13.9 ps earlier than release_12's on average at SS and 4.4 ps at FF, but 8 to 11 of the 22 were later, by up to 11.5 ps at FF (bank 1's next-pointer macro), so the plan's "no later than release 1.1" is not met for every SRAM.
+       tree report of each SRAM's arrival at SS, TT and FF. release_13: equivalence failed, on three tracker flops whose gate clone the tree builder dropped and not on an SRAM (runs/release_13.rst). On sign-off's extraction its SRAMs came out 13.9 ps earlier than release_12's on average at SS and 4.4 ps at FF, but 8 to 11 of the 22 were later, by up to 11.5 ps at FF (bank 1's next-pointer macro), so the plan's "no later than release 1.1" is not met for every SRAM. release_15 passed equivalence on all three revisions; its SRAM arrivals were not compared with release_12's.
    * - P4
      - An offset made of tree delay shrinks at FF, where the SRAM hold
        checks bind, and costs every flop-to-SRAM and flop-to-gate path its

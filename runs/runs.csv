@@ -59,3 +59,5 @@ power_1,e7eec2b,2026-12-28,sign-off,,,,,,,,"release 1.1's power at the workload 
 power_2,6261107,2026-12-28,tree,-0.0335,-4.75,-0.0010,,,,,"gate enables with the lead modelled: straight from the units -108.1 ps at the tree, selected by the read bank last -33.5 ps; a 40 ps SRAM offset cut SRAM data hold buffers 3,685 to 1,514 but raised register ones 1,228 to 2,870 and cost the enables 9.7 ps, not adopted (runs/power_2.rst)"
 release_13,848ce02,2026-12-28,sign-off,0.010924,0.0,0.010022,0,0,8406.3,,"release 1.2's first make signoff, clean clone, 8 threads, 16:46 to 19:25: power 117.59 mW on all three revisions (goal 125), setup +10.9 ps, hold +10.0 ps; SIGNOFF FAIL on all three: a gate clone dropped by the tree builder left three tracker flops unclocked, and clock slew 73.3 ps at TT; scan-shift lacked the SLVT gate model and check-clocks-bad failed for two reasons (runs/release_13.rst)"
 slew_1,c41e467,2026-12-28,tree,-0.0729,-2.15,0.0026,,,,,"three changes for release_13's west-leaf clock slew at the timing stage: reach 45 um below the leaf (target 548.2 ps, 92 leaves early), reach 45 um beside it (loop -55.7 ps), wide leaves centred (target 458.9 ps, estimated slew -24%, worst enable -72.9 ps); release_14 (1e9d694) stopped at its timing stage (runs/slew_1.rst)"
+release_14,1e9d694,2026-12-28,tree,,,,,,,,"clean clone with the dropped-sink guard and a 45 um leaf reach, fast-forwarded to 8debeca (checks and documents) at 19:19, stopped at 19:21 in its timing stage after the working copy's run of that stage raised the balance target to 548.2 ps (runs/slew_1.rst)"
+release_15,c41e467,2026-12-28,sign-off,0.011629,0.0,0.009825,0,0,8324.8,,"make signoff in a clean clone, 8 threads, from 19:55: 116.26 mW on all three revisions, setup +11.6 ps, hold +9.8 ps; SIGNOFF FAIL on clocks only: port window 67.8 ps at SS (20 port registers, new with the centred leaves) and clock slew 60.2 ps at TT; gatesim, equiv and the rest pass (runs/release_15.rst)"

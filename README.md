@@ -14,31 +14,30 @@ which adds a slot reserve behind one register bit as an ECO on the metal-fix
 revision's routed database. Release 1.2 clocks every SRAM through a clock
 gate of its own, so an SRAM that is idle in a cycle sees no clock edge.
 
-![Routed base revision (release_13), cells coloured by unit, SRAM clock gates and spare islands marked](doc/layout_routed.png)
+![Routed base revision of release_15, cells coloured by unit, SRAM clock gates and spare islands marked](doc/layout_routed.png)
 
 ## Release 1.2
 
-Release 1.2 is not signed off yet. Release 1.1 (below) is the signed-off
+Release 1.2 is not signed off. Release 1.1 (below) is the signed-off
 release.
 
-Its first `make signoff`, release_13 (`runs/release_13.rst`, clean clone of
-848ce02), met the power goal on all three revisions, 117.6 mW against 125 mW
-and 152.3 mW in release 1.1, with setup and hold met at every corner. It
-failed for two causes in the tree stage, which every failed item traces to:
+Its latest `make signoff`, release_15 (`runs/release_15.rst`, clean clone of
+c41e467), met the power goal on all three revisions at 116.3 mW against
+125 mW (release 1.1: 152.3 mW), with setup, hold, equivalence, gate-level
+simulation and every other sign-off check passed, except `clocks`:
 
-- the tree builder dropped one tracker gate clone from the clock, so three
-  flops had no clock in the final netlist (`gatesim`, `equiv`, `rtl`,
-  `structure`, `crossings`, `constrained`);
-- four clock pins of one west-edge leaf, two of them spare flops, read up to
-  73.3 ps of slew at TT against 60 ps (`clocks`).
+- the port window at SS read 67.8 ps against 50 ps, with 20 port registers
+  (worst `cr_slot[4]`) early. This is new in c41e467, whose timing stage
+  moves the buffers of wide leaves to the centre of their flops, and its
+  cause was not traced;
+- the worst clock-pin slew at TT read 60.2 ps against 60 ps, on spare flops
+  (release_13: 73.3 ps).
 
-From 1e9d694 the tree stage joins any dropped sink again and stops if a
-register or gate is left unclocked. For the slew, three changes were judged
-at the timing stage (`runs/slew_1.rst`), and c41e467 moves a leaf buffer
-whose farthest flop is over 40 um away to the centre of its flops.
-Release_15 is c41e467's `make signoff` from a clean clone
-(`runs/release_15.rst`). Release_14, of 1e9d694, was stopped in its timing
-stage.
+Release_13 (`runs/release_13.rst`, 848ce02) met 117.6 mW and failed
+because the tree builder dropped a gate clone from the clock, which 1e9d694
+guards against, and on 73.3 ps of clock slew. Three changes for the slew
+were judged at the tree stage (`runs/slew_1.rst`). Release_14, of 1e9d694,
+was stopped in its timing stage.
 
 What release 1.2 changes, each derived in the plan (Wicklow-ICB plan, SRAM
 clock gates):
@@ -61,7 +60,7 @@ clock gates):
 - `check-clocks` holds the registers to the 100 ps skew bound and each SRAM
   to within 50 ps of its own target.
 
-Targets against results, release_13 (848ce02). Timing figures are
+Targets against results, release_15 (c41e467). Timing figures are
 sign-off's, on extracted parasitics with propagated clocks, 5% derates, 10%
 on the typical-only SRAM views and 30 ps of setup uncertainty. Power, the
 static drop and paths through the SRAMs rest on those views, so they are
@@ -71,17 +70,17 @@ burns much less when deselected.
 
 | Target | Specification | `wicklow_icb` | `wicklow_icb_metal` | `wicklow_icb_eco` |
 |---|---|---|---|---|
-| Sign-off (release_13, 848ce02) | SIGNOFF PASS | SIGNOFF FAIL (dropped sink, clock slew) | SIGNOFF FAIL (the same) | SIGNOFF FAIL (the same) |
-| Power at the sustained workload | at most 125 mW | met, 117.6 mW (release 1.1: 152.3 mW) | met, 117.6 mW | met, 117.6 mW |
-| Power with the clock running, no traffic | no target | 15.3 mW without the SRAM estimate (release 1.1: 74.2 mW), `make idle-power` | not measured | not measured |
-| Core clock, setup | 1.0 GHz at SS | met, +10.9 ps (TT +114.4, FF +170.7) | met, +10.9 ps | met, +10.5 ps |
-| Hold, every corner and mode | met with 10 ps uncertainty | met, +10.0 ps (FF) | met, +10.0 ps | met, +10.0 ps |
-| Clock at port registers | within 50 ps of the mean | 35.9 ps at SS | 35.9 ps | 35.9 ps |
-| Clock-pin slew | at most 60 ps at TT | **missed**, 73.3 ps on 4 pins | missed, the same | missed, the same |
-| Static IR drop | at most 3% per rail | 2.12% at 117.6 mW | the same | the same |
-| Equivalence with the RTL | pass | **failed**, three unclocked flops | failed, the same | failed, the same |
-| Cells added, removed, resized, moved | 0 for the metal fix, at most 300 for the late change | | 0, 0, 0, 0; 5 nets routed again | 61, 0, 0, 0; 199 nets routed again |
-| Throughput, latency (RTL bench) | 100%, at most 7 cycles | 100%, 7 cycles | 100%, 7 cycles | 100%, 7 cycles |
+| Sign-off (release_15, c41e467) | SIGNOFF PASS | SIGNOFF FAIL (`clocks` only) | SIGNOFF FAIL (`clocks` only) | SIGNOFF FAIL (`clocks` only) |
+| Power at the sustained workload | at most 125 mW | met, 116.3 mW (release 1.1: 152.3 mW; release_13: 117.6 mW) | met, 116.3 mW | met, 116.3 mW |
+| Power with the clock running, no traffic | no target | 15.3 mW on release_13 without the SRAM estimate (release 1.1: 74.2 mW), `make idle-power` | not measured | not measured |
+| Core clock, setup | 1.0 GHz at SS | met, +11.6 ps (TT +112.9, FF +164.6) | met, +11.4 ps | met, +11.4 ps |
+| Hold, every corner and mode | met with 10 ps uncertainty | met, +9.8 ps at worst (func, TT) | met, +9.7 ps | met, +10.0 ps |
+| Clock at port registers | within 50 ps of the mean | **missed**, 67.8 ps at SS (release_13: 35.9 ps) | missed, 67.8 ps | missed, 68.1 ps |
+| Clock-pin slew | at most 60 ps at TT | **missed**, 60.2 ps on 1 pin (release_13: 73.3 ps) | missed, 60.2 ps | missed, 60.2 ps |
+| Static IR drop | at most 3% per rail | 2.38% at 116.3 mW | the same | the same |
+| Routing, DRC, LVS, equivalence, gate-level simulation | clean, pass | pass | pass, against the patched RTL | pass, against both patches |
+| Cells added, removed, resized, moved | 0 for the metal fix, at most 300 for the late change | | 0, 0, 0, 0; 5 nets routed again | 61, 0, 0, 0; 205 nets routed again |
+| Throughput, latency (bench) | 100%, at most 7 cycles | 100%, 7 cycles | 100%, 7 cycles | 100%, 7 cycles |
 
 ## Release 1.1
 
@@ -113,8 +112,9 @@ again at 088b2ff on release_13's databases.
 
 ## Open
 
-- Release 1.2 is not signed off (release_13 above; release_15 running at the
-  time of this record).
+- Release 1.2 is not signed off: release_15 misses the port window (67.8 ps,
+  one attempt, cause not traced) and the clock slew (60.2 ps, the third
+  change for it) in `clocks` alone.
 - The gates of each bank's quarter-1 and next-pointer macros are legalized 11
   to 21 um from their pins, out of the channel beside the pin, so their lead
   is up to 81 ps at SS against the 40 ps that placement assumes (design
