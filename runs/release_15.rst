@@ -64,5 +64,26 @@ hold-buffers`` counted 8,151 (release_13: 8,541; release_12: 7,112): 3,733
 to SRAM data pins, 79 to SRAM addresses, 927 between registers, 2,452 from
 input ports, 686 to scan inputs and 271 to several classes.
 
-The project's checks were still running when this record was written, and
-their results are not given here.
+Project checks
+--------------
+
+Every project check passed with its bad input except ``check-clocks``:
+``scan-shift`` (16 chains of 494 flops shift 988 bits each), four-state,
+``check-vt`` (1.72%), ``check-clocks-bad``, compare-original (12 of 12) with
+both plants, the patches, ``eco-bench`` (22 of 22), ``metal-bench`` (14 of
+14), the hand-off views, ``check-liberty`` on all three revisions and the
+power checks (14.09 mW at idle). ``check-clocks`` failed at SS on the same
+cause as the port window::
+
+  slow     clk      registers   7661    329.5    440.0    404.7    110.5
+  CHECK-CLOCKS FAIL: slow: clk register skew 110.5 ps, over 100 ps
+  slow     clk      SRAMs         22    335.8    393.0    376.6     404.7    -68.8
+  CHECK-CLOCKS FAIL: slow: SRAM g_bank\[3\].u_bank.g_quarter\[1\].u_payload.u_macro clock pin at 335.8 ps, -68.8 ps from its target 404.7 ps, over 50 ps
+
+At TT the registers spread 70.2 ps and the SRAMs lay within 39.8 ps of
+their target. The timing stage had balanced every leaf and every SRAM to
+within 15 ps on its placement estimate (target 458.9 ps), so on the
+extraction some leaves, among them those of bank 3's quarter-1 and
+next-pointer SRAMs and of the 20 early port registers, came out up to 75 ps
+early. Release_13, with no leaf moved, spread 81.1 ps. We did not trace
+which of the 18 moved leaf buffers caused it.

@@ -94,7 +94,10 @@ Release 1.0: commit 5628f10, run release_8 (`runs/release_8.rst`; rebuilt from e
 
 The project's checks ran in release_13's `make signoff` after the three
 sign-off runs, each with its bad input. Those that failed there were run
-again at 088b2ff on release_13's databases.
+again at 088b2ff on release_13's databases. In release_15 every check passed
+except `check-clocks` (register skew 110.5 ps at SS, two SRAMs off their
+target), with `scan-shift` passing on 16 chains of 494 flops
+(`runs/release_15.rst`).
 
 | Check | Result (release_13) |
 |---|---|
@@ -113,8 +116,10 @@ again at 088b2ff on release_13's databases.
 ## Open
 
 - Release 1.2 is not signed off: release_15 misses the port window (67.8 ps,
-  one attempt, cause not traced) and the clock slew (60.2 ps, the third
-  change for it) in `clocks` alone.
+  one attempt) and the clock slew (60.2 ps, the third change for it) in
+  `clocks` alone, and the project's `check-clocks` (register skew 110.5 ps,
+  two SRAMs 58 and 69 ps early at SS). The leaves whose buffers the timing
+  stage moved are the likely cause, which was not traced.
 - The gates of each bank's quarter-1 and next-pointer macros are legalized 11
   to 21 um from their pins, out of the channel beside the pin, so their lead
   is up to 81 ps at SS against the 40 ps that placement assumes (design
