@@ -573,7 +573,7 @@ with a test or run. The IDs are those of that review.
        offset, with the reason printed with the bounds.
      - ``make check-clocks`` on the new base, and ``make check-clocks-bad``
        with an SRAM's pin moved about 120 ps off its target by four buffers.
-       release_13: ``check-clocks`` passed (register skew 81.1 ps at SS, every SRAM within 50 ps of its target). ``check-clocks-bad`` failed there, because on estimated parasitics the register skew also read 100.1 ps; with the register bound lifted for that case it caught the SRAM alone on release_13's database.
+       release_13: ``check-clocks`` passed (register skew 81.1 ps at SS, every SRAM within 50 ps of its target). ``check-clocks-bad`` failed there, because on estimated parasitics the register skew also read 100.1 ps; with the register bound lifted for that case it caught the SRAM alone on release_13's database. release_15: ``check-clocks`` failed (register skew 110.5 ps, two SRAMs 58 and 69 ps early at SS, runs/release_15.rst) and ``check-clocks-bad`` passed.
 
 The change as built was then read by a reviewer who had no part in it, with
 the requirements and the plan. The reviewer simulated ``bank_enables``
