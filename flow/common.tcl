@@ -46,3 +46,65 @@ proc dont_use_cells {} {
     }
   }
 }
+
+# clock tree guard
+# Release_15's timing stage had repair_timing swap seven clock tree buffers
+# to SLVT (delaybuf_0_, clkbuf_regs_0_ and clkbuf_0_clk_regs at the top of
+# the register tree, two level-1 buffers, one level-3 buffer and one SRAM
+# balance buffer), which made the
+# registers below them up to 30 ps earlier than the balance had left them
+# and broke the port window at sign-off (runs/clocks_2.rst). Every buffer
+# that drives a clock net, from the clock ports down to the
+# registers, SRAMs and gates, is set dont_touch once the tree is balanced, so
+# that no later repair resizes or swaps it. Clock gates are in
+# DONT_USE_CELLS already and are passed through unmarked. The CSR clock mux
+# is passed through unmarked too: a dont_touch pin on its select stops
+# repair_design from buffering test_mode (RSZ-3006).
+proc protect_clock_tree {} {
+  set block [ord::get_db_block]
+  set front {}
+  foreach port {clk csr_clk} {
+    set net [$block findNet $port]
+    if {$net eq "NULL"} {
+      error "protect_clock_tree: no net $port"
+    }
+    lappend front $net
+  }
+  set seen {}
+  set marked 0
+  while {[llength $front]} {
+    set next {}
+    foreach net $front {
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        if {[dict exists $seen [$inst getName]]} continue
+        set master [[$inst getMaster] getName]
+        if {[string match BUF* $master]} {
+          set output [$inst findITerm Y]
+          dict set seen [$inst getName] 1
+          $inst setDoNotTouch 1
+          incr marked
+          if {[$output getNet] ne "NULL"} {
+            lappend next [$output getNet]
+          }
+        } elseif {[$inst getName] eq $::env(CSR_CLOCK_MUX)} {
+          dict set seen [$inst getName] 1
+          set output [$inst findITerm Y]
+          if {[$output getNet] ne "NULL"} {
+            lappend next [$output getNet]
+          }
+        } elseif {[string match ICG* $master]} {
+          dict set seen [$inst getName] 1
+          set output [$inst findITerm GCLK]
+          if {[$output getNet] ne "NULL"} {
+            lappend next [$output getNet]
+          }
+        }
+      }
+    }
+    set front $next
+  }
+  puts "clock tree guard: $marked buffers set dont_touch"
+  return $marked
+}

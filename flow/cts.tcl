@@ -39,8 +39,15 @@ foreach {gate macro} $macro_pairs {
 # drive flops 80 um away with over 100 ps of slew (cts_2). Flops more than
 # LEAF_REACH_UM from their driver get a buffer for each square of that size
 # that holds some of them, at their centre.
+# A spare flop sits in an island on its own, up to 20 um from any other
+# flop, and joins the nearest leaf (flow/cts_tree.tcl). In release_15 the
+# four worst clock pins at TT, 57.4 to 60.2 ps against the limit of 60, were
+# spare flops 46 to 60 um from their leaf driver, so spare flops get a reach
+# buffer beyond SPARE_REACH_UM (runs/clocks_2.rst). A leaf of spares alone
+# does not set the balance target below.
 set tree_cell [lindex $::env(CLOCK_TREE_CELL) 0]
 set reach [expr {$::env(LEAF_REACH_UM) * $dbu}]
+set spare_reach [expr {$::env(SPARE_REACH_UM) * $dbu}]
 set leaf_nets {}
 foreach inst [$block getInsts] {
   set clock_pin [$inst findITerm CLK]
@@ -96,7 +103,8 @@ dict for {net_name flops} $leaf_nets {
   set far {}
   foreach flop $flops {
     lassign [$flop getLocation] x y
-    if {abs($x - $driver_x) + abs($y - $driver_y) > $reach} {
+    set limit [expr {[string match spare_*_flop [$flop getName]] ? $spare_reach : $reach}]
+    if {abs($x - $driver_x) + abs($y - $driver_y) > $limit} {
       lappend far [list $x $y $flop]
     }
   }
@@ -116,7 +124,7 @@ dict for {net_name flops} $leaf_nets {
     insert_buffer -buffer_cell $tree_cell -load_pins $pins -buffer_name clk_reach_buffer_$split -location [list $x $y]
   }
 }
-puts "cts: $split buffers for flops beyond $::env(LEAF_REACH_UM) um of their leaf driver"
+puts "cts: $split buffers for flops beyond $::env(LEAF_REACH_UM) um of their leaf driver, spare flops beyond $::env(SPARE_REACH_UM) um"
 
 # leaf balance
 # The builder balances the gates' clock pins as one tree and the free flops
@@ -356,6 +364,9 @@ while {[llength $front]} {
 set test_clock [format "test clock: mux input on %s at %.1f ps, CSR subtree %.1f ps, wanted %.1f ps" [$best getName] $best_arrival $subtree $wanted]
 puts "cts: $test_clock"
 
+# The tree is balanced: no repair below may resize or swap its buffers.
+set guarded [protect_clock_tree]
+
 # The port budgets follow the built tree, so the constraints are read again.
 read_sdc $::env(SDC_FUNC)
 estimate_parasitics -placement
@@ -385,7 +396,7 @@ with_output_to_variable after {
   report_worst_slack -min -digits 1
 }
 set report [open $out/timing.rpt w]
-puts $report "before repair\n[string trim $before]\n\nafter repair\n[string trim $after]\n\n$leaf_report\n$macro_report\n$balance\n$test_clock"
+puts $report "before repair\n[string trim $before]\n\nafter repair\n[string trim $after]\n\n$leaf_report\n$macro_report\n$balance\n$test_clock\nclock tree guard: $guarded buffers dont_touch"
 set pointer_outputs [get_pins $::env(NEXT_POINTER_OUTPUTS)]
 set address_pins [get_pins */addr_in*]
 set release [lindex [find_timing_paths -path_delay max -corner slow -through $pointer_outputs -to $address_pins] 0]

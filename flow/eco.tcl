@@ -44,11 +44,17 @@ proc unrouted_nets {block} {
   }
   return $nets
 }
+# A clock tree buffer is dont_touch (protect_clock_tree in flow/common.tcl),
+# and odb refuses to reconnect its pins, so its flag is lifted for the touch.
 proc touch_unrouted_nets {block} {
   foreach net [unrouted_nets $block] {
     set iterm [lindex [$net getITerms] end]
+    set inst [$iterm getInst]
+    set kept [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
     $iterm disconnect
     $iterm connect $net
+    $inst setDoNotTouch $kept
   }
 }
 touch_unrouted_nets $block
