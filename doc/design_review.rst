@@ -623,15 +623,26 @@ with no difference, and probed the tree-stage database. The findings:
        joined to an unrelated net.
      - low
      - Clear the driver for each gate and skip a net without one.
-     - Open. No tap was raised in release_13, so the path has not run.
+     - Fixed before release_15 (the driver is cleared for each gate). No
+       tap was raised in release_13 or release_15. The timing stage of
+       0b31ee2, run on release_15's restitched database, raised one: bank
+       0's quarter-1 gate went from ``clknet_3_2_0_clk_regs`` to
+       ``clknet_1_0_1_clk_regs``, then took SRAM balance buffers and ended
+       7.7 ps before its target on the stage's estimate (runs/clocks_2.rst).
    * - G5
      - ``check-clocks`` checks only each SRAM's latency, so an SRAM clocked
        straight from the tree at the right latency would pass.
      - low
      - Check in ``check-clocks`` that each SRAM is driven by a gate of its
        own, with a bad case that moves one SRAM's clock pin onto a tree net.
-     - Open. The tree and timing stages stop on such an SRAM
-       (``macro_gates``), and sign-off's equivalence would fail on it.
+     - ``check-clocks`` now fails an SRAM whose clock pin is not the only
+       load of a clock gate. ``check-clocks-bad`` moves the second SRAM by
+       name onto the first one's gate and must see it reported; the
+       off-target case now puts its buffers in front of the gate, so that
+       it still fails on the latency alone. Both were run as committed on
+       release_15's final database: ``check-clocks-bad``
+       caught all four cases, and ``check-clocks`` found 22 of 22 SRAM
+       clock pins on a gate of their own (runs/clocks_2.rst).
    * - G6
      - The tree stage balances the SRAMs to the latest register leaf's late
        arrival, and ``check-clocks`` holds them to the mean of the registers'

@@ -684,7 +684,13 @@ means is the target, and an early leaf gets a ``BUFx12f`` in front of all
 its sinks, pass by pass, until it is within 15 ps of the target. Before
 that, a leaf buffer whose farthest flop lies over 40 um away is moved to the
 centre of its flops, and flops still over 60 um from their leaf buffer get a
-buffer of their own beside them. The builder once left a gate clone off the
+buffer of their own beside them; a spare flop gets one beyond 40 um, since it
+stands alone in its island and its long branch set the worst clock slew
+(runs/clocks_2.rst). Once the balance is done, every buffer of both trees is
+set dont_touch, so that no later repair resizes or swaps it: in release_15
+the timing stage's ``repair_timing`` swapped seven clock buffers to SLVT and
+moved a whole branch of the register tree up to 30 ps early, which broke the
+port window. The builder once left a gate clone off the
 clock (release_13), so the tree stage joins any sink that was on a root net
 before the builder ran and is on none after it to the nearest leaf, and stops
 if a register or gate is still unclocked. The SRAMs

@@ -200,6 +200,41 @@ if {[llength $blocks] && ![llength $found]} {
   }
 }
 
+# a gate of its own for every SRAM
+# Each SRAM's clock pin is the only load of a clock gate's output, so that
+# the gate stops that SRAM's clock alone (Wicklow-ICB plan, SRAM clock
+# gates). A pin on a tree buffer, or two SRAMs on one gate, fail.
+set gated 0
+foreach name $blocks {
+  set pin [[$block findInst $name] findITerm clk]
+  set net [$pin getNet]
+  if {$net eq "NULL"} {
+    say "CHECK-CLOCKS FAIL: $corner: SRAM $name clock pin is on no net"
+    incr failures
+    continue
+  }
+  set driver ""
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    } else {
+      incr loads
+    }
+  }
+  if {$driver eq "" || ![string match ICG* [[$driver getMaster] getName]]} {
+    set what [expr {$driver eq "" ? "no cell" : "[[$driver getMaster] getName] [$driver getName]"}]
+    say "CHECK-CLOCKS FAIL: $corner: SRAM $name clock pin is driven by $what, not by a clock gate"
+    incr failures
+  } elseif {$loads != 1} {
+    say "CHECK-CLOCKS FAIL: $corner: SRAM $name shares its clock gate [$driver getName] with [expr {$loads - 1}] other pins"
+    incr failures
+  } else {
+    incr gated
+  }
+}
+say "$corner: $gated of [llength $blocks] SRAM clock pins on a clock gate of their own"
+
 # CSR clock against the core clock
 set offset_limit $::env(CSR_OFFSET_LIMIT_PS)
 if {[dict exists $means clk] && [dict exists $means csr_clk]} {

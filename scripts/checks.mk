@@ -131,13 +131,15 @@ endef
 check-clocks:
 	$(call check_clocks,$(CLOCKS_DIR),$(CLOCKS_ODB),$(CLOCKS_SPEF))
 
-# The check must fail on the placed database, whose clocks are ideal, on the
-# final one with the skew bound set below what it measures, and on the final
-# one with a buffer chain in front of one SRAM's clock pin. That database is
-# timed on estimated parasitics, because sign-off's no longer match it, and
-# it must fail on that SRAM alone. The register bound is lifted there, since
-# the estimate read release_13's register skew at 100.1 ps where sign-off's
-# extraction read 81.1 ps.
+# The check must fail on the placed database, whose clocks are ideal; on the
+# final one with the skew bound set below what it measures; on the final one
+# with a buffer chain in front of one SRAM's clock pin; and on the final one
+# with two SRAMs on one clock gate. The last two are timed on estimated
+# parasitics, because sign-off's no longer match them, with the register
+# bound lifted, since the estimate read release_13's register skew at
+# 100.1 ps where sign-off's extraction read 81.1 ps. The off-target one must
+# fail on that SRAM alone; the shared gate must be reported for the SRAM
+# that was moved onto it.
 check-clocks-bad:
 	@mkdir -p $(CLOCKS_DIR)
 	@if $(CHECKS_MAKE) check-clocks \
@@ -166,7 +168,18 @@ check-clocks-bad:
 	  [ -n "$$macro" ] && grep -q -F "CHECK-CLOCKS FAIL: slow: SRAM $$macro clock pin at " $(CLOCKS_DIR)/off_target.log && \
 	  ! grep 'CHECK-CLOCKS FAIL: [a-z]*: ' $(CLOCKS_DIR)/off_target.log | grep -q -v -F ": SRAM $$macro clock pin at " || \
 	  { echo "check-clocks-bad: FAILED, the SRAM off its target failed for another reason"; exit 1; }
-	@echo "check-clocks-bad: the ideal clocks, the 1 ps skew bound and the SRAM clock pin off its target were caught"
+	@CHECK_ODB=$(CLOCKS_ODB) BAD_ODB=$(CLOCKS_DIR)/macro_gate_shared.odb \
+	  $(CHECK_OPENROAD) tests/cases/macro_gate_shared.tcl > $(CLOCKS_DIR)/macro_gate_shared.log 2>&1 || \
+	  { tail -5 $(CLOCKS_DIR)/macro_gate_shared.log; echo "check-clocks-bad: FAILED, no database with two SRAMs on one gate"; exit 1; }
+	@if $(CHECKS_MAKE) check-clocks CLOCK_SKEW_LIMIT_PS=1000 \
+	    CLOCKS_ODB=$(CLOCKS_DIR)/macro_gate_shared.odb CLOCKS_SPEF= CLOCKS_DIR=$(CLOCKS_DIR)/gate_shared > $(CLOCKS_DIR)/gate_shared.log 2>&1; then \
+	  echo "check-clocks-bad: FAILED, two SRAMs on one clock gate passed"; exit 1; \
+	fi
+	@grep 'CHECK-CLOCKS FAIL' $(CLOCKS_DIR)/gate_shared.log
+	@macro=$$(sed -n 's|^macro_gate_shared: \(.*\)/clk moved onto .*$$|\1|p' $(CLOCKS_DIR)/macro_gate_shared.log); \
+	  [ -n "$$macro" ] && grep -q -F "CHECK-CLOCKS FAIL: slow: SRAM $$macro shares its clock gate " $(CLOCKS_DIR)/gate_shared.log || \
+	  { echo "check-clocks-bad: FAILED, the shared gate was not reported"; exit 1; }
+	@echo "check-clocks-bad: the ideal clocks, the 1 ps skew bound, the SRAM clock pin off its target and two SRAMs on one gate were caught"
 
 # floorplan targets with the scan chains, on the first database that has them
 CHAINS_ODB ?= $(PLACED_ODB)

@@ -1,4 +1,4 @@
-# Bad database for check_clocks: one SRAM's clock pin made late by a chain of buffers
+# Bad database for check_clocks: one SRAM's clock pin made late by a chain of buffers in front of its gate
 read_db $::env(CHECK_ODB)
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -16,21 +16,27 @@ if {![llength $macros]} {
   error "macro_pin_off_target: no SRAM in $::env(CHECK_ODB)"
 }
 set macro [$block findInst [lindex [lsort $macros] 0]]
-set pin [$macro findITerm clk]
+
+# The chain goes in front of the SRAM's own clock gate, so that the gate
+# still drives the pin alone and only the pin's arrival moves.
+set gate ""
+foreach iterm [[[$macro findITerm clk] getNet] getITerms] {
+  if {[$iterm isOutputSignal]} {
+    set gate [$iterm getInst]
+  }
+}
+if {$gate eq "" || ![string match ICG* [[$gate getMaster] getName]]} {
+  error "macro_pin_off_target: [$macro getName]/clk is not driven by a clock gate"
+}
+set pin [$gate findITerm CLK]
 set net [$pin getNet]
 
-# beside the clock pin, outside the macro
+# beside the gate
 set dbu [$block getDefUnits]
-set outline [$macro getBBox]
-set pin_box [$pin getBBox]
-set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
-if {[$pin_box xMin] - [$outline xMin] < [$outline xMax] - [$pin_box xMax]} {
-  set x [expr {[$outline xMin] - 2 * $dbu - [$buffer getWidth]}]
-} else {
-  set x [expr {[$outline xMax] + 2 * $dbu}]
-}
+lassign [$gate getLocation] x y
+set x [expr {$x + [[$gate getMaster] getWidth] + 1 * $dbu}]
 
-# buffer chain between the clock net and the pin
+# buffer chain between the clock net and the gate
 $pin disconnect
 for {set index 1} {$index <= $buffer_count} {incr index} {
   set inst [odb::dbInst_create $block $buffer macro_off_target_buffer_$index]
@@ -48,5 +54,5 @@ $pin connect $net
 remove_fillers
 detailed_placement
 check_placement
-puts "macro_pin_off_target: $buffer_count [$buffer getName] in front of [$macro getName]/clk"
+puts "macro_pin_off_target: $buffer_count [$buffer getName] in front of [$gate getName]/CLK, in front of [$macro getName]/clk"
 write_db $::env(BAD_ODB)
