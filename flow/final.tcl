@@ -7,7 +7,24 @@ set out $::env(FINAL_DIR)
 
 # Every free site gets a filler, so that the wells and rails run unbroken.
 filler_placement $::env(FILL_CELLS)
+# Supplies. global_connect passes over a dont_touch cell, and the clock tree
+# buffers are dont_touch from the timing stage on (protect_clock_tree in
+# flow/common.tcl), after the last global_connect before this stage: in
+# release_16 their 1870 supply pins were left on no net and sign-off's grid
+# and IR checks failed on them. The flag is lifted for the connection and set
+# again.
+set kept_dont_touch {}
+foreach inst [$block getInsts] {
+  if {[$inst isDoNotTouch]} {
+    lappend kept_dont_touch $inst
+    $inst setDoNotTouch 0
+  }
+}
 global_connect
+foreach inst $kept_dont_touch {
+  $inst setDoNotTouch 1
+}
+puts "final: global_connect over [llength $kept_dont_touch] dont_touch cells"
 check_placement -verbose
 
 set fillers 0
