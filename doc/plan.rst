@@ -690,7 +690,10 @@ stands alone in its island and its long branch set the worst clock slew
 set dont_touch, so that no later repair resizes or swaps it: in release_15
 the timing stage's ``repair_timing`` swapped seven clock buffers to SLVT and
 moved a whole branch of the register tree up to 30 ps early, which broke the
-port window. The builder once left a gate clone off the
+port window. The final stage lifts the flag for its ``global_connect``,
+which passes over a dont_touch cell and left the guarded buffers' supply
+pins on no net in release_16 (runs/release_16.rst), and sets it again. The
+builder once left a gate clone off the
 clock (release_13), so the tree stage joins any sink that was on a root net
 before the builder ran and is on none after it to the nearest leaf, and stops
 if a register or gate is still unclocked. The SRAMs
