@@ -525,7 +525,7 @@ with a test or run. The IDs are those of that review.
      - The enable slack of every group at SS with the lead modelled, at
        placement and on the built tree. runs/power_2.rst: with the enables
        selected by the read bank last, the worst group was -56.6 ps at
-       placement and -33.5 ps on the tree. On release_13's and release_15's routed databases sign-off met setup at SS at +10.9 and +11.6 ps with every gate's enable timed.
+       placement and -33.5 ps on the tree. On release_13's and release_15's routed databases sign-off met setup at SS at +10.9 and +11.6 ps with every gate's enable timed, and on release_17's (release 1.2) at +12.0 ps (runs/release_17.rst).
    * - P2
      - An enable made from earlier signals is on in about 7 cycles of 8
        during a TLP, so it saves about 7 mW instead of 31 mW.
@@ -537,7 +537,7 @@ with a test or run. The IDs are those of that review.
        the bench and compare-original).
      - ``power_mw`` of each revision at the workload against 125 mW, and the
        SRAMs' clock-pin power by group, with and without ``ce``, from
-       ``make power-breakdown``. release_13: 117.59 mW on each revision, with no SRAM clock edge without ``ce`` (release_12: 34.1 mW of such edges, 152.3 mW in all; runs/release_13.rst). release_15: 116.26 mW on each revision.
+       ``make power-breakdown``. release_13: 117.59 mW on each revision, with no SRAM clock edge without ``ce`` (release_12: 34.1 mW of such edges, 152.3 mW in all; runs/release_13.rst). release_15: 116.26 mW on each revision. release_17 (release 1.2): 115.87 mW on each revision, signed off, no SRAM clock edge without ``ce`` (runs/release_17.rst).
    * - P3
      - The tree stage took each macro clock pin off and joined it to a
        register leaf after the tree was built, which would leave the gates
@@ -548,7 +548,7 @@ with a test or run. The IDs are those of that review.
        register balance and are balanced to a target of their own, and the
        tree stage and the clock report list each SRAM's arrival against it.
      - Sign-off's equivalence of the final netlist with the RTL, and the
-       tree report of each SRAM's arrival at SS, TT and FF. release_13: equivalence failed, on three tracker flops whose gate clone the tree builder dropped and not on an SRAM (runs/release_13.rst). On sign-off's extraction its SRAMs came out 13.9 ps earlier than release_12's on average at SS and 4.4 ps at FF, but 8 to 11 of the 22 were later, by up to 11.5 ps at FF (bank 1's next-pointer macro), so the plan's "no later than release 1.1" is not met for every SRAM. release_15 passed equivalence on all three revisions; its SRAM arrivals were not compared with release_12's.
+       tree report of each SRAM's arrival at SS, TT and FF. release_13: equivalence failed, on three tracker flops whose gate clone the tree builder dropped and not on an SRAM (runs/release_13.rst). On sign-off's extraction its SRAMs came out 13.9 ps earlier than release_12's on average at SS and 4.4 ps at FF, but 8 to 11 of the 22 were later, by up to 11.5 ps at FF (bank 1's next-pointer macro), so the plan's "no later than release 1.1" is not met for every SRAM. release_15 passed equivalence on all three revisions; on its extraction no SRAM was later than release_12's at SS or TT, and three were later at FF by 3.3 to 5.1 ps. release_17 (release 1.2) passed equivalence on all three revisions; against release_12 its SRAMs are 29.9, 20.1 and 14.6 ps earlier on average at SS, TT and FF, none is later at SS, the descriptor macro is 0.3 ps later at TT, and four are later at FF by 4.5 to 6.6 ps (bank 1's quarter-1 and next-pointer macros, the header and the descriptor). Release 1.1 clocked those four earliest, and their gated branch scales from SS to FF by 0.674 to 0.678 against 0.645 to 0.647 before, so the target set at SS leaves them late at FF. Open: the plan's "no later than release 1.1" is not met at TT and FF (runs/release_17.rst).
    * - P4
      - An offset made of tree delay shrinks at FF, where the SRAM hold
        checks bind, and costs every flop-to-SRAM and flop-to-gate path its
@@ -573,7 +573,7 @@ with a test or run. The IDs are those of that review.
        offset, with the reason printed with the bounds.
      - ``make check-clocks`` on the new base, and ``make check-clocks-bad``
        with an SRAM's pin moved about 120 ps off its target by four buffers.
-       release_13: ``check-clocks`` passed (register skew 81.1 ps at SS, every SRAM within 50 ps of its target). ``check-clocks-bad`` failed there, because on estimated parasitics the register skew also read 100.1 ps; with the register bound lifted for that case it caught the SRAM alone on release_13's database. release_15: ``check-clocks`` failed (register skew 110.5 ps, two SRAMs 58 and 69 ps early at SS, runs/release_15.rst) and ``check-clocks-bad`` passed.
+       release_13: ``check-clocks`` passed (register skew 81.1 ps at SS, every SRAM within 50 ps of its target). ``check-clocks-bad`` failed there, because on estimated parasitics the register skew also read 100.1 ps; with the register bound lifted for that case it caught the SRAM alone on release_13's database. release_15: ``check-clocks`` failed (register skew 110.5 ps, two SRAMs 58 and 69 ps early at SS, runs/release_15.rst) and ``check-clocks-bad`` passed. release_17: ``check-clocks`` passed (register skew 67.5 ps at SS, every SRAM within 34.8 ps of its target) and ``check-clocks-bad`` caught all four bad inputs (runs/release_17.rst).
 
 The change as built was then read by a reviewer who had no part in it, with
 the requirements and the plan. The reviewer simulated ``bank_enables``
@@ -600,7 +600,7 @@ with no difference, and probed the tree-stage database. The findings:
        stage when a gate lands more than a few um away, and take each
        gate's lead at placement from its own arc and wire.
      - Open. Found after release_13 had started, whose flow keeps the
-       placement. The quarter-1 and next-pointer enables were met at sign-off in release_13.
+       placement. The quarter-1 and next-pointer enables were met at sign-off in release_13, and in release_17 (release 1.2), where setup at SS is +12.0 ps.
    * - G2
      - ``power-breakdown`` split each SRAM's clock-pin power by the duty of
        ``ce``, which behind a gate would report about 14 mW of edges
@@ -629,6 +629,8 @@ with no difference, and probed the tree-stage database. The findings:
        0's quarter-1 gate went from ``clknet_3_2_0_clk_regs`` to
        ``clknet_1_0_1_clk_regs``, then took SRAM balance buffers and ended
        7.7 ps before its target on the stage's estimate (runs/clocks_2.rst).
+       Release_16 and release_17 raised the same tap in their timing stage,
+       and sign-off's equivalence passed on both.
    * - G5
      - ``check-clocks`` checks only each SRAM's latency, so an SRAM clocked
        straight from the tree at the right latency would pass.
@@ -642,7 +644,9 @@ with no difference, and probed the tree-stage database. The findings:
        it still fails on the latency alone. Both were run as committed on
        release_15's final database: ``check-clocks-bad``
        caught all four cases, and ``check-clocks`` found 22 of 22 SRAM
-       clock pins on a gate of their own (runs/clocks_2.rst).
+       clock pins on a gate of their own (runs/clocks_2.rst). In
+       release_17's ``make signoff``: 22 of 22 at SS, TT and FF, and all
+       four bad cases caught (runs/release_17.rst).
    * - G6
      - The tree stage balances the SRAMs to the latest register leaf's late
        arrival, and ``check-clocks`` holds them to the mean of the registers'
@@ -650,4 +654,4 @@ with no difference, and probed the tree-stage database. The findings:
      - low
      - With a 0 ps offset the 50 ps window covers the difference. A nonzero
        offset needs both targets derived the same way.
-     - Open. Release_13 uses a 0 ps offset.
+     - Open. Release 1.2 (release_17) uses a 0 ps offset.

@@ -9,9 +9,11 @@ of ``check-clocks`` and its bad case (8922e48) and the final stage's
 was stopped, mended or fast-forwarded.
 
 Every stage up to and including the post-route rounds wrote the same
-results as release_16: the tree stage's report and database are byte for
-byte the same, and so are the sign-off figures below, apart from the grid
-and the static drop, which release_16 could not measure.
+results as release_16: the timing stage's report and its database, and the
+global-route, detailed-route and post-route databases, are byte for byte
+the same (compared with ``cmp``), and so are the sign-off figures below,
+apart from the grid and the static drop, which release_16 could not
+measure.
 
 Verdicts
 --------

@@ -14,33 +14,18 @@ which adds a slot reserve behind one register bit as an ECO on the metal-fix
 revision's routed database. Release 1.2 clocks every SRAM through a clock
 gate of its own, so an SRAM that is idle in a cycle sees no clock edge.
 
-![Routed base revision of release_15, cells coloured by unit, SRAM clock gates and spare islands marked](doc/layout_routed.png)
+![Routed base revision of release_17, cells coloured by unit, SRAM clock gates and spare islands marked](doc/layout_routed.png)
 
 ## Release 1.2
 
-Release 1.2 is not signed off. Release 1.1 (below) is the signed-off
-release.
-
-Its latest `make signoff`, release_15 (`runs/release_15.rst`, clean clone of
-c41e467), met the power goal on all three revisions at 116.3 mW against
-125 mW (release 1.1: 152.3 mW), with setup, hold, equivalence, gate-level
-simulation and every other sign-off check passed, except `clocks`:
-
-- the port window at SS read 67.8 ps against 50 ps, with 20 port registers
-  (worst `cr_slot[4]`) early. This is new in c41e467, whose timing stage
-  moves the buffers of wide leaves to the centre of their flops, and its
-  cause was not traced;
-- the worst clock-pin slew at TT read 60.2 ps against 60 ps, on spare flops
-  (release_13: 73.3 ps).
-
-Release_13 (`runs/release_13.rst`, 848ce02) met 117.6 mW and failed
-because the tree builder dropped a gate clone from the clock, which 1e9d694
-guards against, and on 73.3 ps of clock slew. Three changes for the slew
-were judged at the tree stage (`runs/slew_1.rst`). Release_14, of 1e9d694,
-was stopped in its timing stage.
+Release 1.2: commit 2a287e3, run release_17 (`runs/release_17.rst`). One
+`make SIGNOFF_FLAGS=--record signoff` in a clean clone of 2a287e3, at 8
+threads with an empty HOME, gave SIGNOFF PASS for `wicklow_icb`,
+`wicklow_icb_metal` and `wicklow_icb_eco` at 115.9 mW against the goal of
+125 mW (release 1.1: 152.3 mW), and every project check passed.
 
 What release 1.2 changes, each derived in the plan (Wicklow-ICB plan, SRAM
-clock gates):
+clock gates, and Clocks and scan):
 
 - 22 clock gates, one at each SRAM's clock pin in place of the tree buffer
   there, in ten enable groups (each bank's four payload macros, each
@@ -57,10 +42,24 @@ clock gates):
   of their own, the register target less `MACRO_OFFSET_PS`. A 40 ps offset
   was tried and not adopted, because it moved hold buffers from SRAM data
   pins to register paths and cost the enables 9.7 ps (`runs/power_2.rst`).
-- `check-clocks` holds the registers to the 100 ps skew bound and each SRAM
-  to within 50 ps of its own target.
+- Once the tree is balanced, every clock tree buffer is set dont_touch, so
+  that timing repair cannot swap one to another Vt and move a branch
+  (release_15's port window, `runs/clocks_2.rst`), and spare flops more than
+  40 um from their leaf buffer get a buffer of their own. The final stage
+  connects the supplies of those buffers with the flag lifted
+  (`runs/release_16.rst`).
+- `check-clocks` holds the registers to the 100 ps skew bound, each SRAM to
+  within 50 ps of its own target, and each SRAM to a clock gate of its own.
 
-Targets against results, release_15 (c41e467). Timing figures are
+The release runs before it, all recorded in `runs/`: release_13 (848ce02)
+met 117.6 mW and failed because the tree builder dropped a gate clone from
+the clock and on 73.3 ps of clock slew; release_14 was stopped in its timing
+stage; release_15 (c41e467) failed on the port window (67.8 ps) and the
+clock slew (60.2 ps), from clock buffers that timing repair had swapped to
+SLVT; release_16 (0b31ee2) met both (29.3 ps, 50.7 ps) and failed the grid
+and IR checks, because the guarded buffers' supply pins were on no net.
+
+Targets against results, release_17 (2a287e3). Timing figures are
 sign-off's, on extracted parasitics with propagated clocks, 5% derates, 10%
 on the typical-only SRAM views and 30 ps of setup uncertainty. Power, the
 static drop and paths through the SRAMs rest on those views, so they are
@@ -70,17 +69,18 @@ burns much less when deselected.
 
 | Target | Specification | `wicklow_icb` | `wicklow_icb_metal` | `wicklow_icb_eco` |
 |---|---|---|---|---|
-| Sign-off (release_15, c41e467) | SIGNOFF PASS | SIGNOFF FAIL (`clocks` only) | SIGNOFF FAIL (`clocks` only) | SIGNOFF FAIL (`clocks` only) |
-| Power at the sustained workload | at most 125 mW | met, 116.3 mW (release 1.1: 152.3 mW; release_13: 117.6 mW) | met, 116.3 mW | met, 116.3 mW |
-| Power with the clock running, no traffic | no target | 15.3 mW on release_13 without the SRAM estimate (release 1.1: 74.2 mW), `make idle-power` | not measured | not measured |
-| Core clock, setup | 1.0 GHz at SS | met, +11.6 ps (TT +112.9, FF +164.6) | met, +11.4 ps | met, +11.4 ps |
-| Hold, every corner and mode | met with 10 ps uncertainty | met, +9.8 ps at worst (func, TT) | met, +9.7 ps | met, +10.0 ps |
-| Clock at port registers | within 50 ps of the mean | **missed**, 67.8 ps at SS (release_13: 35.9 ps) | missed, 67.8 ps | missed, 68.1 ps |
-| Clock-pin slew | at most 60 ps at TT | **missed**, 60.2 ps on 1 pin (release_13: 73.3 ps) | missed, 60.2 ps | missed, 60.2 ps |
-| Static IR drop | at most 3% per rail | 2.38% at 116.3 mW | the same | the same |
+| Sign-off (release_17, 2a287e3) | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS |
+| Power at the sustained workload | at most 125 mW | met, 115.9 mW (release 1.1: 152.3 mW) | met, 115.9 mW | met, 115.9 mW |
+| Power with the clock running, no traffic | no target | 13.7 mW without the SRAM estimate (release 1.1: 74.2 mW), `make idle-power` | not measured | not measured |
+| Core clock, setup | 1.0 GHz at SS | met, +12.0 ps (TT +119.8, FF +173.2) | met, +12.0 ps | met, +12.0 ps |
+| Hold, every corner and mode | met with 10 ps uncertainty | met, +8.5 ps at worst (shift, FF) | met, +8.5 ps | met, +8.5 ps |
+| Clock at port registers | within 50 ps of the mean | met, 29.3 ps at SS | met, 29.3 ps | met, 29.3 ps |
+| Clock-pin slew | at most 60 ps at TT | met, 50.7 ps | met, 50.7 ps | met, 49.8 ps |
+| Static IR drop | at most 3% per rail | met, VDD 1.86%, VSS 2.32% at 115.9 mW | the same | the same |
 | Routing, DRC, LVS, equivalence, gate-level simulation | clean, pass | pass | pass, against the patched RTL | pass, against both patches |
-| Cells added, removed, resized, moved | 0 for the metal fix, at most 300 for the late change | | 0, 0, 0, 0; 5 nets routed again | 61, 0, 0, 0; 205 nets routed again |
+| Cells added, removed, resized, moved | 0 for the metal fix, at most 300 for the late change | | 0, 0, 0, 0; 5 nets routed again | 61, 0, 0, 0; 199 nets routed again |
 | Throughput, latency (bench) | 100%, at most 7 cycles | 100%, 7 cycles | 100%, 7 cycles | 100%, 7 cycles |
+| SRAM clock pins no later than in release 1.1 (plan, design review P3) | none later | **missed** at FF: 4 of 22 later by 4.5 to 6.6 ps (TT: 1 by 0.3 ps; SS: none); the mean 14.6 ps earlier at FF | not measured | not measured |
 
 ## Release 1.1
 
@@ -92,52 +92,49 @@ Release 1.0: commit 5628f10, run release_8 (`runs/release_8.rst`; rebuilt from e
 
 ## Project checks
 
-The project's checks ran in release_13's `make signoff` after the three
-sign-off runs, each with its bad input. Those that failed there were run
-again at 088b2ff on release_13's databases. In release_15 every check passed
-except `check-clocks` (register skew 110.5 ps at SS, two SRAMs off their
-target), with `scan-shift` passing on 16 chains of 494 flops
-(`runs/release_15.rst`).
+The project's checks ran in release_17's `make signoff` after the three
+sign-off runs, each with its bad input (`runs/release_17.rst`).
 
-| Check | Result (release_13) |
+| Check | Result (release_17) |
 |---|---|
 | Feed points, floorplan, chains (`check-power-sources`, `check-floorplan`, `check-floorplan-chains`) | pass; the cut chain caught |
-| Spare cells (`check-spares`, `-bad`, `-metal`) | pass; the planted faults caught |
-| Scan shift (`scan-shift`) | **fail**: no model of the SRAM gates' cell; at 088b2ff chain 15 stops shifting, consistent with the three unclocked flops (not traced) |
+| Spare cells (`check-spares`, `-bad`, `-metal`) | pass; the resized, freed and unpowered spare and the gated spare flop caught |
+| Scan shift (`scan-shift`) | pass, 16 chains of 494 flops shift 988 bits each; the crossed chains caught |
 | Four-state simulation (`four-state`) | pass, 430 cycles after reset; the unknown outputs caught |
-| SLVT share (`check-vt`) | pass, 1.74%; 34.02% caught |
-| Clock latency and skew (`check-clocks`) | pass: `clk` register skew 81.1 ps at SS against 100, every SRAM within 50 ps of its target; `check-clocks-bad` failed, its SRAM case also tripping the register bound on estimated parasitics; at 088b2ff all three bad inputs caught |
+| SLVT share (`check-vt`) | pass, 1.77%; 33.58% caught |
+| Clock latency and skew (`check-clocks`) | pass: `clk` register skew 67.5 ps at SS against 100, every SRAM within 34.8 ps of its target, 22 of 22 SRAMs on a gate of their own; the ideal clocks, the 1 ps bound, the SRAM off its target and two SRAMs on one gate caught |
 | Original RTL comparison (`compare-original`) | pass, 12 of 12; both planted differences caught |
 | Patches and benches (`eco-rtl-bad`, `eco-tb-bad`, `eco-bench`, `metal-bench`, `metal-bench-bad`) | the stale and moved patches caught; 22 of 22; 14 of 14; `reset_write` fails on the base RTL as it must |
-| Hand-off views and Liberty read-back (`handoff`, `check-liberty`) | 11 views for each revision, every model within 1.0 ps at SS, TT and FF; the scaled arc caught |
-| Power (`power-breakdown`, `idle-power`, `hold-buffers`) | 117.585 mW in parts adding up to sign-off's, no SRAM clock edge without `ce`; 15.33 mW at idle; 8,541 hold buffers by class; the cut instance table caught |
-| CI (`bash .ci/run`) | 4 of 4 on a clean clone of 8a2fb0f (4 threads) with an empty HOME |
+| Hand-off views and Liberty read-back (`handoff`, `check-liberty`) | 11 views for each revision, every model within 0.7 ps at SS, TT and FF; the scaled arc caught |
+| Power (`power-breakdown`, `idle-power`, `hold-buffers`) | 115.872 mW in parts adding up to sign-off's, no SRAM clock edge without `ce`; 13.74 mW at idle; 9,160 hold buffers by class; the cut instance table caught |
+| CI (`bash .ci/run`) | 4 of 4 on a clean clone of 8922e48 (4 threads) with an empty HOME |
 
 ## Open
 
-- Release 1.2 is not signed off: release_15 misses the port window (67.8 ps,
-  one attempt) and the clock slew (60.2 ps, the third change for it) in
-  `clocks` alone, and the project's `check-clocks` (register skew 110.5 ps,
-  two SRAMs 58 and 69 ps early at SS). The leaves whose buffers the timing
-  stage moved are the likely cause, which was not traced.
+- Four SRAM clock pins arrive later than in release 1.1 at FF, by 4.5 to
+  6.6 ps (bank 1's quarter-1 and next-pointer macros, the header and the
+  descriptor), and the descriptor's by 0.3 ps at TT, though the SRAMs are
+  14.6 ps earlier on average at FF and none is later at SS (release_17).
+  Release 1.1 clocked those four earliest; their gated branch scales from
+  SS to FF by 0.674 to 0.678 against 0.645 to 0.647 before, so the target,
+  set at SS, needs to allow for the FF scaling (design review P3). Not yet
+  tried.
 - The gates of each bank's quarter-1 and next-pointer macros are legalized 11
   to 21 um from their pins, out of the channel beside the pin, so their lead
   is up to 81 ps at SS against the 40 ps that placement assumes (design
-  review G1). Those gates hold the worst enables.
-- On release_13, 8 to 11 of the 22 SRAM clock pins arrived later than in
-  release 1.1, by up to 11.5 ps at FF (bank 1's next-pointer macro), though
-  the SRAMs were 4.4 to 13.9 ps earlier on average. The plan asks that none
-  be later (design review P3).
-- Release_13 had 8,541 hold buffers against release_12's 7,112, 611 more of
-  them on SRAM data pins. The cause of the rest was not traced.
-- `check-clocks` checks each SRAM's latency but not that a gate of its own
-  drives it (design review G5), and the tree stage and the check take the
-  SRAM target differently, which matters only with a nonzero offset (G6).
-  The tap raise of the tree stage has not run in any build (G4).
+  review G1). Sign-off met setup at +12.0 ps with those enables timed.
+- Release_17 has 9,160 hold buffers against release_12's 7,112. Those
+  between registers doubled from release_15 (927 to 1,864) with the clock
+  tree guard; the cause was not traced.
+- The tree stage and `check-clocks` take the SRAM target differently, which
+  matters only with a nonzero offset (design review G6); release 1.2 uses
+  none.
 - The first post-route round touches over 2,000 nets on release 1.1, so it
   routes every signal net again from the guides.
-- The flow is shown to repeat through the post-route rounds on release 1.1;
-  fill and the metal and late-change stages were not run twice on one input.
+- The flow is shown to repeat through the post-route rounds on release 1.1,
+  and release_16 and release_17, two clean runs, wrote the same timing-stage,
+  global-route, detailed-route and post-route databases byte for byte; fill
+  and the metal and late-change stages were not run twice on one input.
 - Two mutants survive, each with its reading on the verification page
   (Wicklow-ICB verification, Mutants).
 - The long nets named in the review (the 256-bit read mux, ingress to
@@ -166,7 +163,7 @@ holds every result and is not committed.
 | Command | What it does |
 |---|---|
 | `bash .ci/run` | The test command: the reference model's tests, sign-off's design, bench, coverage and mutant checks, the flow through placement with its constraint, floorplan and chain checks, and the early sign-off on the placed database |
-| `make signoff` | The three revisions from the RTL to GDS (the base, then the metal fix on its final database, then the late change on the metal fix's routed database), the sign-off command on each (`build/signoff/run.log`, `run_metal.log`, `run_eco.log`), the hand-off views, then the project's own checks with their bad inputs (release_13: about 2 hours 40 minutes on 8 cores) |
+| `make signoff` | The three revisions from the RTL to GDS (the base, then the metal fix on its final database, then the late change on the metal fix's routed database), the sign-off command on each (`build/signoff/run.log`, `run_metal.log`, `run_eco.log`), the hand-off views, then the project's own checks with their bad inputs (release_17: 2 hours 38 minutes on 8 threads) |
 | `make routed-timing ROUTED_ODB=... ROUTED_SPEF=...` | Setup, hold counts and the release loop's slack on a routed database and a post-route round's extraction, for the run records |
 | `make bench` | The testbench, every run, with the project's own macro and cell models |
 | `make eco-bench` | The late-change revision's bench on the RTL with both patches: the base runs, `reset_write` with `CTRL`, and the reserve runs |
