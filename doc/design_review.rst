@@ -548,7 +548,7 @@ with a test or run. The IDs are those of that review.
        register balance and are balanced to a target of their own, and the
        tree stage and the clock report list each SRAM's arrival against it.
      - Sign-off's equivalence of the final netlist with the RTL, and the
-       tree report of each SRAM's arrival at SS, TT and FF. release_13: equivalence failed, on three tracker flops whose gate clone the tree builder dropped and not on an SRAM (runs/release_13.rst). On sign-off's extraction its SRAMs came out 13.9 ps earlier than release_12's on average at SS and 4.4 ps at FF, but 8 to 11 of the 22 were later, by up to 11.5 ps at FF (bank 1's next-pointer macro), so the plan's "no later than release 1.1" is not met for every SRAM. release_15 passed equivalence on all three revisions; on its extraction no SRAM was later than release_12's at SS or TT, and three were later at FF by 3.3 to 5.1 ps. release_17 (release 1.2) passed equivalence on all three revisions; against release_12 its SRAMs are 29.9, 20.1 and 14.6 ps earlier on average at SS, TT and FF, none is later at SS, the descriptor macro is 0.3 ps later at TT, and four are later at FF by 4.5 to 6.6 ps (bank 1's quarter-1 and next-pointer macros, the header and the descriptor). Release 1.1 clocked those four earliest, and their gated branch scales from SS to FF by 0.674 to 0.678 against 0.645 to 0.647 before, so the target set at SS leaves them late at FF. Open: the plan's "no later than release 1.1" is not met at TT and FF (runs/release_17.rst).
+       tree report of each SRAM's arrival at SS, TT and FF. release_13: equivalence failed, on three tracker flops whose gate clone the tree builder dropped and not on an SRAM (runs/release_13.rst). On sign-off's extraction its SRAMs came out 13.9 ps earlier than release_12's on average at SS and 4.4 ps at FF, but 8 to 11 of the 22 were later, by up to 11.5 ps at FF (bank 1's next-pointer macro), so the plan's "no later than release 1.1" is not met for every SRAM. release_15 passed equivalence on all three revisions; on its extraction no SRAM was later than release_12's at SS or TT, and three were later at FF by 3.3 to 5.1 ps. release_17 (release 1.2) passed equivalence on all three revisions; against release_12 its SRAMs are 29.9, 20.1 and 14.6 ps earlier on average at SS, TT and FF, none is later at SS, the descriptor macro is 0.3 ps later at TT, and four are later at FF by 4.5 to 6.6 ps (bank 1's quarter-1 and next-pointer macros, the header and the descriptor). Release 1.1 clocked those four earliest, and their gated branch scales from SS to FF by 0.674 to 0.678 against 0.645 to 0.647 before, so the target set at SS leaves them late at FF. Open: the plan's "no later than release 1.1" is not met at TT and FF (runs/release_17.rst). A cap at FF on the timing stage's placement estimate did not converge (runs/p3_1.rst).
    * - P4
      - An offset made of tree delay shrinks at FF, where the SRAM hold
        checks bind, and costs every flop-to-SRAM and flop-to-gate path its

@@ -126,4 +126,5 @@ SS. Their branch, a level-3 tree net, the SLVT gate and its wire, takes
 0.674 to 0.678 of its SS delay at FF, against 0.645 to 0.647 for the same
 SRAMs in release 1.1, so the SS gain turns into a loss at FF. Meeting the
 plan needs an SRAM target that allows for that scaling, about 15 ps
-earlier at SS for those four; it was not tried.
+earlier at SS for those four. A cap at FF on the timing stage's placement
+estimate was tried after this run and did not converge (runs/p3_1.rst).

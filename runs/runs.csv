@@ -64,3 +64,4 @@ release_15,c41e467,2026-12-28,sign-off,0.011629,0.0,0.009825,0,0,8324.8,,"make s
 clocks_2,0b31ee2,2026-12-29,cts,-0.0477,-1.3046,0.0008,,,,,"release_15's port window traced to seven clock buffers swapped to SLVT by the timing stage's repair_timing (leaf spread 444.1-534.0 ps before it, 414.9-520.0 after) and its slew to spare flops 46-60 um from their leaf driver; clock buffers dont_touch after the balance and spare reach 40 um; the timing stage rerun on release_15's restitched database: target 453.5 ps, 652 balance buffers, 935 buffers guarded, WNS -47.7 ps; check-clocks gains the gate-per-SRAM rule and its bad case (runs/clocks_2.rst)"
 release_16,0b31ee2,2026-12-29,sign-off,0.011951,0.0,0.008539,0,0,8385.2,,"make signoff in a clean clone, 8 threads, 04:11 to 06:46: 115.87 mW on all three revisions, setup +12.0 ps, hold +8.5 ps, port window 29.3 ps and clock-pin slew 50.7 ps (both failed in release_15); SIGNOFF FAIL on grid and ir only: the 935 guarded clock buffers were dont_touch when the final stage's global_connect ran, and their 1870 supply pins were left on no net; project checks all pass (runs/release_16.rst)"
 release_17,2a287e3,2026-12-29,sign-off,0.011951,0.0,0.008539,0,0,8385.2,,"make signoff in a clean clone, 8 threads, 14:31 to 17:09: SIGNOFF PASS for wicklow_icb, wicklow_icb_metal and wicklow_icb_eco at 115.87 mW (goal 125), setup +12.0 ps, hold +8.5 ps, port window 29.3 ps, clock-pin slew 50.7 ps, drop 2.32%; every project check passed; same databases as release_16 up to the final stage; four SRAMs later than in release 1.1 at FF by 4.5 to 6.6 ps (runs/release_17.rst)"
+p3_1,0f9ebe9,2026-12-29,cts,,,,,,,,"timing stage on release_17's restitched database with a fast-corner cap on the SRAMs (an SRAM later than the clk register mean at FF on the placement estimate loses its balance buffer or is tapped one level higher): did not converge in 6 passes (18, 12, 9, 7, 9, 11 SRAMs later; register mean 247.8 to 254.6 ps), 30 balance buffers removed and 36 taps raised, SRAMs up to 158 ps early at SS; stopped, not committed (runs/p3_1.rst)"

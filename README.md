@@ -117,8 +117,9 @@ sign-off runs, each with its bad input (`runs/release_17.rst`).
   14.6 ps earlier on average at FF and none is later at SS (release_17).
   Release 1.1 clocked those four earliest; their gated branch scales from
   SS to FF by 0.674 to 0.678 against 0.645 to 0.647 before, so the target,
-  set at SS, needs to allow for the FF scaling (design review P3). Not yet
-  tried.
+  set at SS, needs to allow for the FF scaling (design review P3). One
+  attempt, a cap at FF on the timing stage's placement estimate, did not
+  converge and was not committed (`runs/p3_1.rst`).
 - The gates of each bank's quarter-1 and next-pointer macros are legalized 11
   to 21 um from their pins, out of the channel beside the pin, so their lead
   is up to 81 ps at SS against the 40 ps that placement assumes (design
