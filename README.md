@@ -107,7 +107,7 @@ sign-off runs, each with its bad input (`runs/release_17.rst`).
 | Patches and benches (`eco-rtl-bad`, `eco-tb-bad`, `eco-bench`, `metal-bench`, `metal-bench-bad`) | the stale and moved patches caught; 22 of 22; 14 of 14; `reset_write` fails on the base RTL as it must |
 | Hand-off views and Liberty read-back (`handoff`, `check-liberty`) | 11 views for each revision, every model within 0.7 ps at SS, TT and FF; the scaled arc caught |
 | Power (`power-breakdown`, `idle-power`, `hold-buffers`) | 115.872 mW in parts adding up to sign-off's, no SRAM clock edge without `ce`; 13.74 mW at idle; 9,160 hold buffers by class; the cut instance table caught |
-| CI (`bash .ci/run`) | 4 of 4 on a clean clone of 8922e48 (4 threads) with an empty HOME |
+| CI (`bash .ci/run`) | 4 of 4 on a clean clone of 0f9ebe9 (4 threads) with an empty HOME, in 11 minutes; the commits after it change only documents and run records |
 
 ## Open
 
