@@ -97,11 +97,18 @@ module verdict_tracker #(
   // entry allocation
   logic [INDEX_BITS-1:0] candidate;
   logic                  candidate_valid;
+  logic                  credited;
+  logic                  spare;
+  logic                  admit;
   logic                  allocate;
   logic                  free_now;
   logic [5:0]            free_entry;
 
-  assign allocate = group_start && candidate_valid;
+  // A group without a group credit of its stream takes an entry only if one
+  // is left over after every unspent credit, including the one granted now.
+  assign credited = unspent_q[flit_stream] != 3'd0;
+  assign admit = candidate_valid && (credited || spare);
+  assign allocate = group_start && admit;
 
   free_pick #(
     .ENTRIES    (TRACKER_DEPTH),
@@ -118,7 +125,7 @@ module verdict_tracker #(
     .free_index      (free_entry[INDEX_BITS-1:0])
   );
 
-  assign entry_available = candidate_valid;
+  assign entry_available = admit;
   assign entry_candidate = 6'(candidate);
 
   // verdict match
@@ -171,7 +178,7 @@ module verdict_tracker #(
       lost_stream <= '0;
     end else begin
       contain_valid <= contain;
-      lost_valid <= group_start && !candidate_valid;
+      lost_valid <= group_start && !admit;
       verdict_error <= vd_valid_q && !matched;
       contain_stream <= vd_stream_q;
       lost_stream <= flit_stream;
@@ -349,12 +356,12 @@ module verdict_tracker #(
       end else begin
         if (opens) begin
           open_valid <= !group_close;
-          open_lost <= !candidate_valid;
+          open_lost <= !admit;
           open_index <= 6'(candidate);
         end else if (closes) begin
           open_valid <= 1'b0;
         end
-        if (opens && candidate_valid) begin
+        if (opens && admit) begin
           next_number <= next_number + 6'd1;
         end
         if (verdict_here) begin
@@ -390,6 +397,10 @@ module verdict_tracker #(
   logic [3:0]       empty_count;
   logic [7:0]       qualify;
   logic [7:0]       holds;
+  logic             taken_uncredited;
+
+  assign spare = {1'b0, free_count_q} > ({2'b00, unspent_total_q} + 8'(|grant));
+  assign taken_uncredited = allocate && !credited;
 
   always_comb begin
     holds = '0;
@@ -404,8 +415,11 @@ module verdict_tracker #(
       empty[s] = !has_entry_q[s] && (unspent_q[s] == 3'd0);
       empty_count = empty_count + 4'(empty[s]);
     end
+    // An entry taken without a credit this cycle reaches free_count_q only
+    // next cycle, so it is taken off here, before it can be promised.
     for (int s = 0; s < 8; s++) begin
-      qualify[s] = (unspent_q[s] < 3'd1) && ({1'b0, free_count_q} > ({2'b00, unspent_total_q} + {4'd0, empty_count - 4'(empty[s])}));
+      qualify[s] = (unspent_q[s] < 3'd1)
+                && ({1'b0, free_count_q} > ({2'b00, unspent_total_q} + {4'd0, empty_count - 4'(empty[s])} + 8'(taken_uncredited)));
     end
   end
 
