@@ -39,8 +39,8 @@ pass yet say so.
        cycle on single-port macros, and the writes overflow.
      - serious
      - Four-entry write queues, forwarded to reads. A full queue takes the
-       macro and the next TLP start waits, so one-flit TLPs leave at one every
-       two cycles.
+       macro and the next TLP start waits, so one-flit TLPs leave at a rate of
+       at least one every two cycles.
      - ``+test=short``
    * - R3
      - The scheduler's copy of a tail descriptor misses the next-TLP field
@@ -113,7 +113,8 @@ pass yet say so.
        verdicts land one group early.
      - serious
      - An entry is freed only when its verdict has arrived and its TLPs have
-       left. The engine sends one verdict per closed group in every state.
+       been started by the release or dropped. The engine sends one verdict per
+       closed group in every state.
      - ``+test=contain``, ``make model``
    * - R13
      - Dropped flits lose their ``in_eop`` and ``in_group_end``, so the group

@@ -216,7 +216,7 @@ The SoC must observe these rules.
   verdict for a group from before the reset release a new group that was never
   checked (case P2 in the design review table).
 - After ``rst_n`` rises, the fabric pulses its initial ``eg_credit`` no earlier
-  than the fourth cycle after the rise. An earlier pulse is lost.
+  than the fourth cycle after the rise. An earlier pulse may be lost.
 - The engine starts counting slot and group credits from zero after the core
   reset and sends nothing until the block has given it credits.
 - A CSR reset alone (``csr_rst_n``) abandons any AXI4-Lite transfer in

@@ -179,11 +179,13 @@ the pin goes low and leaves it two edges after the pin goes high.
      - Empties the buffer, the tracker and the write queues. Clears every
        credit count, the error counters and the egress. Keeps the CSR
        registers, the failure log and the Insecure flags, and clears the lost
-       flags.
+       flags. A ``REKEY`` or ``LOG_FREE`` that takes effect while the core is
+       in reset may be lost, and software writes it again after the reset.
    * - ``csr_rst_n`` alone
      - 4 cycles of ``csr_clk``
      - Returns the registers to their defaults and abandons any AXI transfer
-       in progress. The core carries on with traffic.
+       in progress. The error counters, ``OCCUPANCY`` and ``INSECURE`` are
+       core state and keep their values. The core carries on with traffic.
    * - both
      - each its own minimum, overlapping by 2 cycles of ``csr_clk``
      - All of the above, and the Insecure flags and the log are cleared.
@@ -213,8 +215,10 @@ No port accepts a transfer while the logic behind it is in reset.
 - While the core is in reset, ``cr_slot``, ``cr_group`` and ``eg_valid`` are
   low and flits, verdicts and ``eg_credit`` pulses are ignored.
 - The core logic is out of reset from the third rising edge of ``clk`` at which
-  ``rst_n`` is sampled high. The fabric may pulse its initial ``eg_credit``
-  from the fourth cycle after ``rst_n`` rises; an earlier pulse is lost.
+  ``rst_n`` is sampled high. With ``rst_n`` first high in cycle r, verdicts and
+  ``eg_credit`` pulses are taken from cycle r + 2. The fabric may pulse its
+  initial ``eg_credit`` from the fourth cycle after ``rst_n`` rises; an earlier
+  pulse may be lost.
 - A verdict in the first cycle after the core leaves reset finds no group and
   is counted as a verdict without a group.
 
@@ -262,10 +266,11 @@ Slot credits
 Every flit needs one slot credit of its stream. The block gives slot credits by
 pulses on ``cr_slot[s]``, at most one per stream per cycle. The engine may send
 a flit of stream s once it holds an unspent credit of s, and spends it with the
-flit. Because TLPs never interleave on the ingress, the engine must start a TLP
-only when it holds credits for all of its flits. An engine that starts on part
-of them holds the link for every stream until the block gives the rest, which
-rules 2 to 4 can delay for as long as a verdict takes.
+flit. A credit pulsed in cycle n can be spent from cycle n + 1. Because TLPs
+never interleave on the ingress, the engine must start a TLP only when it holds
+credits for all of its flits. An engine that starts on part of them holds the
+link for every stream until the block gives the rest, which rules 2 to 4 can
+delay for as long as a verdict takes.
 
 The block keeps, for each stream, its unspent credits (given and not yet spent)
 and its slots in use (flits stored and not yet released or dropped). It gives
@@ -276,6 +281,8 @@ cycle:
 2. slots in use plus unspent credits of s are fewer than ``SLOT_LIMIT[s]``;
 3. free slots exceed the unspent credits of all streams by at least 8;
 4. free TLP records exceed the unspent credits of all streams by at least 8.
+
+The block gives stream s a credit in every cycle in which they all hold.
 
 Rules 3 and 4 leave room for the eight credits that one cycle can give, so that
 every credit has a free slot behind it and, since every TLP takes at least one
@@ -300,16 +307,18 @@ A slot is freed when the release reads it, which is two to four cycles before
 its flit is transferred on the egress, and a dropped flit frees its slot when it
 is dropped. Seen from the ports, the flits held can therefore exceed the slots
 in use by the flits waiting in the egress pipeline, at most 6. A slot read by
-the release in cycle n counts as free from cycle n + 2. The ``SLOT_LIMIT``
-values may add up to more than 1,024. A lower limit written while a stream holds
-more only stops new credits until the stream drops below it.
+the release in cycle n counts as free from cycle n + 2. A TLP's record is freed
+when the release starts it, except the first TLP of a group, whose record is
+freed with the group's tracker entry. The ``SLOT_LIMIT`` values may add up to
+more than 1,024. A lower limit written while a stream holds more only stops new
+credits until the stream drops below it.
 
 Group credits
 ~~~~~~~~~~~~~
 
 Opening a group takes one tracker entry, for which the engine needs one group
 credit of that stream. The block gives group credits by pulses on
-``cr_group[s]``, at most one in total per cycle, round robin among the streams
+``cr_group[s]``, at most one every two cycles, round robin among the streams
 that qualify. Stream s qualifies when it holds no unspent group credit, and
 the free tracker entries, less all unspent group credits, exceed the number of
 other streams that hold no entry and no group credit. This keeps one entry for
@@ -320,7 +329,7 @@ higher cap the seven idle streams could hold every entry but the one kept for a
 stream working alone.
 
 A tracker entry is freed when its group's verdict has arrived and every TLP of
-the group has left the block, released or dropped.
+the group has been started by the release or dropped.
 
 Verdicts
 --------
@@ -373,9 +382,9 @@ egress (``eg_valid`` high) in cycle n + 7 at the latest.
 Throughput. The block takes one flit per cycle in and sends one per cycle out,
 with all streams active, TLPs of 256 bytes (8 flits), four TLPs per group sent
 back to back, the streams taking turns by group, and each verdict 600 cycles
-after the group's last flit. Runs of one-flit TLPs go
-out at one every two cycles, because each needs a header and a descriptor
-access on single-port memories.
+after the group's last flit. Runs of one-flit TLPs go out at a rate of at
+least one every two cycles, because each needs a header and a descriptor access
+on single-port memories.
 
 Containment
 -----------
@@ -389,10 +398,11 @@ on its stream.
 2. While the stream is Insecure, every group that opens on it is marked for
    purge when it opens.
 3. If the stream was not Insecure before and a log entry is free, the header of
-   the group's first TLP and the stream go into the lowest-numbered free entry,
-   and ``IRQ_STATUS.CONTAIN`` is set when the entry has been written, within 8
-   cycles of the verdict. A group with no stored flit logs a header of zeros.
-   With the log full, ``IRQ_STATUS.LOG_FULL`` is set instead.
+   the group's first TLP with a stored flit and the stream go into the
+   lowest-numbered free entry, and ``IRQ_STATUS.CONTAIN`` is set when the entry
+   has been written, within 8 cycles of the verdict. A group with no stored
+   flit logs a header of zeros. With the log full, ``IRQ_STATUS.LOG_FULL`` is
+   set instead.
 
 A marked group's TLPs leave through the ordinary release in purge mode. Posted
 and non-posted TLPs are dropped, freeing their slots, and take no packet
@@ -439,17 +449,20 @@ Ingress errors
      - ``ERR_VERDICT``
 
 Each error except the verdict sets ``IRQ_STATUS.PROTOCOL``, and the verdict
-sets ``IRQ_STATUS.VERDICT``. A dropped flit still takes effect with its
-``in_eop`` and ``in_group_end``, so the TLP ends and the group closes in order.
-A dropped flit that arrived within credit frees that credit, which the block
-then gives again by the rules above. A damaged TLP stays in its place in the
-stream and leaves in purge mode with the flits that were stored, whatever its
-group's verdict. A TLP none of whose flits was stored leaves nothing.
+sets ``IRQ_STATUS.VERDICT``. An ingress error or a verdict without a group in
+cycle n is counted and sets its ``IRQ_STATUS`` bit by cycle n + 5. A dropped
+flit still takes effect with its ``in_eop`` and ``in_group_end``, so the TLP
+ends and the group closes in order. A dropped flit that arrived within credit
+frees that credit, which the block then gives again by the rules above. A
+damaged TLP stays in its place in the stream and leaves in purge mode with the
+flits that were stored and the header of its first flit, whatever its group's
+verdict. A TLP none of whose flits was stored leaves nothing.
 
 A lost stream is Insecure, and a re-key does not clear it until the next core
-reset, because its verdicts can no longer be matched to its groups. The core
-reset clears the lost flag and keeps the Insecure flag, so the stream then
-needs a re-key. The lost flags read in ``INSECURE[15:8]``.
+reset, because its verdicts can no longer be matched to its groups. Groups
+queued before the loss keep their own verdicts. The core reset clears the lost
+flag and keeps the Insecure flag, so the stream then needs a re-key. The lost
+flags read in ``INSECURE[15:8]``.
 
 Registers
 ---------
@@ -512,7 +525,8 @@ bits that are written 1 to act.
      - ``LOG_FREE``
      - WO
      - 
-     - 3:0, writing 1 frees that log entry. Reads 0.
+     - 3:0, writing 1 frees that log entry. Reads 0. Freeing clears bit 31 of
+       ``LOG_INFO`` and leaves the stream and header as they were.
    * - 0x020
      - ``ERR_CREDIT``
      - RO, write clears
@@ -574,7 +588,6 @@ Requests that meet
    * - A slot freed and a credit due in one cycle
      - The credit decision uses the counts from the start of the cycle, and the
        freed slot counts as free two cycles after the read that frees it.
-       Which stream gets it is free.
    * - A verdict in the same cycle as its group's ``in_group_end``
      - The verdict applies to that group.
    * - A verdict and a failing verdict's purge on one stream in one cycle
@@ -584,7 +597,9 @@ Requests that meet
      - Marked groups drain by purge. The first group that opens after the write
        is not marked.
    * - Re-key in the cycle a failing verdict arrives on that stream
-     - The failure wins, and the stream stays Insecure.
+     - The failure wins, and the stream stays Insecure. This holds for a
+       failing verdict in the cycle of the write's effect edge or the cycle
+       before it. An earlier one is cleared by the re-key.
    * - A failing verdict on a group that is already marked
      - Only the verdict's arrival is recorded.
    * - A write to ``IRQ_STATUS`` and a new event on the same bit
@@ -597,7 +612,9 @@ Requests that meet
        change until it is freed. Software reads ``LOG_INFO``, then the header
        words, then frees the entry.
    * - ``LOG_FREE`` in the cycle a failure is logged
-     - The failure takes the lowest entry that was free before the write.
+     - A failing verdict from the cycle of the write's effect edge on can take
+       the freed entry. An earlier one takes the lowest entry that was free
+       before the write.
    * - A read and a write of one register in the same cycle
      - The read returns the value before the write.
    * - Both resets together

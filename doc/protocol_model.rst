@@ -379,9 +379,11 @@ Release pipeline:
 3. A TLP start reads the header and the descriptor macros in the same cycle.
    In any cycle without a start each write queue drains one entry. A queue
    that is full at the start of a cycle blocks a TLP start in that cycle.
-4. A TLP record is freed when its TLP starts release, and a slot when its flit
-   is read. A queued write that drains into a record freed meanwhile does no
-   harm, because the queues drain in order and reads take the newest entry.
+4. A TLP record is freed when its TLP starts release, except the record of a
+   group's first TLP, which is freed with the group's tracker entry. A slot is
+   freed when its flit is read. A queued write that drains into a record freed
+   meanwhile does no harm, because the queues drain in order and reads take the
+   newest entry.
 5. The link register drains before a new link takes a next-pointer port, and
    it is cleared when the release reads its slot, since the read has used it
    by forwarding. With these rules one entry is enough.
@@ -418,8 +420,8 @@ Ports and registers:
     one flit per cycle, without appearing at the egress.
 13. A TLP none of whose flits was stored (each dropped for lack of credit)
     takes no release cycle and leaves no trace at the egress.
-14. An ``in_sop`` on a stream whose TLP has not ended ends the old TLP as
-    damaged and starts a new one.
+14. An ``in_sop`` on a flit while a TLP is in progress is ignored, and the
+    flit is taken as the TLP's next flit.
 
 Decisions 10 to 14 come from the reference model and are not model-checked.
 
