@@ -119,8 +119,14 @@ Runs
    * - ``errors``
      - Over-long TLPs (flits 9 and 10 with ``in_eop`` and ``in_group_end``),
        missing ``in_sop``, a last flit without slot credit, a verdict without a
-       group, a group without group credit, and a lost stream with every
-       tracker entry taken. Counters, status bits and the returned credits.
+       group, a group without group credit while every free tracker entry is
+       promised (its stream is lost), and a lost stream with every tracker
+       entry taken. Counters, status bits and the returned credits.
+       Last, stream 6 holds 16 groups beside the credits of the seven idle
+       streams and sends a group without group credit in the next cycle, which
+       must open on the one entry neither in use nor promised, while no stream
+       gets a group credit in the next 300 cycles and the seven then open a
+       group each on their credits.
      - Ingress errors
      - R13
    * - ``limits``
@@ -187,10 +193,23 @@ Runs
        stream's new groups held back, and log reads and frees.
      - All
      - R1 to R5, R9, R10, R12
+   * - ``group_promise``
+     - Stream 2, and after both resets stream 5, takes the 17 entries that
+       the group credit rule leaves it while the seven other streams hold
+       their credits, then sends a group without a group credit, and each of
+       the seven then opens a one-flit group on its credit. Only that stream
+       is lost and its group dropped (``INSECURE``, ``ERR_CREDIT``,
+       ``OCCUPANCY``, egress), the seven TLPs leave on their verdicts with
+       ``ERR_VERDICT`` at 0, and the lost group's verdict counts as one
+       without a group.
+     - Group credits, Ingress errors, Verdicts
+     -
 
 ``one_bank`` runs the one-free-bank phase of ``limits`` alone, from power-up.
 ``limits`` runs the same phase, so ``one_bank`` adds nothing to sign-off's
-twelve runs and is run by ``make bench`` only. ``BENCH_MISSES`` in
+twelve runs and is run by ``make bench`` only. ``group_promise`` is also run
+by ``make bench`` only, because sign-off takes twelve runs at most, and the
+``errors`` run meets the same case in sign-off with stream 4. ``BENCH_MISSES`` in
 ``tb/bench.mk`` is empty. A run listed there still runs and prints its verdict,
 and ``make bench`` fails if it passes, so that the listing is removed.
 

@@ -61,6 +61,14 @@ if built.returncode:
     print("COMPARE FAIL: the bench does not build")
     sys.exit(1)
 
+# A run with a phase in which a group opens without a group credit while every
+# free tracker entry is promised. The original RTL opens that group and the
+# current RTL loses its stream, so the run must differ, and not before the
+# phase's note.
+PROMISED_ENTRY_PHASES = {
+    "+test=errors": "group without group credit",
+}
+
 # every run of the bench
 failed = []
 for plusargs in bench["plusargs"]:
@@ -68,8 +76,18 @@ for plusargs in bench["plusargs"]:
                          capture_output=True, text=True, timeout=600)
     lines = [line for line in run.stdout.strip().splitlines() if not line.startswith("- ")]
     differs = [line for line in lines if "COMPARE" in line]
-    verdict = "pass" if run.returncode == 0 and lines and lines[-1].strip() == "BENCH PASS" and not differs else "FAIL"
-    print(f"{plusargs:<30} {verdict}" + (f"  {differs[0].strip()}" if differs else ""))
+    if plusargs in PROMISED_ENTRY_PHASES:
+        phase = PROMISED_ENTRY_PHASES[plusargs]
+        starts = [int(match[1]) for line in lines if (match := re.match(r"\[(\d+)\] (.*)$", line.strip())) and match[2] == phase]
+        times = [int(match[1]) for line in differs if (match := re.search(r"at (\d+)$", line.strip()))]
+        expected = bool(starts and times and len(times) == len(differs) and min(times) >= starts[0] * 1000)
+        verdict = "pass" if expected else "FAIL"
+        reason = f"differs from cycle {min(times) // 1000}, phase from cycle {starts[0]}" if expected else \
+                 ("no difference in a run listed to differ" if not differs else "difference before the listed phase or unparsed")
+        print(f"{plusargs:<30} {verdict}  {reason}" + (f"  {differs[0].strip()}" if differs else ""))
+    else:
+        verdict = "pass" if run.returncode == 0 and lines and lines[-1].strip() == "BENCH PASS" and not differs else "FAIL"
+        print(f"{plusargs:<30} {verdict}" + (f"  {differs[0].strip()}" if differs else ""))
     if verdict != "pass":
         failed.append(plusargs)
 

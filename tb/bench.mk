@@ -9,7 +9,7 @@ BENCH_MODELS := tb/models/fakeram_models.sv tb/models/asap7_cells.sv
 
 # internal cover points, RTL only
 BENCH_PROBES := tb/icb_probes.sv
-BENCH_RUNS := workload latency contain errors limits short order reset_core reset_csr reset_both regs random one_bank
+BENCH_RUNS := workload latency contain errors limits short order reset_core reset_csr reset_both regs random one_bank group_promise
 
 # Runs that fail on the frozen RTL. Each still runs and prints its verdict, and
 # make bench fails if one of them passes, so that the listing is removed.

@@ -1047,7 +1047,7 @@ module wicklow_icb_tb;
     drain("verdict without a group");
     check_quiet("verdict without a group");
 
-    // Group without group credit while tracker entries are free
+    // Group without group credit while every free tracker entry is promised
     note("group without group credit");
     clear_status();
     // Stream 4 takes every entry that the idle streams leave
@@ -1058,6 +1058,7 @@ module wicklow_icb_tb;
     wait_cycles(30);
     if (u_sb.group_unspent[4] != 0) fail($sformatf("stream 4 holds %0d group credits", u_sb.group_unspent[4]));
     group = {};
+    u_sb.lose_next_group[4] = 1;
     item = make_tlp(4, TLP_CPLD, 2);
     item.skip_group_credit = 1;
     group.push_back(item);
@@ -1108,6 +1109,314 @@ module wicklow_icb_tb;
     item = send_simple(3, 2, 2, TLP_CPLD, 1'b1, 10);
     drain("stream 3 after both resets");
     check_quiet("end of errors");
+
+    errors_last_spare_entry(6);
+  endtask
+
+  // Group credits after the group without one
+  bit spare_watch;
+  longint unsigned spare_watch_from;
+  int spare_credit_stream [$];
+  longint unsigned spare_credit_cycle [$];
+
+  always @(posedge clk) begin
+    if (spare_watch && cycle >= spare_watch_from) begin
+      for (int stream = 0; stream < STREAMS; stream++) begin
+        if (cr_group[stream]) begin
+          spare_credit_stream.push_back(stream);
+          spare_credit_cycle.push_back(cycle);
+        end
+      end
+    end
+  end
+
+  // Group without group credit on the one entry that is neither in use nor
+  // promised. We send it in the cycle after a credited group of the same
+  // stream, which is when that stream starts to qualify for a new credit, so
+  // the credit rule must count the entry as taken in that same cycle.
+  task automatic errors_last_spare_entry(int stream);
+    int credited_groups;
+    int waited;
+    int expected;
+    bit spare_lost;
+    longint unsigned first_pulses;
+    longint unsigned out_before [STREAMS];
+    logic [31:0] insecure_before;
+    logic [31:0] credit_errors;
+    logic [31:0] value;
+    engine_tlp item;
+    engine_tlp with_credit;
+    engine_tlp without_credit;
+    engine_tlp others [STREAMS];
+    engine_tlp group [$];
+    note($sformatf("group without group credit on the last spare entry, stream %0d", stream));
+    clear_status();
+    hold_verdicts(1);
+    credited_groups = TRACKER_DEPTH - (STREAMS - 1) * MAX_GROUP_UNSPENT - 1;
+    for (int other = 0; other < STREAMS; other++) begin
+      if (u_sb.group_unspent[other] != 1)
+        fail($sformatf("stream %0d holds %0d group credits at the start", other, u_sb.group_unspent[other]));
+      out_before[other] = u_sb.tlps_out_stream[other];
+    end
+    reg_read(REG_INSECURE, insecure_before);
+    reg_read(REG_ERR_CREDIT, credit_errors);
+
+    // credited groups but the last, each on a new credit
+    first_pulses = u_sb.group_pulses[stream];
+    for (int index = 0; index < credited_groups - 1; index++) begin
+      for (waited = 0; waited < 400 && u_sb.group_pulses[stream] < first_pulses + longint'(index); waited++)
+        @(posedge clk);
+      item = send_simple(stream, 1, 1, TLP_CPLD, 1'b1, 5);
+      wait_sent(item);
+    end
+    for (waited = 0; waited < 400 && u_sb.group_pulses[stream] < first_pulses + longint'(credited_groups) - 1; waited++)
+      @(posedge clk);
+    for (int other = 0; other < STREAMS; other++) begin
+      if (u_sb.group_unspent[other] != 1) begin
+        fail($sformatf("stream %0d holds %0d group credits with %0d groups of stream %0d in use", other,
+                       u_sb.group_unspent[other], credited_groups - 1, stream));
+        return;
+      end
+    end
+
+    // last credited group, then one without a credit in the next cycle
+    with_credit = make_tlp(stream, TLP_CPLD, 1);
+    without_credit = make_tlp(stream, TLP_CPLD, 1);
+    without_credit.skip_group_credit = 1;
+    group = {with_credit};
+    send_group(group, 1'b1, 5);
+    group = {without_credit};
+    send_group(group, 1'b1, 5);
+    spare_credit_stream.delete();
+    spare_credit_cycle.delete();
+    wait_sent(with_credit);
+    spare_watch_from = with_credit.first_cycle + 1;
+    spare_watch = 1;
+    wait_sent(without_credit);
+    if (without_credit.first_cycle != with_credit.first_cycle + 1)
+      fail($sformatf("groups %0d and %0d of stream %0d reached the ingress in cycles %0d and %0d, not back to back",
+                     credited_groups, credited_groups + 1, stream, with_credit.first_cycle, without_credit.first_cycle));
+    wait_cycles(20);
+    reg_read(REG_INSECURE, value);
+    spare_lost = value !== insecure_before;
+    if (spare_lost)
+      fail($sformatf("stream %0d lost group %0d without group credit while one entry was free and unpromised (INSECURE 0x%04h)",
+                     stream, credited_groups + 1, value));
+    check_reg_value(REG_ERR_CREDIT, credit_errors + 32'd1, "ERR_CREDIT after the group without group credit");
+
+    // no entry left to promise
+    while (cycle < spare_watch_from + 300) @(posedge clk);
+
+    // the seven other streams open on the credits they hold
+    for (int other = 0; other < STREAMS; other++) begin
+      if (other != stream) others[other] = send_simple(other, 1, 1, TLP_CPLD, 1'b1, 5);
+    end
+    for (int other = 0; other < STREAMS; other++) if (other != stream) wait_sent(others[other]);
+    wait_cycles(20);
+    reg_read(REG_INSECURE, value);
+    for (int other = 0; other < STREAMS; other++) begin
+      if (other != stream && (value[other] || value[8 + other]))
+        fail($sformatf("stream %0d lost its group on the credit it held (INSECURE 0x%04h)", other, value));
+    end
+    check_reg_value(REG_INSECURE, insecure_before, "INSECURE after the seven credited groups");
+    check_reg_value(REG_ERR_CREDIT, credit_errors + 32'd1, "ERR_CREDIT after the seven credited groups");
+
+    // A lost group leaves its entry free, so the credits that follow are
+    // judged only when the group opened.
+    spare_watch = 0;
+    if (spare_lost) begin
+      note($sformatf("%0d group credits after the lost group, not judged", spare_credit_stream.size()));
+    end else begin
+      foreach (spare_credit_stream[index])
+        fail($sformatf("stream %0d got a group credit in cycle %0d with every tracker entry in use or promised",
+                       spare_credit_stream[index], spare_credit_cycle[index]));
+    end
+
+    // release and drain
+    hold_verdicts(0);
+    drain("last spare entry");
+    for (int other = 0; other < STREAMS; other++) begin
+      expected = (other == stream) ? credited_groups + 1 : 1;
+      if (u_sb.tlps_out_stream[other] - out_before[other] != longint'(expected))
+        fail($sformatf("stream %0d sent %0d TLPs after the last spare entry, expected %0d", other,
+                       u_sb.tlps_out_stream[other] - out_before[other], expected));
+    end
+    check_quiet("end of last spare entry");
+  endtask
+
+  // ---------------------------------------------------------------------
+  // Group without group credit against the entries promised to other streams
+
+  // Header of the lost group, which must never reach the egress
+  bit lost_header_watch;
+  logic [127:0] lost_header;
+
+  always @(posedge clk) begin
+    if (lost_header_watch && eg_valid && eg_ready && eg_sop
+        && {eg_hdr[127:15], eg_hdr[13:0]} === {lost_header[127:15], lost_header[13:0]})
+      fail($sformatf("stream %0d: TLP of the lost group (header %032h) left on the egress", eg_stream, eg_hdr));
+  end
+
+  task automatic test_group_promise();
+    power_up();
+    group_promise_case(2);
+
+    // both resets between the cases
+    drive_csr_rst(1'b0);
+    core_reset(8);
+    drive_csr_rst(1'b1);
+    wait_cycles(60);
+    group_promise_case(5);
+  endtask
+
+  // One stream takes the 17 entries that the group credit rule leaves it
+  // while the seven others each hold a credit, then opens a group without a
+  // credit. Every free entry is promised, so that stream is lost, and the
+  // seven credited groups that follow must all open. Verdicts are held until
+  // the checks are done.
+  task automatic group_promise_case(int stream);
+    int groups;
+    int waited;
+    bit settled;
+    logic [31:0] lost_bits;
+    logic [31:0] value;
+    longint unsigned first_pulses;
+    longint unsigned pulses [STREAMS];
+    longint unsigned out_before [STREAMS];
+    engine_tlp item;
+    engine_tlp group [$];
+    engine_tlp credited [STREAMS];
+    engine_verdict lost_verdict;
+    note($sformatf("group without group credit on stream %0d with every free entry promised", stream));
+    groups = TRACKER_DEPTH - (STREAMS - 1) * MAX_GROUP_UNSPENT;
+    lost_bits = 32'h101 << stream;
+    hold_verdicts(1);
+
+    // every stream holds its group credit
+    waited = 0;
+    do begin
+      settled = 1;
+      for (int other = 0; other < STREAMS; other++) if (u_sb.group_unspent[other] != 1) settled = 0;
+      if (!settled) begin
+        @(posedge clk);
+        waited++;
+      end
+    end while (!settled && waited < 400);
+    if (!settled) begin
+      fail("not every stream holds a group credit after both resets");
+      return;
+    end
+    check_reg_value(REG_INSECURE, 32'h0, "INSECURE after both resets");
+    for (int other = 0; other < STREAMS; other++) out_before[other] = u_sb.tlps_out_stream[other];
+
+    // one two-flit group for each group credit
+    first_pulses = u_sb.group_pulses[stream];
+    for (int index = 0; index < groups; index++) begin
+      for (waited = 0; waited < 400 && u_sb.group_pulses[stream] < first_pulses + longint'(index); waited++)
+        @(posedge clk);
+      if (u_sb.group_unspent[stream] != 1) begin
+        fail($sformatf("stream %0d got no group credit for its group %0d of %0d", stream, index + 1, groups));
+        return;
+      end
+      item = send_simple(stream, 1, 2, TLP_CPLD, 1'b1, 5);
+      wait_sent(item);
+    end
+
+    // no credit follows while 17 entries are in use and seven promised
+    for (int other = 0; other < STREAMS; other++) pulses[other] = u_sb.group_pulses[other];
+    wait_cycles(300);
+    for (int other = 0; other < STREAMS; other++) begin
+      if (u_sb.group_pulses[other] != pulses[other])
+        fail($sformatf("stream %0d got a group credit with %0d entries in use and %0d promised", other, groups,
+                       STREAMS - 1));
+      if (u_sb.group_unspent[other] != ((other == stream) ? 0 : 1))
+        fail($sformatf("stream %0d holds %0d group credits before the group without one", other,
+                       u_sb.group_unspent[other]));
+    end
+    check_reg_value(REG_OCCUPANCY, 32'(2 * groups), "OCCUPANCY with every free entry promised");
+
+    // group without group credit
+    u_sb.lose_next_group[stream] = 1;
+    item = make_tlp(stream, TLP_CPLD, 2);
+    item.skip_group_credit = 1;
+    group = {item};
+    send_group(group, 1'b1, 5);
+    lost_header = item.hdr;
+    lost_header_watch = 1;
+    wait_sent(item);
+    wait_cycles(20);
+    check_reg_value(REG_INSECURE, lost_bits, $sformatf("INSECURE after the group of stream %0d without group credit", stream));
+    check_reg_value(REG_ERR_CREDIT, 32'd1, "ERR_CREDIT after the group without group credit");
+    check_reg_value(REG_OCCUPANCY, 32'(2 * groups), "OCCUPANCY after the group without group credit");
+
+    // the seven credited groups
+    for (int other = 0; other < STREAMS; other++) begin
+      if (other != stream) credited[other] = send_simple(other, 1, 1, TLP_CPLD, 1'b1, 5);
+    end
+    for (int other = 0; other < STREAMS; other++) if (other != stream) wait_sent(credited[other]);
+    wait_cycles(20);
+    reg_read(REG_INSECURE, value);
+    for (int other = 0; other < STREAMS; other++) begin
+      if (other != stream && (value[other] || value[8 + other]))
+        fail($sformatf("stream %0d lost its group although it held a group credit (INSECURE 0x%04h)", other, value));
+    end
+    check_reg_value(REG_INSECURE, lost_bits, "INSECURE after the seven credited groups");
+    check_reg_value(REG_ERR_CREDIT, 32'd1, "ERR_CREDIT after the seven credited groups");
+    check_reg_value(REG_OCCUPANCY, 32'(2 * groups + STREAMS - 1), "OCCUPANCY after the seven credited groups");
+    check_quiet($sformatf("stream %0d lost", stream));
+
+    // verdicts of the seven credited groups
+    for (int other = 0; other < STREAMS; other++) if (other != stream) u_engine.verdict_hold[other] = 0;
+    waited = 0;
+    do begin
+      settled = 1;
+      for (int other = 0; other < STREAMS; other++) begin
+        if (other != stream && u_sb.tlps_out_stream[other] == out_before[other]) settled = 0;
+      end
+      if (!settled) begin
+        @(posedge clk);
+        waited++;
+      end
+    end while (!settled && waited < 2000);
+    wait_cycles(20);
+    for (int other = 0; other < STREAMS; other++) begin
+      if (u_sb.tlps_out_stream[other] - out_before[other] != ((other == stream) ? 0 : 1))
+        fail($sformatf("stream %0d sent %0d TLPs after the verdicts of the credited groups, expected %0d", other,
+                       u_sb.tlps_out_stream[other] - out_before[other], (other == stream) ? 0 : 1));
+    end
+    check_reg_value(REG_ERR_VERDICT, 32'h0, "ERR_VERDICT after the verdicts of the credited groups");
+    check_reg_value(REG_INSECURE, lost_bits, "INSECURE after the verdicts of the credited groups");
+
+    // The engine closed the lost group with in_group_end, so it owes that
+    // group a verdict like any other. The block holds no group for it and
+    // counts a verdict without a group, so we hold that one verdict back
+    // until the 17 queued groups have theirs.
+    if (u_engine.verdict_queue[stream].size() != groups + 1) begin
+      fail($sformatf("engine holds %0d verdicts of stream %0d, expected %0d", u_engine.verdict_queue[stream].size(),
+                     stream, groups + 1));
+      return;
+    end
+    lost_verdict = u_engine.verdict_queue[stream].pop_back();
+    u_engine.verdict_hold[stream] = 0;
+    for (waited = 0; waited < 2000 && u_sb.tlps_out_stream[stream] - out_before[stream] < longint'(groups); waited++)
+      @(posedge clk);
+    wait_cycles(20);
+    if (u_sb.tlps_out_stream[stream] - out_before[stream] != longint'(groups))
+      fail($sformatf("stream %0d sent %0d TLPs after the verdicts of its queued groups, expected %0d", stream,
+                     u_sb.tlps_out_stream[stream] - out_before[stream], groups));
+    check_reg_value(REG_ERR_VERDICT, 32'h0, "ERR_VERDICT after the verdicts of the queued groups");
+    u_engine.verdict_queue[stream].push_back(lost_verdict);
+    wait_verdicts_sent();
+    wait_cycles(20);
+    check_reg_value(REG_ERR_VERDICT, 32'd1, "ERR_VERDICT after the verdict of the lost group");
+
+    drain($sformatf("stream %0d lost", stream));
+    if (u_sb.tlps_out_stream[stream] - out_before[stream] != longint'(groups))
+      fail($sformatf("stream %0d sent %0d TLPs in all, expected %0d", stream,
+                     u_sb.tlps_out_stream[stream] - out_before[stream], groups));
+    check_quiet($sformatf("end of stream %0d lost", stream));
+    lost_header_watch = 0;
+    hold_verdicts(0);
   endtask
 
   // ---------------------------------------------------------------------
@@ -2652,6 +2961,7 @@ module wicklow_icb_tb;
       "latency": test_latency();
       "contain": test_contain();
       "errors": test_errors();
+      "group_promise": test_group_promise();
       "limits": test_limits();
       "short": test_short();
       "order": test_order();
