@@ -22,7 +22,7 @@ module ingress_writer (
   input  logic [7:0]        group_open,
   input  logic [7:0]        group_lost,
   input  logic [7:0][5:0]   open_entry,
-  input  logic              entry_available,
+  input  logic [7:0]        entry_available,
   input  logic [5:0]        entry_candidate,
   input  logic [7:0]        group_credit,
 
@@ -150,7 +150,7 @@ module ingress_writer (
   assign over = index[3];
   assign sop_missing = in_valid_q && opening && !in_sop_q;
   assign open_now = in_valid_q && opening && !group_open[stream];
-  assign lost = open_now ? !entry_available : group_lost[stream];
+  assign lost = open_now ? !entry_available[stream] : group_lost[stream];
   assign entry = open_now ? entry_candidate : open_entry[stream];
   assign spend = in_valid_q && credit_available[stream];
   assign store = spend && !over && !lost;

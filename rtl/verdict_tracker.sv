@@ -29,7 +29,7 @@ module verdict_tracker #(
   output logic [7:0]               group_open,
   output logic [7:0]               group_lost,
   output logic [7:0][5:0]          open_entry,
-  output logic                     entry_available,
+  output logic [7:0]               entry_available,
   output logic [5:0]               entry_candidate,
   output logic [7:0]               group_credit,
 
@@ -97,8 +97,9 @@ module verdict_tracker #(
   // entry allocation
   logic [INDEX_BITS-1:0] candidate;
   logic                  candidate_valid;
-  logic                  credited;
   logic                  spare;
+  logic [7:0]            admit_stream;
+  logic                  credited;
   logic                  admit;
   logic                  allocate;
   logic                  free_now;
@@ -106,8 +107,14 @@ module verdict_tracker #(
 
   // A group without a group credit of its stream takes an entry only if one
   // is left over after every unspent credit, including the one granted now.
+  // The test is made for every stream from registers alone, because the
+  // writer's store enable waits on it.
+  for (genvar s = 0; s < 8; s++) begin : g_admit
+    assign admit_stream[s] = candidate_valid && ((unspent_q[s] != 3'd0) || spare);
+  end
+
   assign credited = unspent_q[flit_stream] != 3'd0;
-  assign admit = candidate_valid && (credited || spare);
+  assign admit = admit_stream[flit_stream];
   assign allocate = group_start && admit;
 
   free_pick #(
@@ -125,7 +132,7 @@ module verdict_tracker #(
     .free_index      (free_entry[INDEX_BITS-1:0])
   );
 
-  assign entry_available = admit;
+  assign entry_available = admit_stream;
   assign entry_candidate = 6'(candidate);
 
   // verdict match
@@ -396,10 +403,19 @@ module verdict_tracker #(
   logic [7:0]       empty;
   logic [3:0]       empty_count;
   logic [7:0]       qualify;
+  logic [7:0]       qualify_kept;
+  logic [7:0]       qualify_taken;
   logic [7:0]       holds;
+  logic             granting;
+  logic             spare_idle;
+  logic             spare_granting;
   logic             taken_uncredited;
 
-  assign spare = {1'b0, free_count_q} > ({2'b00, unspent_total_q} + 8'(|grant));
+  // a grant goes out whenever a stream qualifies and none went last cycle
+  assign granting = (cr_group_q == 8'd0) && (|qualify_q);
+  assign spare_idle = {1'b0, free_count_q} > {2'b00, unspent_total_q};
+  assign spare_granting = {1'b0, free_count_q} > ({2'b00, unspent_total_q} + 8'd1);
+  assign spare = granting ? spare_granting : spare_idle;
   assign taken_uncredited = allocate && !credited;
 
   always_comb begin
@@ -415,13 +431,17 @@ module verdict_tracker #(
       empty[s] = !has_entry_q[s] && (unspent_q[s] == 3'd0);
       empty_count = empty_count + 4'(empty[s]);
     end
-    // An entry taken without a credit this cycle reaches free_count_q only
-    // next cycle, so it is taken off here, before it can be promised.
     for (int s = 0; s < 8; s++) begin
-      qualify[s] = (unspent_q[s] < 3'd1)
-                && ({1'b0, free_count_q} > ({2'b00, unspent_total_q} + {4'd0, empty_count - 4'(empty[s])} + 8'(taken_uncredited)));
+      qualify_kept[s] = (unspent_q[s] < 3'd1)
+                     && ({1'b0, free_count_q} > ({2'b00, unspent_total_q} + {4'd0, empty_count - 4'(empty[s])}));
+      qualify_taken[s] = (unspent_q[s] < 3'd1)
+                      && ({1'b0, free_count_q} > ({2'b00, unspent_total_q} + {4'd0, empty_count - 4'(empty[s])} + 8'd1));
     end
   end
+
+  // An entry taken without a credit this cycle reaches free_count_q only
+  // next cycle, so it is taken off here, before it can be promised.
+  assign qualify = taken_uncredited ? qualify_taken : qualify_kept;
 
   always_comb begin
     grant = '0;

@@ -151,7 +151,7 @@ module wicklow_icb #(
   logic [7:0]        group_open;
   logic [7:0]        group_lost;
   logic [7:0][5:0]   open_entry;
-  logic              entry_available;
+  logic [7:0]        entry_available;
   logic [5:0]        entry_candidate;
   logic [7:0]        group_credit;
   logic [2:0]        flit_stream;
