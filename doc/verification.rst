@@ -621,6 +621,22 @@ design.json then listed ``one_bank`` as a thirteenth run and the check takes
 twelve at most. It was dropped from design.json, since it repeats a phase of
 ``limits``.
 
+A group that opened without a group credit used to take any entry not in
+use, including one promised to another stream's unspent credit, so a
+compliant stream could later be lost. The tracker of 2c3cd54 opens such a
+group only on an entry that is neither in use nor promised (decision 10 of
+the protocol models). The ``errors`` run had expected the old outcome in its
+group-without-credit phase, where stream 4 holds 17 entries beside seven
+promised ones, and now expects stream 4 to be lost. ``group_promise`` fails
+on the RTL of 9383206 (stream 1 lost although it held a credit, ``INSECURE``
+0x0202, and the dropped group's TLP on the egress) and passes on 2c3cd54.
+``make compare-original`` against bf88c46 passes eleven runs with no
+difference in any cycle, and the ``errors`` run differs from cycle 2,286,
+after that phase starts in cycle 2,149, which the script allows for that run
+alone and only after that phase's note. Sign-off's mutant check on 458e0b4
+(``make signoff-ci``) passed with the two survivors listed below, and on
+2c3cd54 with a third, which no input can reach (Mutants).
+
 Each new check was run once against a fault planted by hand in a copy of the
 RTL (never committed), to see it fail:
 
@@ -647,6 +663,16 @@ RTL (never committed), to see it fail:
      - rule 2 left out, and rule 3 left out for stream 5
      - the run fails, but on the scoreboard's credit checks first, so these
        two checks were not seen to fail on their own
+   * - ``errors``, last free entry, and ``group_promise``
+     - a group without credit admitted on any entry not in use
+     - ``errors`` fails (14 errors), ``group_promise`` fails (30)
+   * - ``errors``, last free entry
+     - a group without credit never admitted
+     - fails, stream 6 lost with one entry free and unpromised
+   * - ``errors``, last free entry
+     - the entry taken without credit left out of the group-credit
+       qualification
+     - fails, stream 6 given a credit with every entry in use or promised
 
 Mutants
 -------
@@ -718,7 +744,10 @@ The bars are 85% and 70%. Three survivors now have a run that catches them.
 The ``contain`` run also catches the mutant that leaves ``mark`` out of the
 clock-gate enable of tracker entry 16, as before. The two survivors stay
 listed, with the reason why no input that keeps to the interface can change
-an output.
+an output. The tracker of 2c3cd54 draws a new set, in which record 225 is
+mutant 26, and adds survivor 1 (CI's ``make signoff-ci`` on a clean clone of
+2c3cd54: 28 of 30 (93.3%) and 19 of 20 (95%) in control logic, survivors 1,
+26 and 103).
 
 .. list-table::
    :header-rows: 1
@@ -726,7 +755,14 @@ an output.
 
    * - Survivor
      - Reading
-   * - 24: TLP-record free map, record 225 never returned to the map
+   * - 1: tracker, bit 6 of ``{2'b00, unspent_total_q} + 8'd1`` stuck at 0
+       in ``spare_granting``
+     - No input sequence changes an output. A stream qualifies for a group
+       credit only while it holds none, so each of the eight streams holds at
+       most one and ``unspent_total_q``, their sum, never exceeds 8. Bit 6 of
+       the sum is set only for 63, so it is always 0.
+   * - 24 (26 in the draw of 2c3cd54): TLP-record free map, record 225 never
+       returned to the map
      - Unreachable for inputs within the interface. A record is taken for
        each TLP stored, and given back when the TLP starts to leave, or for a
        group's first TLP when its tracker entry is freed. Every stored TLP
