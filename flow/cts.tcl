@@ -58,7 +58,10 @@ foreach inst [$block getInsts] {
 # wide leaves
 # In release_13 one leaf buffer sat 47 um east of its west-edge flops, which
 # read up to 73 ps of slew at TT. A tree buffer whose farthest flop lies over
-# LEAF_CENTRE_UM away is moved to the centre of its flops.
+# LEAF_CENTRE_UM away is moved to the centre of its flops. A buffer that also
+# drives tree buffers stays put: release_18 moved clkbuf_3_6_0_clk_regs 47 um
+# to its two flops, which made the leaves below it up to 75 ps late and raised
+# the leaf balance target from about 488 to 555 ps (runs/release_18.rst).
 set centre [expr {$::env(LEAF_CENTRE_UM) * $dbu}]
 set centred 0
 dict for {net_name flops} $leaf_nets {
@@ -70,6 +73,13 @@ dict for {net_name flops} $leaf_nets {
     }
   }
   if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} continue
+  set trunk 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      set trunk 1
+    }
+  }
+  if {$trunk} continue
   lassign [$driver getLocation] driver_x driver_y
   set farthest 0
   set xs {}
