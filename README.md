@@ -16,6 +16,32 @@ gate of its own, so an SRAM that is idle in a cycle sees no clock edge.
 
 ![Routed base revision of release_17, cells coloured by unit, SRAM clock gates and spare islands marked](doc/layout_routed.png)
 
+## Work after release 1.2: not signed off
+
+The RTL on main differs from release 1.2 in the verdict tracker. A group that
+opens without a group credit now takes an entry only if one is left after
+every unspent group credit, including a credit granted in the same cycle,
+and the group-credit qualification counts an entry taken that way in the
+cycle it is taken (decision 10 of the protocol models; 478af19, with the
+test moved onto registers in 2c3cd54). Before, such a group could take an
+entry promised to another stream, which then lost its next group although
+it held a credit. The bench's `group_promise` run and the `errors` run show
+both (Wicklow-ICB verification, Results).
+
+**The three revisions have not been built and signed off on this RTL yet.**
+Release 1.2's layout and the figures below are of the RTL before the mend.
+Three runs of `make signoff` were started and none reached sign-off
+(`runs/release_18.rst`, `runs/release_19.rst`): release_18a (478af19) was
+stopped at the timing stage on a -201.4 ps path that the first form of the
+mend added; release_18 (2c3cd54) was stopped in detailed route after its
+leaf balance target rose to 555 ps, which 1c1ffe5 traces to a trunk clock
+buffer moved by the timing stage and mends; release_19 (1c1ffe5) was in
+detailed route when it was stopped at the end of the working session. The
+metal fix and the late change are made by the same scripts and patches on
+each new layout (`eco/metal.patch`, `eco/rtl.patch`, `eco/tb.patch` apply to
+the mended RTL and bench without fuzz), so no script or patch has been set
+aside.
+
 ## Release 1.2
 
 Release 1.2: commit 2a287e3, run release_17 (`runs/release_17.rst`). One
@@ -107,10 +133,23 @@ sign-off runs, each with its bad input (`runs/release_17.rst`).
 | Patches and benches (`eco-rtl-bad`, `eco-tb-bad`, `eco-bench`, `metal-bench`, `metal-bench-bad`) | the stale and moved patches caught; 22 of 22; 14 of 14; `reset_write` fails on the base RTL as it must |
 | Hand-off views and Liberty read-back (`handoff`, `check-liberty`) | 11 views for each revision, every model within 0.7 ps at SS, TT and FF; the scaled arc caught |
 | Power (`power-breakdown`, `idle-power`, `hold-buffers`) | 115.872 mW in parts adding up to sign-off's, no SRAM clock edge without `ce`; 13.74 mW at idle; 9,160 hold buffers by class; the cut instance table caught |
-| CI (`bash .ci/run`) | 4 of 4 on a clean clone of 0f9ebe9 (4 threads) with an empty HOME, in 11 minutes; the commits after it change only documents and run records |
+| CI (`bash .ci/run`) | 4 of 4 on a clean clone of 0f9ebe9 (4 threads) with an empty HOME, in 11 minutes |
+
+On the mended tracker RTL (2c3cd54) the checks that need no layout were run
+in the work tree: `make bench` 14 of 14; `compare-original` 12 of 12, with
+the `errors` run differing from the original RTL from cycle 2,286, after its
+group-without-credit phase starts in cycle 2,149, which the script allows for
+that run alone; `compare-original-bad`, `eco-rtl-bad` and `eco-tb-bad`
+caught their bad inputs; `eco-bench` 23 of 23 and `metal-bench` 15 of 15,
+with `reset_write` failing on the base RTL as it must. `bash .ci/run` passed
+4 of 4 on a clean clone of 2c3cd54 with an empty HOME, in 30 minutes beside a
+flow run.
 
 ## Open
 
+- The three revisions on the mended tracker RTL (main) are not built and
+  signed off (above). The next run restarts from detailed route of
+  release_19, whose earlier stages have the same inputs.
 - Four SRAM clock pins arrive later than in release 1.1 at FF, by 4.5 to
   6.6 ps (bank 1's quarter-1 and next-pointer macros, the header and the
   descriptor), and the descriptor's by 0.3 ps at TT, though the SRAMs are
@@ -136,8 +175,9 @@ sign-off runs, each with its bad input (`runs/release_17.rst`).
   and release_16 and release_17, two clean runs, wrote the same timing-stage,
   global-route, detailed-route and post-route databases byte for byte; fill
   and the metal and late-change stages were not run twice on one input.
-- Two mutants survive, each with its reading on the verification page
-  (Wicklow-ICB verification, Mutants).
+- Three mutants survive, each with its reading on the verification page
+  (Wicklow-ICB verification, Mutants); survivor 1 of the mended tracker's
+  draw is a bit that no reachable sum sets.
 - The long nets named in the review (the 256-bit read mux, ingress to
   egress, the bank select) were not given upper layers or repeaters by a
   rule of their own. Global route gives the 10% most critical nets by slack
