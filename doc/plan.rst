@@ -683,7 +683,9 @@ registers below it (through a gate where there is one), the latest of those
 means is the target, and an early leaf gets a ``BUFx12f`` in front of all
 its sinks, pass by pass, until it is within 15 ps of the target. Before
 that, a leaf buffer whose farthest flop lies over 40 um away is moved to the
-centre of its flops, and flops still over 60 um from their leaf buffer get a
+centre of its flops (a buffer that also drives tree buffers is left in
+place, since moving one made the leaves below it late in release_18), and
+flops still over 60 um from their leaf buffer get a
 buffer of their own beside them; a spare flop gets one beyond 40 um, since it
 stands alone in its island and its long branch set the worst clock slew
 (runs/clocks_2.rst). Once the balance is done, every buffer of both trees is
