@@ -35,9 +35,9 @@ gates, as in release_18, and global route's repair took them to -7.5 ps.
 Where it stopped
 ----------------
 
-Detailed route started at 18:28. Its first iteration stood at 13,233
-violations at 80% after 15 minutes (release_18: 23,355 after iteration 0).
-The run was stopped at the end of the working session, before the
-post-route rounds, so nothing of release 1.3 was signed off. The next run
+Detailed route started at 18:28. Its violations after iterations 0, 1 and
+2 were 22,902, 4,023 and 3,518 by 19:28 (release_18: 23,355, 4,387 and
+3,763). The run stops with the working session, in detailed route, before
+the post-route rounds, so nothing of release 1.3 was signed off. The next run
 can start from this build's global-route database, whose inputs are
 unchanged.

@@ -67,3 +67,4 @@ release_17,2a287e3,2026-12-29,sign-off,0.011951,0.0,0.008539,0,0,8385.2,,"make s
 p3_1,0f9ebe9,2026-12-29,cts,,,,,,,,"timing stage on release_17's restitched database with a fast-corner cap on the SRAMs (an SRAM later than the clk register mean at FF on the placement estimate loses its balance buffer or is tapped one level higher): did not converge in 6 passes (18, 12, 9, 7, 9, 11 SRAMs later; register mean 247.8 to 254.6 ps), 30 balance buffers removed and 36 taps raised, SRAMs up to 158 ps early at SS; stopped, not committed (runs/p3_1.rst)"
 release_18a,478af19,2026-12-30,cts,-0.2014,-32.1144,-0.0083,,,,,"make signoff in a clean clone, 8 threads, from 14:36, stopped at 15:40 in global route: the entry test for a group without credit reached the writer's store enable through the round-robin grant (-201.4 ps at u_writer.u_data_gate from credit_priority_q); moved onto registers in 2c3cd54 (runs/release_18.rst)"
 release_18,2c3cd54,2026-12-30,groute,-0.0031,-0.0104,-0.0445,,,,,"make signoff in a clean clone, 8 threads, from 15:42, stopped at 17:05 in detailed route: timing stage -103.5 ps, leaf balance target 555.0 ps (1559 buffers, 71 leaves still early) from a trunk clock buffer moved 47.3 um, mended in 1c1ffe5; detailed route resumed at 6 threads as a fallback and stopped at 18:38 with 359 violations after 9 iterations (runs/release_18.rst)"
+release_19,1c1ffe5,2026-12-30,groute,-0.0075,-0.0233,-0.0397,,,,,"make signoff in a clean clone from 17:11 with synthesis to restitch copied from release_18 (same inputs): leaf balance target 501.2 ps, 1034 buffers, every leaf balanced; timing stage -115.0 ps, global route -7.5 ps after repair; detailed route at 3,518 violations after 3 iterations when the session ended; not signed off (runs/release_19.rst)"

@@ -36,7 +36,8 @@ stopped at the timing stage on a -201.4 ps path that the first form of the
 mend added; release_18 (2c3cd54) was stopped in detailed route after its
 leaf balance target rose to 555 ps, which 1c1ffe5 traces to a trunk clock
 buffer moved by the timing stage and mends; release_19 (1c1ffe5) was in
-detailed route when it was stopped at the end of the working session. The
+detailed route (3,518 violations after its third iteration) when it was
+stopped at the end of the working session. The
 metal fix and the late change are made by the same scripts and patches on
 each new layout (`eco/metal.patch`, `eco/rtl.patch`, `eco/tb.patch` apply to
 the mended RTL and bench without fuzz), so no script or patch has been set
@@ -142,8 +143,9 @@ group-without-credit phase starts in cycle 2,149, which the script allows for
 that run alone; `compare-original-bad`, `eco-rtl-bad` and `eco-tb-bad`
 caught their bad inputs; `eco-bench` 23 of 23 and `metal-bench` 15 of 15,
 with `reset_write` failing on the base RTL as it must. `bash .ci/run` passed
-4 of 4 on a clean clone of 2c3cd54 with an empty HOME, in 30 minutes beside a
-flow run.
+4 of 4 on clean clones of 2c3cd54 and b70c47b with an empty HOME, in 30 and
+35 minutes beside a flow run; the commits after b70c47b change only documents
+and run records.
 
 ## Open
 
