@@ -390,18 +390,24 @@ eco_round = round_hash=$$($(call eco_round_hash,$(1),$(2),$(3),$(4),$(5))); \
 
 # Last, setup at SS by threshold swaps alone (flow/eco_vt.tcl): LVT cells on
 # the paths within VT_SWAP_MARGIN_PS of setup take their SLVT twins, which
-# have the same outline and pins, so nothing is routed again. Flops and
-# clock cells are left out: with the flops swapped as well, a probe reached
-# +10.5 ps but took hold from 9.5 to 5.9 ps through the leaves' changed
-# loads. On release_7's post-route database, which sign-off read at -5.4 ps
-# on 11 endpoints, the flow's timer read -5.4 ps before and +5.1 ps after 126
-# swaps in 17 passes, hold unchanged at 9.5 ps (runs/closure_8.rst).
+# have the same outline and pins, so nothing is routed again. Clock cells
+# are left out, and so are flops until no data cell is left to swap: with
+# every flop on the paths swapped as well, a probe reached +10.5 ps but took
+# hold from 9.5 to 5.9 ps. On release_7's post-route database, which
+# sign-off read at -5.4 ps on 11 endpoints, the flow's timer read -5.4 ps
+# before and +5.1 ps after 126 swaps in 17 passes, hold unchanged at 9.5 ps
+# (runs/closure_8.rst). In the last phase a flop that launches a path still
+# within the margin is swapped if its outputs have VT_SWAP_FLOP_HOLD_PS of
+# hold slack: on release_20's post-route database the data cells ran out at
+# -8.9 ps, all 19 misses launched by u_writer.in_valid_q, and a probe that
+# swapped that one flop read +4.4 ps with hold unchanged (runs/release_20.rst).
 export VT_SWAP_MARGIN_PS := 10
 export VT_SWAP_HOLD_PS := 10
 export VT_SWAP_FROM := _ASAP7_75t_L
 export VT_SWAP_TO := _ASAP7_75t_SL
 export VT_SWAP_PASSES := 20
-VT_SWAP_SETTINGS := PLACE_VT VT_SWAP_MARGIN_PS VT_SWAP_HOLD_PS VT_SWAP_FROM VT_SWAP_TO VT_SWAP_PASSES
+export VT_SWAP_FLOP_HOLD_PS := 20
+VT_SWAP_SETTINGS := PLACE_VT VT_SWAP_MARGIN_PS VT_SWAP_HOLD_PS VT_SWAP_FROM VT_SWAP_TO VT_SWAP_PASSES VT_SWAP_FLOP_HOLD_PS
 eco_vt_hash = { sha256sum $(1) $(FLOW_DIR)/common.tcl $(FLOW_DIR)/extract.tcl $(FLOW_DIR)/eco_vt.tcl $(SDC_FUNC); \
   printf '%s\n' 'round=vt' $(foreach v,$(VT_SWAP_SETTINGS),'$(v)=$($(v))'); } | sha256sum | cut -c1-64
 eco_vt = vt_hash=$$($(call eco_vt_hash,$(1))); \
