@@ -952,3 +952,14 @@ one nearest the mean at both corners, 0.9 ps from sign-off's FF choice on
 release_11's database, which their 10 ps margin covers. Release_12 then
 signed off all three revisions with hold at +9.0 ps at worst (shift, FF),
 on an internal path rather than a port (runs release_12).
+
+The last post-route step swaps LVT cells on the paths within 10 ps of setup
+at SS for their SLVT twins, which have the same outline, so nothing is
+routed again. Flops and clock cells are left out while data cells remain.
+Once none is left, a flop that launches a path still within the margin is
+swapped, if its outputs have 20 ps of hold slack at FF: the twin's clock pin
+adds 0.014 fF to a leaf, and its shorter clock-to-output took 5.0 ps of
+hold at FF on the one flop probed. On release_20 the data cells ran out at
+-8.9 ps with every miss launched by ``u_writer.in_valid_q``; with the flop
+phase, release_21 swapped three flops and reached +7.5 ps on the flow's
+timer (runs release_20, release_21).

@@ -28,20 +28,32 @@ entry promised to another stream, which then lost its next group although
 it held a credit. The bench's `group_promise` run and the `errors` run show
 both (Wicklow-ICB verification, Results).
 
-**The three revisions have not been built and signed off on this RTL yet.**
+**The three revisions have not been signed off on this RTL yet.**
 Release 1.2's layout and the figures below are of the RTL before the mend.
-Three runs of `make signoff` were started and none reached sign-off
-(`runs/release_18.rst`, `runs/release_19.rst`): release_18a (478af19) was
-stopped at the timing stage on a -201.4 ps path that the first form of the
-mend added; release_18 (2c3cd54) was stopped in detailed route after its
-leaf balance target rose to 555 ps, which 1c1ffe5 traces to a trunk clock
-buffer moved by the timing stage and mends; release_19 (1c1ffe5) was in
-detailed route (3,518 violations after its third iteration) when it was
-stopped at the end of the working session. The
-metal fix and the late change are made by the same scripts and patches on
-each new layout (`eco/metal.patch`, `eco/rtl.patch`, `eco/tb.patch` apply to
-the mended RTL and bench without fuzz), so no script or patch has been set
-aside.
+Five runs of `make signoff` were started (`runs/release_18.rst` to
+`runs/release_21.rst`):
+
+- release_18a (478af19) was stopped at the timing stage on a -201.4 ps path
+  that the first form of the mend added.
+- release_18 (2c3cd54) was stopped in detailed route after its leaf balance
+  target rose to 555 ps, which 1c1ffe5 traces to a trunk clock buffer moved
+  by the timing stage and mends.
+- release_19 (1c1ffe5) was in detailed route when the working session ended.
+- release_20 (9d0e0b7) routed clean, and its post-route threshold swaps ran
+  out of data cells at -8.9 ps on the flow's timer: all 19 misses run from
+  one flop, `u_writer.in_valid_q`, to the tracker's entry gates. 83555f2
+  lets the swaps take the flops that launch the paths still within the
+  margin, once no data cell is left, where their outputs have 20 ps of hold
+  slack.
+- release_21 (83555f2) swapped three such flops and reached +7.5 ps setup
+  and +10.0 ps hold on the flow's timer. Its first sign-off ran out of
+  memory beside release_20's, which ended both; the second was running at
+  01:37 on 2026-12-31, and its result is in `runs/release_21.rst`.
+
+The metal fix and the late change are made by the same scripts and patches
+on each new layout (`eco/metal.patch`, `eco/rtl.patch`, `eco/tb.patch`
+apply to the mended RTL and bench without fuzz), so no script or patch has
+been set aside.
 
 ## Release 1.2
 
@@ -149,9 +161,10 @@ and run records.
 
 ## Open
 
-- The three revisions on the mended tracker RTL (main) are not built and
-  signed off (above). The next run restarts from detailed route of
-  release_19, whose earlier stages have the same inputs.
+- The three revisions on the mended tracker RTL (main) are not signed off
+  (above). Release_21 holds the candidate layout.
+- Two builds' sign-off runs in memory at once exhaust the machine's 47 GB;
+  run one at a time.
 - Four SRAM clock pins arrive later than in release 1.1 at FF, by 4.5 to
   6.6 ps (bank 1's quarter-1 and next-pointer macros, the header and the
   descriptor), and the descriptor's by 0.3 ps at TT, though the SRAMs are
