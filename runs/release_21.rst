@@ -46,4 +46,58 @@ Second attempt
 --------------
 
 The same command in the same clone at 01:37, alone on the machine; make
-found every stage up to the final stage up to date.
+found every stage up to the final stage up to date. The late-change
+revision was built again (its detailed route converged to 0 violations by
+02:30), and the three sign-off runs ended by 03:04.
+
+Verdicts
+--------
+
+::
+
+  SIGNOFF FAIL wicklow_icb (not signed off): 26 passed; failed: ir; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+  SIGNOFF FAIL wicklow_icb_metal (not signed off): 27 passed; failed: ir; not applicable: lock, antenna, rebuilt, levels, faults, record
+  SIGNOFF FAIL wicklow_icb_eco (not signed off): 27 passed; failed: ir; not applicable: lock, antenna, rebuilt, levels, faults, record
+
+Each revision fails the static drop on VSS alone::
+
+  fail drop/VSS: 3.1936 % (at most 3), 22.4 mV at clkbuf_3_3_0_clk_regs (134.676, 22.14)
+
+Every other level passed on all three revisions, among them slack (36 of
+36), clocks (13 of 13), power (4 of 4), equivalence, gate-level simulation,
+the bench (16 of 16), LVS and DRC. ``record`` did not write
+``runs/signoff.csv``, which stays release_17's.
+
+Figures
+-------
+
+From this run's sign-off reports and its ``figures:`` lines:
+
+======================================  ===============  ===============  ===============
+Figure                                  base             metal fix        late change
+======================================  ===============  ===============  ===============
+power at the workload (mW)              119.03           119.03           119.03
+setup at SS (ps)                        +7.5             +7.5             +7.5
+hold at worst (ps)                      +7.6             +7.6             +7.5
+static drop, VDD / VSS (%)              2.55 / 3.19      2.55 / 3.19      2.55 / 3.19
+cells changed                                            0                61
+======================================  ===============  ===============  ===============
+
+The base's setup at TT and FF is +118.4 and +171.5 ps; its functional hold
+at SS, TT and FF is +10.8, +12.5 and +10.0 ps, and its shift hold at FF
++10.0 ps (``timing/*/*/setup.rpt`` and ``hold.rpt``).
+
+The drop
+--------
+
+Release_17 read 1.86% on VDD and 2.32% on VSS at 115.9 mW. Here power is
+2.7% higher and the VSS drop 38% higher, so the rise is local, not the total
+current. The worst point is the trunk buffer ``clkbuf_3_3_0_clk_regs``. A
+20 um square around it holds 19 ``BUFx12f_ASAP7_75t_L`` clock buffers and 90
+flops among about 900 cells (a probe of the final database). The balance
+buffers of release_19's tree stage (1,034, most in chains of single
+BUFx12f) are the likely cause, since that stage is the one that changed
+the clock tree's make-up against release_17; this was not traced to a
+figure. The run ended at 03:04 on 2026-12-31, too late in the working
+session for a change and another run. Nothing of release 1.3 is signed
+off.

@@ -69,4 +69,4 @@ release_18a,478af19,2026-12-30,cts,-0.2014,-32.1144,-0.0083,,,,,"make signoff in
 release_18,2c3cd54,2026-12-30,groute,-0.0031,-0.0104,-0.0445,,,,,"make signoff in a clean clone, 8 threads, from 15:42, stopped at 17:05 in detailed route: timing stage -103.5 ps, leaf balance target 555.0 ps (1559 buffers, 71 leaves still early) from a trunk clock buffer moved 47.3 um, mended in 1c1ffe5; detailed route resumed at 6 threads as a fallback and stopped at 18:38 with 359 violations after 9 iterations (runs/release_18.rst)"
 release_19,1c1ffe5,2026-12-30,groute,-0.0075,-0.0233,-0.0397,,,,,"make signoff in a clean clone from 17:11 with synthesis to restitch copied from release_18 (same inputs): leaf balance target 501.2 ps, 1034 buffers, every leaf balanced; timing stage -115.0 ps, global route -7.5 ps after repair; detailed route at 3,518 violations after 3 iterations when the session ended; not signed off (runs/release_19.rst)"
 release_20,9d0e0b7,2026-12-30,eco,-0.0089,-0.0655,0.0100,,0,,,"make signoff in a clean clone from 20:16 with synthesis to global route copied from release_19 (same inputs); detailed route at 14 threads, 0 violations after 23 reports; post-route rounds clean; threshold swaps ran out of data cells at -8.9 ps (flow's timer), all 19 misses from u_writer.in_valid_q to the tracker's entry gates; a probe swapping that flop read +4.4 ps (83555f2); sign-off ended by running out of memory at 00:52 beside release_21, no timing level reported (runs/release_20.rst)"
-release_21,83555f2,2026-12-30,eco,0.0075,0.0,0.0100,,0,,,"release_20's stages to the shift round copied; threshold swaps with the launching-flop phase: 128 cells, 3 of them flops, setup +7.5 ps and hold +10.0 ps on the flow's timer; first attempt ended by running out of memory at 00:52 in the late-change revision's route; second attempt from 01:37 alone (runs/release_21.rst)"
+release_21,83555f2,2026-12-30,sign-off,0.007544,0.0,0.007516,,0,,,"release_20's stages to the shift round copied; threshold swaps with the launching-flop phase: 128 cells, 3 of them flops, +7.5 ps on the flow's timer; first sign-off ended by running out of memory at 00:52, second from 01:37 alone: SIGNOFF FAIL for all three revisions on the static drop on VSS only (3.19% against 3%, VDD 2.55%), setup +7.5 ps, hold +7.5 ps, 119.03 mW (runs/release_21.rst)"

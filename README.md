@@ -45,10 +45,15 @@ Five runs of `make signoff` were started (`runs/release_18.rst` to
   lets the swaps take the flops that launch the paths still within the
   margin, once no data cell is left, where their outputs have 20 ps of hold
   slack.
-- release_21 (83555f2) swapped three such flops and reached +7.5 ps setup
-  and +10.0 ps hold on the flow's timer. Its first sign-off ran out of
-  memory beside release_20's, which ended both; the second was running at
-  01:37 on 2026-12-31, and its result is in `runs/release_21.rst`.
+- release_21 (83555f2) swapped three such flops. Its sign-off, the second
+  attempt after the first ran out of memory beside release_20's, met setup
+  at +7.5 ps and hold at +7.5 ps on all three revisions at 119.03 mW, and
+  passed every level but one: the static drop on VSS read 3.19% against the
+  limit of 3% (VDD 2.55%; release 1.2: 2.32% and 1.86%), worst at the trunk
+  clock buffer `clkbuf_3_3_0_clk_regs`. **SIGNOFF FAIL** for
+  `wicklow_icb`, `wicklow_icb_metal` and `wicklow_icb_eco`, on that item
+  alone. The cause was not traced; the clock tree's balance buffers, which
+  changed against release 1.2, are the first suspect (`runs/release_21.rst`).
 
 The metal fix and the late change are made by the same scripts and patches
 on each new layout (`eco/metal.patch`, `eco/rtl.patch`, `eco/tb.patch`
@@ -161,8 +166,9 @@ and run records.
 
 ## Open
 
-- The three revisions on the mended tracker RTL (main) are not signed off
-  (above). Release_21 holds the candidate layout.
+- The three revisions on the mended tracker RTL (main) are not signed off:
+  release_21 fails the static drop on VSS (3.19% against 3%) and passes
+  every other sign-off level (above).
 - Two builds' sign-off runs in memory at once exhaust the machine's 47 GB;
   run one at a time.
 - Four SRAM clock pins arrive later than in release 1.1 at FF, by 4.5 to
