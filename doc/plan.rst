@@ -606,6 +606,31 @@ run to 0.5 um from the macros, and the mesh is twice as dense and wider
 the new grid gave 2.38% on VDD and 2.61% on VSS at signoff_1's power (runs
 grid_2). Of that, the macro edge alone took VDD from 7.53% to 3.27%.
 
+A row that ends at a macro's halo is fed only by the M5 straps that cross
+it. The core straps stop 0.5 um from a macro, inside the 2 um halo of the
+rows, so the strap nearest a macro's side touches no rail, and the rail
+between the row's end and its first strap, up to 10.8 um of M1 and M2 at
+27.9 ohm/um, is a stub fed from one end. On release_21 sign-off read 22.4 mV
+on VSS (3.19% against 3%) at ``clkbuf_3_3_0_clk_regs``, a trunk clock buffer
+of 46.6 uW 0.6 um from a row's end and 9.1 um from its first strap, and
+every node over 12.5 mV on either rail lay on such a stub beside a clock
+tree cell (runs release_21). The cell's own current over that length gives
+about 17 mV. Release 1.2 had the same grid and read 2.32% on VSS; where its
+worst node lay is not recorded (runs release_17).
+
+The mend is a post-route round before the threshold swaps
+(``flow/eco_ir.tcl``). It sums, for each stub, r * I * d over the clock tree
+cells on it, from their power at the typical corner, and moves clock tree
+cells onto the stub's strap, the largest share first, until the stub is
+within 8 mV; the other cells keep their places and the moved cells' nets are
+routed again. Data cells are left out of the sum, because their power here
+comes from the timer's default activity and not the workload's: with them,
+the estimate put 22.9 mV on a VDD stub where sign-off read under 12.5 mV.
+The clock cells' sum was 4 to 5 mV below sign-off on each of the four worst
+stubs. A grid with a strap at each row end next to a macro would remove the
+stubs for every cell; it changes the grid and every stage after it, and is
+left for the next floorplan change.
+
 Resets
 ------
 

@@ -419,12 +419,36 @@ eco_vt = vt_hash=$$($(call eco_vt_hash,$(1))); \
     ECO_INPUT=$(1) ECO_SPEF=$(ECO_DIR)/vt.spef ECO_OUTPUT=$(2) $(OPENROAD) $(FLOW_DIR)/eco_vt.tcl && \
     echo $$vt_hash > $(2).stamp; \
   fi
+
+# Before the swaps, the clock tree cells that load a rail stub (the rail
+# between a row's end and its first strap, fed from one end) over IR_STUB_MV
+# move onto the strap (flow/eco_ir.tcl). On release_21 sign-off read 22.4 mV
+# on VSS (3.19%, limit 3%) at clkbuf_3_3_0_clk_regs, 9.1 um along such a
+# stub, and every node over 12.5 mV lay on one beside a clock tree cell; the
+# clock cells' own share, estimated from their power and the rails'
+# resistance, was 4 to 5 mV below sign-off's figure on each of the four
+# worst stubs (runs/release_21.rst). At 8 mV the round moved 12 cells and
+# routed 23 nets on release_21's shift-round database. The swaps come after,
+# so that their timer sees the moved cells.
+export IR_STUB_MV := 8
+IR_ECO_SETTINGS := $(ROUTE_SETTINGS) CSR_CLOCK_MUX SUPPLY_V IR_STUB_MV
+eco_ir_hash = { sha256sum $(1) $(FLOW_DIR)/common.tcl $(FLOW_DIR)/eco_ir.tcl $(SDC_FUNC); \
+  printf '%s\n' 'round=ir' $(foreach v,$(IR_ECO_SETTINGS),'$(v)=$($(v))'); } | sha256sum | cut -c1-64
+eco_ir = ir_hash=$$($(call eco_ir_hash,$(1))); \
+  if [ -s $(2) ] && [ "$$(cat $(2).stamp 2>/dev/null)" = "$$ir_hash" ]; then \
+    echo "eco: ir, up to date"; \
+  else \
+    rm -f $(2).stamp && \
+    FLOW_CORNERS=typical ECO_INPUT=$(1) ECO_OUTPUT=$(2) $(OPENROAD) $(FLOW_DIR)/eco_ir.tcl && \
+    echo $$ir_hash > $(2).stamp; \
+  fi
 flow-eco: flow-droute
-	$(call stage,eco,$(DROUTE_DIR)/$(DESIGN_TOP).odb $(FLOW_DIR)/common.tcl $(FLOW_DIR)/extract.tcl $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/eco_vt.tcl $(SDC_FUNC) $(SDC_SHIFT),$(ECO_ROUND_SETTINGS) $(VT_SWAP_SETTINGS),\
+	$(call stage,eco,$(DROUTE_DIR)/$(DESIGN_TOP).odb $(FLOW_DIR)/common.tcl $(FLOW_DIR)/extract.tcl $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/eco_ir.tcl $(FLOW_DIR)/eco_vt.tcl $(SDC_FUNC) $(SDC_SHIFT),$(ECO_ROUND_SETTINGS) $(IR_ECO_SETTINGS) $(VT_SWAP_SETTINGS),\
 	  $(call eco_round,func,func,$(DROUTE_DIR)/$(DESIGN_TOP).odb,$(ECO_DIR)/func.odb,slow fast) && \
 	  $(call eco_round,func2,func,$(ECO_DIR)/func.odb,$(ECO_DIR)/func2.odb,slow fast) && \
 	  $(call eco_round,shift,shift,$(ECO_DIR)/func2.odb,$(ECO_DIR)/shift.odb,$(ECO_SHIFT_CORNERS)) && \
-	  $(call eco_vt,$(ECO_DIR)/shift.odb,$(ECO_DIR)/$(DESIGN_TOP).odb))
+	  $(call eco_ir,$(ECO_DIR)/shift.odb,$(ECO_DIR)/ir.odb) && \
+	  $(call eco_vt,$(ECO_DIR)/ir.odb,$(ECO_DIR)/$(DESIGN_TOP).odb))
 
 # The GDS is streamed from the final folder, because the generated .lyt names
 # its LEF files relative to the DEF and KLayout drops vias it cannot find.

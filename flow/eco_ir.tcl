@@ -1,0 +1,368 @@
+# Post-route round for the static drop: clock tree cells off the rail stubs
+#
+# A row that ends at a macro's halo is fed only by the M5 straps that cross
+# it, and the core straps that fall in the halo touch no rail. The stretch of
+# rail between a row's end and its first strap is a stub, fed from one end.
+# On release_21 every node over 12.5 mV at sign-off lay on such a stub next
+# to a clock tree cell, which switches every cycle: the worst, 22.4 mV on VSS
+# (3.19% against the specification's 3%), at clkbuf_3_3_0_clk_regs (46.6 uW)
+# 0.6 um from the row's end and 9.6 um from its first strap
+# (runs/release_21.rst). Its current over 9.1 um of rail alone makes about
+# 17 mV. So each clock tree cell on a stub is given the drop that its own
+# current makes over the rail between it and the strap, from its power at the
+# typical corner and the rails' resistance in the database; a cell whose drop
+# is over IR_STUB_MV is moved onto that strap, the other cells keep their
+# places, and the nets on its pins are routed again.
+source $::env(FLOW_DIR)/common.tcl
+
+read_db $::env(ECO_INPUT)
+set ::clock_tree_built 1
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+set out $::env(ECO_DIR)
+set limit [expr {$::env(IR_STUB_MV) * 1e-3}]
+set supply $::env(SUPPLY_V)
+
+read_sdc $::env(SDC_FUNC)
+load_parasitics
+dont_use_cells
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock $::env(CLOCK_LAYERS)
+foreach {layer adjustment} $::env(ROUTE_ADJUSTMENT) {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# the clock tree's cells, by the walk of protect_clock_tree (flow/common.tcl):
+# its buffers, the clock gates and the CSR clock mux
+proc clock_tree_cells {block} {
+  set front {}
+  foreach port {clk csr_clk} {
+    set net [$block findNet $port]
+    if {$net eq "NULL"} {
+      error "eco: ir, no net $port"
+    }
+    lappend front $net
+  }
+  set seen {}
+  while {[llength $front]} {
+    set next {}
+    foreach net $front {
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        if {[dict exists $seen [$inst getName]]} continue
+        set master [[$inst getMaster] getName]
+        if {[string match BUF* $master]} {
+          set pin Y
+        } elseif {[string match ICG* $master]} {
+          set pin GCLK
+        } elseif {[$inst getName] eq $::env(CSR_CLOCK_MUX)} {
+          set pin Y
+        } else {
+          continue
+        }
+        dict set seen [$inst getName] $inst
+        set output [$inst findITerm $pin]
+        if {[$output getNet] ne "NULL"} {
+          lappend next [$output getNet]
+        }
+      }
+    }
+    set front $next
+  }
+  return [dict values $seen]
+}
+
+# vertical M5 straps of each supply, as {centre ymin ymax} in database units
+set straps {}
+foreach net_name {VDD VSS} {
+  set list {}
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [[$box getTechLayer] getName] ne "M5"} continue
+      if {[$box getDY] <= [$box getDX]} continue
+      lappend list [list [expr {([$box xMin] + [$box xMax]) / 2}] [$box yMin] [$box yMax]]
+    }
+  }
+  if {![llength $list]} {
+    error "eco: ir, no M5 strap on $net_name"
+  }
+  dict set straps $net_name $list
+}
+
+# ohms per um of the M1 and M2 rails side by side, from their width and the
+# layers' sheet resistance
+set rail_width {}
+foreach swire [[$block findNet VSS] getSWires] {
+  foreach box [$swire getWires] {
+    if {[$box isVia]} continue
+    set layer [[$box getTechLayer] getName]
+    if {$layer in {M1 M2} && ![dict exists $rail_width $layer] && [$box getDX] > [$box getDY]} {
+      dict set rail_width $layer [expr {[$box getDY] / double($dbu)}]
+    }
+  }
+}
+set conductance 0.0
+foreach layer {M1 M2} {
+  set sheet [[[ord::get_db_tech] findLayer $layer] getResistance]
+  if {![dict exists $rail_width $layer] || $sheet <= 0} {
+    error "eco: ir, no $layer rail or no sheet resistance for $layer"
+  }
+  set conductance [expr {$conductance + [dict get $rail_width $layer] / $sheet}]
+}
+set ohms_per_um [expr {1.0 / $conductance}]
+puts [format "eco: ir, rails %.2f ohm/um (widths %s)" $ohms_per_um $rail_width]
+
+# rows by their lower edge
+set rows {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  dict lappend rows [$box yMin] [list [$box xMin] [$box xMax]]
+}
+
+# The stub of a supply that a cell draws from: the rail under the cell's
+# supply pin, the strap that feeds it and the side, as a key, and the
+# cell's distance from that strap. A cell between two straps of the supply
+# gets no key. Rails are shared by the rows on either side, so cells of two
+# rows can share a stub.
+set strap_cache {}
+proc rail_straps {net_name x0 x1 rail} {
+  set key "$net_name $x0 $x1 $rail"
+  if {![dict exists $::strap_cache $key]} {
+    set xs {}
+    foreach strap [dict get $::straps $net_name] {
+      lassign $strap centre ymin ymax
+      if {$centre >= $x0 && $centre <= $x1 && $ymin <= $rail && $ymax >= $rail} {
+        lappend xs $centre
+      }
+    }
+    dict set ::strap_cache $key [lsort -integer $xs]
+  }
+  return [dict get $::strap_cache $key]
+}
+proc cell_stubs {inst} {
+  set box [$inst getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set segment ""
+  if {[dict exists $::rows [$box yMin]]} {
+    foreach span [dict get $::rows [$box yMin]] {
+      lassign $span x0 x1
+      if {$x >= $x0 && $x <= $x1} {
+        set segment $span
+        break
+      }
+    }
+  }
+  if {$segment eq ""} {
+    error "eco: ir, [$inst getName] lies in no row"
+  }
+  lassign $segment x0 x1
+  set result {}
+  foreach net_name {VDD VSS} {
+    set pin [[$inst findITerm $net_name] getBBox]
+    set rail [expr {([$pin yMin] + [$pin yMax]) / 2}]
+    set xs [rail_straps $net_name $x0 $x1 $rail]
+    if {![llength $xs]} {
+      error [format "eco: ir, %s: no %s strap crosses its rail at y %.3f from x %.3f to %.3f" \
+        [$inst getName] $net_name [expr {$rail / double($::dbu)}] [expr {$x0 / double($::dbu)}] [expr {$x1 / double($::dbu)}]]
+    }
+    set first [lindex $xs 0]
+    set last [lindex $xs end]
+    if {$x < $first} {
+      lappend result [list "$net_name $rail $first left" [expr {$first - $x}] $first]
+    } elseif {$x > $last} {
+      lappend result [list "$net_name $rail $last right" [expr {$x - $last}] $last]
+    }
+  }
+  return $result
+}
+
+# Each clock tree cell's current at the typical corner, on the placement's
+# wire estimate, makes r * I * d at the stub's far end, and the stub's drop
+# is the sum over its clock tree cells. Data cells are left out: their power
+# here comes from the timer's default activity, not the workload's, and with
+# them the estimate put 22.9 mV on a VDD stub where sign-off read less than
+# 12.5 mV. On release_21's post-route database the clock cells alone gave
+# 17.7, 15.7, 17.3 and 14.0 mV on the stubs where sign-off read 22.4 and
+# 18.3 mV (VSS) and 17.9 and 15.7 mV (VDD), the rest being the data cells
+# and the grid above the rails.
+estimate_parasitics -placement
+set supply_cells [clock_tree_cells $block]
+proc cell_current {inst} {
+  set power [lindex [sta::instance_power [sta::find_instance [$inst getName]] [sta::cmd_scene]] 3]
+  return [expr {$power / $::supply}]
+}
+proc stub_drops {cells} {
+  set drops {}
+  set members {}
+  foreach inst $cells {
+    set stubs [cell_stubs $inst]
+    if {![llength $stubs]} continue
+    set current [cell_current $inst]
+    foreach stub $stubs {
+      lassign $stub key length strap
+      set share [expr {$::ohms_per_um * $current * $length / double($::dbu)}]
+      set drop $share
+      if {[dict exists $drops $key]} {
+        set drop [expr {[dict get $drops $key] + $drop}]
+      }
+      dict set drops $key $drop
+      dict lappend members $key [list $inst $share $strap]
+    }
+  }
+  return [list $drops $members]
+}
+lassign [stub_drops $supply_cells] drops members
+puts "eco: ir, [llength $supply_cells] clock tree cells, [dict size $drops] stubs with one"
+
+# On each stub over the limit, the worst stub first, the clock tree cells
+# go onto the stub's strap, the largest share first, until the stub is
+# within the limit. A cell already moved for its other supply counts as gone.
+set moved {}
+set moving {}
+set over {}
+set site [[lindex [$block getRows] 0] getSpacing]
+foreach {key drop} [lsort -stride 2 -index 1 -real -decreasing $drops] {
+  if {$drop <= $limit} break
+  lappend over $key
+  foreach member [dict get $members $key] {
+    lassign $member inst share
+    if {[dict exists $moving [$inst getName]]} {
+      set drop [expr {$drop - $share}]
+    }
+  }
+  foreach member [lsort -real -decreasing -index 1 [dict get $members $key]] {
+    if {$drop <= $limit} break
+    lassign $member inst share strap
+    if {[dict exists $moving [$inst getName]]} continue
+    set box [$inst getBBox]
+    set width [expr {[$box xMax] - [$box xMin]}]
+    set x [expr {round(($strap - $width / 2) / double($site)) * $site}]
+    set x [expr {$x + ([$box xMin] - $x) % $site}]
+    puts [format "eco: ir, stub %s at %.2f mV: %s (%s) at (%.3f, %.3f), %.2f mV, to x %.3f" \
+      [lrange $key 0 0] [expr {$drop * 1e3}] [$inst getName] [[$inst getMaster] getName] \
+      [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] [expr {$share * 1e3}] [expr {$x / double($dbu)}]]
+    set kept [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    $inst setLocation $x [$box yMin]
+    $inst setDoNotTouch $kept
+    dict set moving [$inst getName] 1
+    lappend moved $inst
+    set drop [expr {$drop - $share}]
+  }
+}
+puts "eco: ir, [llength $over] stubs over $::env(IR_STUB_MV) mV, [llength $moved] clock tree cells moved"
+
+proc report_stubs {report title drops count} {
+  puts $report $title
+  set shown 0
+  foreach {key drop} [lsort -stride 2 -index 1 -real -decreasing $drops] {
+    if {[incr shown] > $count} break
+    lassign $key net_name rail strap side
+    puts $report [format "  %6.2f mV  %s rail y %.3f, %s of the strap at x %.3f" [expr {$drop * 1e3}] \
+      $net_name [expr {$rail / double($::dbu)}] $side [expr {$strap / double($::dbu)}]]
+  }
+}
+set report [open $out/ir.rpt w]
+puts $report "ir: generated by flow/eco_ir.tcl"
+puts $report [format "rails %.2f ohm/um; %d stubs with a clock tree cell, %d over %.1f mV; %d clock tree cells moved" \
+  $ohms_per_um [dict size $drops] [llength $over] $::env(IR_STUB_MV) [llength $moved]]
+report_stubs $report "worst stubs before the moves (estimate, typical corner):" $drops 20
+if {[llength $moved]} {
+  set routing_flags [list -critical_nets_percentage $::env(GROUTE_CRITICAL_PCT) -resistance_aware]
+  global_route -start_incremental {*}$routing_flags
+
+  # the share of each moved cell before the move
+  set before {}
+  dict for {key list} $members {
+    foreach member $list {
+      lassign $member inst share
+      if {[dict exists $moving [$inst getName]]} {
+        dict set before [$inst getName] [expr {max($share, [expr {[dict exists $before [$inst getName]] ? [dict get $before [$inst getName]] : 0.0}])}]
+      }
+    }
+  }
+
+  # every other cell keeps its place; the moved ones are legalized around
+  # their targets
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $moving [$inst getName]]} {
+      lappend locked $inst
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  detailed_placement -max_displacement {2000 400}
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+
+  # A moved cell must now make at most half its share before the move.
+  estimate_parasitics -placement
+  lassign [stub_drops $supply_cells] drops_after members_after
+  set after {}
+  dict for {key list} $members_after {
+    foreach member $list {
+      lassign $member inst share
+      if {[dict exists $moving [$inst getName]]} {
+        set name [$inst getName]
+        dict set after $name [expr {max($share, [expr {[dict exists $after $name] ? [dict get $after $name] : 0.0}])}]
+      }
+    }
+  }
+  set misses 0
+  puts $report "moved cells: share before and after (mV), place after:"
+  foreach inst $moved {
+    set name [$inst getName]
+    set share [expr {[dict exists $after $name] ? [dict get $after $name] : 0.0}]
+    set box [$inst getBBox]
+    set line [format "  %s %s %.2f -> %.2f at (%.3f, %.3f)" $name [[$inst getMaster] getName] \
+      [expr {[dict get $before $name] * 1e3}] [expr {$share * 1e3}] \
+      [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]
+    puts $report $line
+    if {$share > 0.5 * [dict get $before $name]} {
+      puts "eco: ir, $line: legalized too far from its strap"
+      incr misses
+    }
+  }
+  report_stubs $report "worst stubs after the moves (estimate, typical corner):" $drops_after 20
+
+  # the nets on the moved cells' pins lose their wires and are routed again
+  set touched 0
+  foreach inst $moved {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr touched
+      }
+    }
+  }
+  puts "eco: ir, $touched nets to route again"
+  puts $report "nets routed again: $touched"
+  global_route -end_incremental {*}$routing_flags -guide_file $out/ir.guide
+  detailed_route -output_drc $out/ir.drc.rpt -droute_end_iter $::env(DROUTE_END_ITER) -verbose 1
+
+  set open 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [llength [$net getITerms]] < 2} continue
+    if {[$net getWire] eq "NULL"} {
+      incr open
+    }
+  }
+  if {$open} {
+    error "eco: ir, $open nets with pins have no wire"
+  }
+  set handle [open $out/ir.drc.rpt]
+  set violations [regexp -all {violation type} [read $handle]]
+  close $handle
+  puts "eco: ir, $violations violations left"
+  puts $report "violations left: $violations"
+  if {$misses} {
+    close $report
+    error "eco: ir, $misses moved clock tree cells legalized too far from their straps"
+  }
+}
+close $report
+write_db $::env(ECO_OUTPUT)
