@@ -1,4 +1,4 @@
-# Post-route round for the static drop: clock tree cells off the rail stubs
+# Post-route round for the static drop: rail stubs tied to the halo's straps
 #
 # A row that ends at a macro's halo is fed only by the M5 straps that cross
 # it, and the core straps that fall in the halo touch no rail. The stretch of
@@ -8,11 +8,11 @@
 # (3.19% against the specification's 3%), at clkbuf_3_3_0_clk_regs (46.6 uW)
 # 0.6 um from the row's end and 9.6 um from its first strap
 # (runs/release_21.rst). Its current over 9.1 um of rail alone makes about
-# 17 mV. So each clock tree cell on a stub is given the drop that its own
-# current makes over the rail between it and the strap, from its power at the
-# typical corner and the rails' resistance in the database; a cell whose drop
-# is over IR_STUB_MV is moved onto that strap, the other cells keep their
-# places, and the nets on its pins are routed again.
+# 17 mV. So each stub is given the drop that its clock tree cells' currents
+# make over the rail between them and the strap, from their power at the
+# typical corner and the rails' resistance in the database, and a stub whose
+# drop is over IR_STUB_MV is tied to the strap in the halo beyond its end,
+# where there is one.
 source $::env(FLOW_DIR)/common.tcl
 
 read_db $::env(ECO_INPUT)
@@ -214,133 +214,114 @@ proc stub_drops {cells} {
 lassign [stub_drops $supply_cells] drops members
 puts "eco: ir, [llength $supply_cells] clock tree cells, [dict size $drops] stubs with one"
 
-# On each stub over the limit, the worst stub first, the clock tree cells
-# go onto the stub's strap, the largest share first, until the stub is
-# within the limit. A cell already moved for its other supply counts as gone.
-set moved {}
-set moving {}
+# A stub over the limit whose row ends beside a strap of its supply in the
+# halo is tied to that strap: the M2 rail runs on to it, and the strap gets
+# the via stack that the stub's own strap has on that rail (M2 to M5, with
+# its M3 fill), copied. The clock tree is left as it is. Moving the cells
+# instead was tried on release_21's shift-round database: 12 moved clock
+# tree cells cut the worst stub from 17.7 to 7.8 mV, but the trunk buffer's
+# rerouted net ran 39 ps slower to the SRAM clock gates, and the flow's timer
+# read hold at -26.8 ps on 161 endpoints and a 330.7 ps slew against 320
+# (runs/release_22.rst). A stub with no strap in its halo is reported and
+# left.
+set halo [expr {round($::env(MACRO_HALO) * $dbu)}]
 set over {}
-set site [[lindex [$block getRows] 0] getSpacing]
+set mended {}
+set left {}
 foreach {key drop} [lsort -stride 2 -index 1 -real -decreasing $drops] {
   if {$drop <= $limit} break
   lappend over $key
-  foreach member [dict get $members $key] {
-    lassign $member inst share
-    if {[dict exists $moving [$inst getName]]} {
-      set drop [expr {$drop - $share}]
+  lassign $key net_name rail strap side
+  set net [$block findNet $net_name]
+  # the M2 rail of the stub, and its end on the stub's side
+  set end ""
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [[$box getTechLayer] getName] ne "M2"} continue
+      if {[$box yMin] <= $rail && [$box yMax] >= $rail && [$box xMin] <= $strap && [$box xMax] >= $strap} {
+        set rail_box [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$box getWireShapeType]]
+        set end [expr {$side eq "left" ? [$box xMin] : [$box xMax]}]
+      }
     }
   }
-  foreach member [lsort -real -decreasing -index 1 [dict get $members $key]] {
-    if {$drop <= $limit} break
-    lassign $member inst share strap
-    if {[dict exists $moving [$inst getName]]} continue
-    set box [$inst getBBox]
-    set width [expr {[$box xMax] - [$box xMin]}]
-    set x [expr {round(($strap - $width / 2) / double($site)) * $site}]
-    set x [expr {$x + ([$box xMin] - $x) % $site}]
-    puts [format "eco: ir, stub %s at %.2f mV: %s (%s) at (%.3f, %.3f), %.2f mV, to x %.3f" \
-      [lrange $key 0 0] [expr {$drop * 1e3}] [$inst getName] [[$inst getMaster] getName] \
-      [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] [expr {$share * 1e3}] [expr {$x / double($dbu)}]]
-    set kept [$inst isDoNotTouch]
-    $inst setDoNotTouch 0
-    $inst setLocation $x [$box yMin]
-    $inst setDoNotTouch $kept
-    dict set moving [$inst getName] 1
-    lappend moved $inst
-    set drop [expr {$drop - $share}]
+  if {$end eq ""} {
+    error [format "eco: ir, no M2 rail of %s at y %.3f under the strap at x %.3f" $net_name [expr {$rail / double($dbu)}] [expr {$strap / double($dbu)}]]
   }
+  # a strap of the supply beyond the rail's end, within the halo
+  set target ""
+  foreach candidate [dict get $straps $net_name] {
+    lassign $candidate centre ymin ymax
+    if {$ymin > $rail || $ymax < $rail} continue
+    if {($side eq "left" && $centre < $end && $centre >= $end - $halo) || ($side eq "right" && $centre > $end && $centre <= $end + $halo)} {
+      set target $centre
+    }
+  }
+  set where [format "%s rail y %.3f, %s of the strap at x %.3f, %.2f mV" $net_name [expr {$rail / double($dbu)}] $side [expr {$strap / double($dbu)}] [expr {$drop * 1e3}]]
+  if {$target eq ""} {
+    puts "eco: ir, $where: no strap in the halo, left"
+    lappend left $where
+    continue
+  }
+  # the stack that the stub's strap has on this rail
+  set stack {}
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia]} {
+        lassign [$box getViaXY] x y
+        if {$x == $strap && $y == $rail} {
+          set via [$box getBlockVia]
+          if {$via eq "NULL"} {
+            set via [$box getTechVia]
+          }
+          lappend stack [list via $via [$box getWireShapeType]]
+        }
+      } elseif {[[$box getTechLayer] getName] ni {M1 M2 M5} && ([$box xMin] + [$box xMax]) / 2 == $strap && ([$box yMin] + [$box yMax]) / 2 == $rail} {
+        lappend stack [list box [$box getTechLayer] [expr {[$box xMin] - $strap}] [expr {[$box yMin] - $rail}] \
+          [expr {[$box xMax] - $strap}] [expr {[$box yMax] - $rail}] [$box getWireShapeType]]
+      }
+    }
+  }
+  set cuts [llength [lsearch -all -index 0 $stack via]]
+  if {$cuts < 3} {
+    error "eco: ir, $where: the strap's stack on the rail has $cuts vias, not M2 to M5"
+  }
+  set wire [odb::dbSWire_create $net ROUTED]
+  lassign $rail_box x0 y0 x1 y1 type
+  set layer [[ord::get_db_tech] findLayer M2]
+  if {$side eq "left"} {
+    odb::dbSBox_create $wire $layer [expr {$target - ($y1 - $y0)}] $y0 [expr {$end + ($y1 - $y0)}] $y1 $type
+  } else {
+    odb::dbSBox_create $wire $layer [expr {$end - ($y1 - $y0)}] $y0 [expr {$target + ($y1 - $y0)}] $y1 $type
+  }
+  foreach item $stack {
+    if {[lindex $item 0] eq "via"} {
+      odb::dbSBox_create $wire [lindex $item 1] $target $rail [lindex $item 2]
+    } else {
+      lassign $item kind box_layer bx0 by0 bx1 by1 box_type
+      odb::dbSBox_create $wire $box_layer [expr {$target + $bx0}] [expr {$rail + $by0}] [expr {$target + $bx1}] [expr {$rail + $by1}] $box_type
+    }
+  }
+  puts [format "eco: ir, %s: rail end at x %.3f tied to the strap at x %.3f (%d vias)" $where [expr {$end / double($dbu)}] [expr {$target / double($dbu)}] $cuts]
+  lappend mended [format "%s: rail end at x %.3f tied to the strap at x %.3f" $where [expr {$end / double($dbu)}] [expr {$target / double($dbu)}]]
 }
-puts "eco: ir, [llength $over] stubs over $::env(IR_STUB_MV) mV, [llength $moved] clock tree cells moved"
+puts "eco: ir, [llength $over] stubs over $::env(IR_STUB_MV) mV, [llength $mended] tied to a strap in the halo, [llength $left] left"
 
-proc report_stubs {report title drops count} {
-  puts $report $title
-  set shown 0
-  foreach {key drop} [lsort -stride 2 -index 1 -real -decreasing $drops] {
-    if {[incr shown] > $count} break
-    lassign $key net_name rail strap side
-    puts $report [format "  %6.2f mV  %s rail y %.3f, %s of the strap at x %.3f" [expr {$drop * 1e3}] \
-      $net_name [expr {$rail / double($::dbu)}] $side [expr {$strap / double($::dbu)}]]
-  }
-}
 set report [open $out/ir.rpt w]
 puts $report "ir: generated by flow/eco_ir.tcl"
-puts $report [format "rails %.2f ohm/um; %d stubs with a clock tree cell, %d over %.1f mV; %d clock tree cells moved" \
-  $ohms_per_um [dict size $drops] [llength $over] $::env(IR_STUB_MV) [llength $moved]]
-report_stubs $report "worst stubs before the moves (estimate, typical corner):" $drops 20
-if {[llength $moved]} {
+puts $report [format "rails %.2f ohm/um; %d stubs with a clock tree cell, %d over %.1f mV (estimate, typical corner)" \
+  $ohms_per_um [dict size $drops] [llength $over] $::env(IR_STUB_MV)]
+puts $report "tied to a strap in the halo:"
+foreach line $mended {
+  puts $report "  $line"
+}
+puts $report "left, with no strap in the halo:"
+foreach line $left {
+  puts $report "  $line"
+}
+if {[llength $mended]} {
+  # the signal wires that the new supply shapes touch are routed again
   set routing_flags [list -critical_nets_percentage $::env(GROUTE_CRITICAL_PCT) -resistance_aware]
   global_route -start_incremental {*}$routing_flags
-
-  # the share of each moved cell before the move
-  set before {}
-  dict for {key list} $members {
-    foreach member $list {
-      lassign $member inst share
-      if {[dict exists $moving [$inst getName]]} {
-        dict set before [$inst getName] [expr {max($share, [expr {[dict exists $before [$inst getName]] ? [dict get $before [$inst getName]] : 0.0}])}]
-      }
-    }
-  }
-
-  # every other cell keeps its place; the moved ones are legalized around
-  # their targets
-  set locked {}
-  foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $moving [$inst getName]]} {
-      lappend locked $inst
-      $inst setPlacementStatus LOCKED
-    }
-  }
-  detailed_placement -max_displacement {2000 400}
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-
-  # A moved cell must now make at most half its share before the move.
-  estimate_parasitics -placement
-  lassign [stub_drops $supply_cells] drops_after members_after
-  set after {}
-  dict for {key list} $members_after {
-    foreach member $list {
-      lassign $member inst share
-      if {[dict exists $moving [$inst getName]]} {
-        set name [$inst getName]
-        dict set after $name [expr {max($share, [expr {[dict exists $after $name] ? [dict get $after $name] : 0.0}])}]
-      }
-    }
-  }
-  set misses 0
-  puts $report "moved cells: share before and after (mV), place after:"
-  foreach inst $moved {
-    set name [$inst getName]
-    set share [expr {[dict exists $after $name] ? [dict get $after $name] : 0.0}]
-    set box [$inst getBBox]
-    set line [format "  %s %s %.2f -> %.2f at (%.3f, %.3f)" $name [[$inst getMaster] getName] \
-      [expr {[dict get $before $name] * 1e3}] [expr {$share * 1e3}] \
-      [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]
-    puts $report $line
-    if {$share > 0.5 * [dict get $before $name]} {
-      puts "eco: ir, $line: legalized too far from its strap"
-      incr misses
-    }
-  }
-  report_stubs $report "worst stubs after the moves (estimate, typical corner):" $drops_after 20
-
-  # the nets on the moved cells' pins lose their wires and are routed again
-  set touched 0
-  foreach inst $moved {
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-      set wire [$net getWire]
-      if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-        incr touched
-      }
-    }
-  }
-  puts "eco: ir, $touched nets to route again"
-  puts $report "nets routed again: $touched"
   global_route -end_incremental {*}$routing_flags -guide_file $out/ir.guide
   detailed_route -output_drc $out/ir.drc.rpt -droute_end_iter $::env(DROUTE_END_ITER) -verbose 1
 
@@ -359,10 +340,6 @@ if {[llength $moved]} {
   close $handle
   puts "eco: ir, $violations violations left"
   puts $report "violations left: $violations"
-  if {$misses} {
-    close $report
-    error "eco: ir, $misses moved clock tree cells legalized too far from their straps"
-  }
 }
 close $report
 write_db $::env(ECO_OUTPUT)

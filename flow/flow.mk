@@ -420,18 +420,19 @@ eco_vt = vt_hash=$$($(call eco_vt_hash,$(1))); \
     echo $$vt_hash > $(2).stamp; \
   fi
 
-# Before the swaps, the clock tree cells that load a rail stub (the rail
-# between a row's end and its first strap, fed from one end) over IR_STUB_MV
-# move onto the strap (flow/eco_ir.tcl). On release_21 sign-off read 22.4 mV
-# on VSS (3.19%, limit 3%) at clkbuf_3_3_0_clk_regs, 9.1 um along such a
-# stub, and every node over 12.5 mV lay on one beside a clock tree cell; the
-# clock cells' own share, estimated from their power and the rails'
-# resistance, was 4 to 5 mV below sign-off's figure on each of the four
-# worst stubs (runs/release_21.rst). At 8 mV the round moved 12 cells and
-# routed 23 nets on release_21's shift-round database. The swaps come after,
-# so that their timer sees the moved cells.
+# Before the swaps, each rail stub (the rail between a row's end at a macro
+# halo and its first strap, fed from one end) whose clock tree cells make
+# over IR_STUB_MV on it is tied to the core strap that lies in the halo
+# beyond its end, where there is one (flow/eco_ir.tcl). On release_21
+# sign-off read 22.4 mV on VSS (3.19%, limit 3%) at clkbuf_3_3_0_clk_regs,
+# 9.1 um along such a stub, and every node over 12.5 mV lay on one beside a
+# clock tree cell; the clock cells' own share, estimated from their power
+# and the rails' resistance, was 4 to 5 mV below sign-off's figure on each of
+# the four worst stubs (runs/release_21.rst). Moving the clock cells onto the
+# strap instead broke hold and a clock slew (runs/release_22.rst). The swaps
+# come after, so that their timer sees any signal wire routed again.
 export IR_STUB_MV := 8
-IR_ECO_SETTINGS := $(ROUTE_SETTINGS) CSR_CLOCK_MUX SUPPLY_V IR_STUB_MV
+IR_ECO_SETTINGS := $(ROUTE_SETTINGS) CSR_CLOCK_MUX SUPPLY_V IR_STUB_MV MACRO_HALO
 eco_ir_hash = { sha256sum $(1) $(FLOW_DIR)/common.tcl $(FLOW_DIR)/eco_ir.tcl $(SDC_FUNC); \
   printf '%s\n' 'round=ir' $(foreach v,$(IR_ECO_SETTINGS),'$(v)=$($(v))'); } | sha256sum | cut -c1-64
 eco_ir = ir_hash=$$($(call eco_ir_hash,$(1))); \
