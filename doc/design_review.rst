@@ -154,8 +154,12 @@ pass yet say so.
        blocks the others.
      - serious
      - Group credits per stream on ``cr_group[7:0]``, one entry kept for every
-       stream, at most one unspent group credit per stream (P7).
-     - ``+test=limits``, ``make model``
+       stream, at most one unspent group credit per stream (P7). A group
+       that opens without a group credit takes no entry promised to an
+       unspent credit (decision 10 of the protocol models).
+     - ``+test=limits``, ``+test=group_promise`` (a group without a group
+       credit while the seven other streams hold theirs; ``make bench``),
+       ``make model``
    * - P6
      - Hold between core and CSR flops is not signed off for the scan capture
        cycle.
@@ -279,7 +283,11 @@ run, with its best figure in ``signoff/pending``.
        points a bump.
      - grid_2 (2.38% and 2.61% on signoff_1's power), release_2 (sign-off
        ir)
-     - Closed: VDD 1.87%, VSS 2.01% at 153.0 mW (release_2, estimate)
+     - Closed: VDD 1.87%, VSS 2.01% at 153.0 mW (release_2, estimate).
+       Release_21 read 3.19% on VSS, on rail stubs that end at a macro
+       halo and feed clock tree cells from one end; the post-route round
+       that ties them to the halo's strap (the plan, Power grid) gave VDD
+       2.37%, VSS 2.03% at 119.03 mW (release_23, estimate).
    * - C9
      - Five mutants survive, rare internal cases uncounted.
      - Three survivors caught by new runs, the other two argued unreachable

@@ -620,16 +620,27 @@ worst node lay is not recorded (runs release_17).
 
 The mend is a post-route round before the threshold swaps
 (``flow/eco_ir.tcl``). It sums, for each stub, r * I * d over the clock tree
-cells on it, from their power at the typical corner, and moves clock tree
-cells onto the stub's strap, the largest share first, until the stub is
-within 8 mV; the other cells keep their places and the moved cells' nets are
-routed again. Data cells are left out of the sum, because their power here
-comes from the timer's default activity and not the workload's: with them,
-the estimate put 22.9 mV on a VDD stub where sign-off read under 12.5 mV.
-The clock cells' sum was 4 to 5 mV below sign-off on each of the four worst
-stubs. A grid with a strap at each row end next to a macro would remove the
-stubs for every cell; it changes the grid and every stage after it, and is
-left for the next floorplan change.
+cells on it, from their power at the typical corner, and a stub over 8 mV
+whose row ends beside a core strap of its supply in the halo is tied to that
+strap: the M2 rail runs on to it, and the strap gets a copy of the M2 to M5
+via stack that the stub's own strap has on that rail. Data cells are left
+out of the sum, because their power here comes from the timer's default
+activity and not the workload's: with them, the estimate put 22.9 mV on a
+VDD stub where sign-off read under 12.5 mV. The clock cells' sum was 4 to
+5 mV below sign-off on each of the four worst stubs. On release_21's
+shift-round database 19 stubs were over 8 mV; 8 of them, the four worst
+among them, had a strap in the halo, and the other 11 (13.9 mV at most) are
+left. Sign-off of release_23, built with the round, read 2.37% on VDD and
+2.03% on VSS, each worst on one of the stubs left (16.6 and 14.2 mV, 4.8
+and 5.4 mV above the round's estimate there).
+
+Moving the clock tree cells onto the strap was tried first and dropped: it
+cut the worst stub to 7.8 mV, but the moved trunk buffer's net, routed
+again, reached the SRAM clock gates 39 ps later, and the flow's timer read
+hold at -26.8 ps and a clock slew of 330.7 ps against 320 (runs
+release_22). A grid with a strap at each row end next to a macro would
+remove the stubs for every cell; it changes the grid and every stage after
+it, and is left for the next floorplan change.
 
 Resets
 ------

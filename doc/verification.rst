@@ -794,6 +794,21 @@ mutant 26, and adds survivor 1 (CI's ``make signoff-ci`` on a clean clone of
        proof cuts the memories out, which leaves their outputs free, so it
        cannot close on this argument.
 
+The late-change revision's sign-off draws from its patched RTL and runs its
+own twelve runs (six base runs and six reserve runs), which leave out
+``short``, ``errors``, ``order`` and the reset runs. In that draw
+(release_23, and release_21 before it) survivor 96 holds bit 0 of the
+tracker's next group-credit priority, ``credit_priority_q <= 3'(s) + 3'd1``,
+at 0, so after a grant to an even stream that stream comes first again,
+against the round robin of the specification (Wicklow-ICB ports and
+registers, Group credits). It is a real fault and a bench run catches it:
+planted by hand in a copy of release_23's late-change RTL (never committed)
+and run on all 23 runs of ``make eco-bench``, ``short`` fails ("one-flit
+TLPs leave at 49 per 100 cycles, below one every two") and the other 22
+pass. ``make eco-bench`` runs ``short`` on the late-change revision among
+the project's checks, and the base revision's sign-off runs it; the
+late-change draw cannot, since its twelve runs are full.
+
 Gate-level runs
 ---------------
 

@@ -70,3 +70,5 @@ release_18,2c3cd54,2026-12-30,groute,-0.0031,-0.0104,-0.0445,,,,,"make signoff i
 release_19,1c1ffe5,2026-12-30,groute,-0.0075,-0.0233,-0.0397,,,,,"make signoff in a clean clone from 17:11 with synthesis to restitch copied from release_18 (same inputs): leaf balance target 501.2 ps, 1034 buffers, every leaf balanced; timing stage -115.0 ps, global route -7.5 ps after repair; detailed route at 3,518 violations after 3 iterations when the session ended; not signed off (runs/release_19.rst)"
 release_20,9d0e0b7,2026-12-30,eco,-0.0089,-0.0655,0.0100,,0,,,"make signoff in a clean clone from 20:16 with synthesis to global route copied from release_19 (same inputs); detailed route at 14 threads, 0 violations after 23 reports; post-route rounds clean; threshold swaps ran out of data cells at -8.9 ps (flow's timer), all 19 misses from u_writer.in_valid_q to the tracker's entry gates; a probe swapping that flop read +4.4 ps (83555f2); sign-off ended by running out of memory at 00:52 beside release_21, no timing level reported (runs/release_20.rst)"
 release_21,83555f2,2026-12-30,sign-off,0.007544,0.0,0.007516,,0,,,"release_20's stages to the shift round copied; threshold swaps with the launching-flop phase: 128 cells, 3 of them flops, +7.5 ps on the flow's timer; first sign-off ended by running out of memory at 00:52, second from 01:37 alone: SIGNOFF FAIL for all three revisions on the static drop on VSS only (3.19% against 3%, VDD 2.55%), setup +7.5 ps, hold +7.5 ps, 119.03 mW (runs/release_21.rst)"
+release_22,16afcc1,2026-12-31,eco,0.0072,0.0,-0.0268,,0,,,"release_21's stages to the shift round copied; the static drop round moved 12 clock tree cells off the rail stubs (worst stub estimate 17.7 to 7.8 mV) and routed 23 nets again; after the threshold swaps the flow's timer read hold -26.8 ps (161 endpoints at bank 0's next-pointer SRAM) and a clock slew of 330.7 ps against 320, from the moved trunk buffer's rerouted net; stopped at 07:00 before sign-off (runs/release_22.rst)"
+release_23,304dd36,2026-12-31,sign-off,0.007552,0.0,0.007516,,0,,,"release_21's stages to the shift round copied; the static drop round tied 8 of 19 rail stubs over 8 mV to the halo's strap, no cell moved; threshold swaps 128 cells, +7.6 ps on the flow's timer; SIGNOFF PASS for the base and the late change; the metal fix's sign-off was ended by running out of memory beside a CI run and passed when run again alone; setup +7.6 ps, hold +7.5 ps, 119.03 mW, static drop VDD 2.37% VSS 2.03%; project checks pass (runs/release_23.rst)"

@@ -11,54 +11,87 @@ it. The block is one flat level, `wicklow_icb`, in ASAP7 at 1.0 GHz, with about
 `wicklow_icb`, which carries spare cells; `wicklow_icb_metal`, the base with
 the CSR reset race fixed in metal and via layers only; and `wicklow_icb_eco`,
 which adds a slot reserve behind one register bit as an ECO on the metal-fix
-revision's routed database. Release 1.2 clocks every SRAM through a clock
-gate of its own, so an SRAM that is idle in a cycle sees no clock edge.
+revision's routed database. Since release 1.2 every SRAM is clocked through
+a clock gate of its own, so an SRAM that is idle in a cycle sees no clock
+edge. Release 1.3 (304dd36) is the current release, signed off for all three
+revisions.
 
-![Routed base revision of release_17, cells coloured by unit, SRAM clock gates and spare islands marked](doc/layout_routed.png)
+![Routed base revision of release_23 (release 1.3), cells coloured by unit, SRAM clock gates and spare islands marked](doc/layout_routed.png)
 
-## Work after release 1.2: not signed off
+## Release 1.3
 
-The RTL on main differs from release 1.2 in the verdict tracker. A group that
-opens without a group credit now takes an entry only if one is left after
-every unspent group credit, including a credit granted in the same cycle,
-and the group-credit qualification counts an entry taken that way in the
-cycle it is taken (decision 10 of the protocol models; 478af19, with the
-test moved onto registers in 2c3cd54). Before, such a group could take an
-entry promised to another stream, which then lost its next group although
-it held a credit. The bench's `group_promise` run and the `errors` run show
-both (Wicklow-ICB verification, Results).
+Release 1.3: commit 304dd36, run release_23 (`runs/release_23.rst`). One
+`make SIGNOFF_FLAGS=--record signoff` in a clean clone of 304dd36 with an
+empty HOME (8 threads; the stages up to detailed route and the first three
+post-route rounds copied from release_21's build, whose inputs are the
+same) gave SIGNOFF PASS for `wicklow_icb` and `wicklow_icb_eco` at
+119.03 mW against the goal of 125 mW. Its `wicklow_icb_metal` run was ended
+by the machine running out of memory, with a CI run beside the three
+sign-off runs; the same run started again alone in that clone
+(`make SIGNOFF_FLAGS=--record signoff-metal`) gave SIGNOFF PASS, and the
+project's checks, run again after it, all passed.
 
-**The three revisions have not been signed off on this RTL yet.**
-Release 1.2's layout and the figures below are of the RTL before the mend.
-Five runs of `make signoff` were started (`runs/release_18.rst` to
-`runs/release_21.rst`):
+What release 1.3 changes against release 1.2:
 
-- release_18a (478af19) was stopped at the timing stage on a -201.4 ps path
-  that the first form of the mend added.
-- release_18 (2c3cd54) was stopped in detailed route after its leaf balance
-  target rose to 555 ps, which 1c1ffe5 traces to a trunk clock buffer moved
-  by the timing stage and mends.
-- release_19 (1c1ffe5) was in detailed route when the working session ended.
-- release_20 (9d0e0b7) routed clean, and its post-route threshold swaps ran
-  out of data cells at -8.9 ps on the flow's timer: all 19 misses run from
-  one flop, `u_writer.in_valid_q`, to the tracker's entry gates. 83555f2
-  lets the swaps take the flops that launch the paths still within the
-  margin, once no data cell is left, where their outputs have 20 ps of hold
-  slack.
-- release_21 (83555f2) swapped three such flops. Its sign-off, the second
-  attempt after the first ran out of memory beside release_20's, met setup
-  at +7.5 ps and hold at +7.5 ps on all three revisions at 119.03 mW, and
-  passed every level but one: the static drop on VSS read 3.19% against the
-  limit of 3% (VDD 2.55%; release 1.2: 2.32% and 1.86%), worst at the trunk
-  clock buffer `clkbuf_3_3_0_clk_regs`. **SIGNOFF FAIL** for
-  `wicklow_icb`, `wicklow_icb_metal` and `wicklow_icb_eco`, on that item
-  alone. The cause was not traced; the clock tree's balance buffers, which
-  changed against release 1.2, are the first suspect (`runs/release_21.rst`).
+- The verdict tracker. A group that opens without a group credit takes an
+  entry only if one is left after every unspent group credit, including a
+  credit granted in the same cycle, and the group-credit qualification
+  counts an entry taken that way in the cycle it is taken (decision 10 of
+  the protocol models; 478af19, with the test moved onto registers in
+  2c3cd54). Such a group otherwise loses its stream (Wicklow-ICB ports and
+  registers, Ingress errors), and a stream that holds a group credit always
+  finds its entry. The bench's `group_promise` run checks `INSECURE`,
+  `ERR_CREDIT`, `ERR_VERDICT` and the egress in that case, and fails on
+  the RTL of release 1.2 (Wicklow-ICB verification, Results).
+- The timing stage moves only leaf clock buffers to the centre of their
+  flops (1c1ffe5).
+- The post-route threshold swaps take the flops that launch the paths still
+  within the margin once no data cell is left, where their outputs have
+  20 ps of hold slack (83555f2); release_23 swapped three.
+- A post-route round ties each rail stub, the rail between a row's end at a
+  macro halo and its first strap, whose clock tree cells are estimated over
+  8 mV, to the core strap of its supply left in the halo (304dd36; the
+  plan, Power grid). Release_23 tied 8 of 19 such stubs; 11 have no strap
+  in the halo and stay.
+
+The release runs before it on the mended RTL, all recorded in `runs/`:
+release_18a (478af19) and release_18 (2c3cd54) were stopped at the timing
+stage and in detailed route, on a -201.4 ps path that the first form of the
+mend added and on a balance target raised by a moved trunk buffer;
+release_19 (1c1ffe5) was in detailed route when its session ended;
+release_20 (9d0e0b7) ran out of data cells to swap at -8.9 ps; release_21
+(83555f2) failed sign-off on the static drop alone, 3.19% on VSS against
+3%, on a rail stub beside bank 1's quarter-3 payload macro that fed the
+trunk buffer `clkbuf_3_3_0_clk_regs` from one end; release_22 (16afcc1)
+moved the clock tree cells off the stubs instead, which broke hold
+(-26.8 ps) and a clock slew on the flow's timer, and was stopped before
+sign-off.
 
 The metal fix and the late change are made by the same scripts and patches
 on each new layout (`eco/metal.patch`, `eco/rtl.patch`, `eco/tb.patch`
 apply to the mended RTL and bench without fuzz), so no script or patch has
 been set aside.
+
+Targets against results, release_23 (304dd36). Timing figures are
+sign-off's, on extracted parasitics with propagated clocks, 5% derates, 10%
+on the typical-only SRAM views and 30 ps of setup uncertainty. Power, the
+static drop and paths through the SRAMs rest on those views, so they are
+estimates.
+
+| Target | Specification | `wicklow_icb` | `wicklow_icb_metal` | `wicklow_icb_eco` |
+|---|---|---|---|---|
+| Sign-off (release_23, 304dd36) | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS (run again alone) | SIGNOFF PASS |
+| Power at the sustained workload | at most 125 mW | met, 119.03 mW (release 1.2: 115.9 mW) | met, 119.03 mW | met, 119.03 mW |
+| Power with the clock running, no traffic | no target | 16.7 mW without the SRAM estimate (release 1.2: 13.7 mW; the rise was not traced), `make idle-power` | not measured | not measured |
+| Core clock, setup | 1.0 GHz at SS | met, +7.6 ps (TT +118.4, FF +171.5) | met, +7.6 ps | met, +7.6 ps |
+| Hold, every corner and mode | met with 10 ps uncertainty | met, +7.6 ps at worst (func, TT) | met, +7.6 ps | met, +7.5 ps |
+| Clock at port registers | within 50 ps of the mean | met, 26.7 ps at SS | met, 26.7 ps | met, 27.2 ps |
+| Clock-pin slew | at most 60 ps at TT | met, 59.1 ps | met, 59.1 ps | met, 59.1 ps |
+| Static IR drop | at most 3% per rail | met, VDD 2.37%, VSS 2.03% at 119.03 mW | the same | the same |
+| Routing, DRC, LVS, equivalence, gate-level simulation | clean, pass | pass | pass, against the patched RTL | pass, against both patches |
+| Cells added, removed, resized, moved | 0 for the metal fix, at most 300 for the late change | | 0, 0, 0, 0; 5 nets routed again | 61, 0, 0, 0; 196 nets routed again |
+| Throughput, latency (bench) | 100%, at most 7 cycles | 100%, 7 cycles | 100%, 7 cycles | 100%, 7 cycles |
+| SRAM clock pins no later than in release 1.1 (plan, design review P3) | none later | not measured in release_23; missed in release 1.2 (below) | not measured | not measured |
 
 ## Release 1.2
 
@@ -136,41 +169,45 @@ Release 1.0: commit 5628f10, run release_8 (`runs/release_8.rst`; rebuilt from e
 
 ## Project checks
 
-The project's checks ran in release_17's `make signoff` after the three
-sign-off runs, each with its bad input (`runs/release_17.rst`).
+The project's checks ran in release_23's `make signoff` after the three
+sign-off runs, each with its bad input, and all passed; they ran again, all
+passing, after the metal-fix revision's sign-off run was repeated
+(`runs/release_23.rst`).
 
-| Check | Result (release_17) |
+| Check | Result (release_23) |
 |---|---|
 | Feed points, floorplan, chains (`check-power-sources`, `check-floorplan`, `check-floorplan-chains`) | pass; the cut chain caught |
 | Spare cells (`check-spares`, `-bad`, `-metal`) | pass; the resized, freed and unpowered spare and the gated spare flop caught |
-| Scan shift (`scan-shift`) | pass, 16 chains of 494 flops shift 988 bits each; the crossed chains caught |
+| Scan shift (`scan-shift`) | pass, 16 chains of 494 to 495 flops shift 990 bits each; the crossed chains caught |
 | Four-state simulation (`four-state`) | pass, 430 cycles after reset; the unknown outputs caught |
-| SLVT share (`check-vt`) | pass, 1.77%; 33.58% caught |
-| Clock latency and skew (`check-clocks`) | pass: `clk` register skew 67.5 ps at SS against 100, every SRAM within 34.8 ps of its target, 22 of 22 SRAMs on a gate of their own; the ideal clocks, the 1 ps bound, the SRAM off its target and two SRAMs on one gate caught |
-| Original RTL comparison (`compare-original`) | pass, 12 of 12; both planted differences caught |
-| Patches and benches (`eco-rtl-bad`, `eco-tb-bad`, `eco-bench`, `metal-bench`, `metal-bench-bad`) | the stale and moved patches caught; 22 of 22; 14 of 14; `reset_write` fails on the base RTL as it must |
-| Hand-off views and Liberty read-back (`handoff`, `check-liberty`) | 11 views for each revision, every model within 0.7 ps at SS, TT and FF; the scaled arc caught |
-| Power (`power-breakdown`, `idle-power`, `hold-buffers`) | 115.872 mW in parts adding up to sign-off's, no SRAM clock edge without `ce`; 13.74 mW at idle; 9,160 hold buffers by class; the cut instance table caught |
-| CI (`bash .ci/run`) | 4 of 4 on a clean clone of 0f9ebe9 (4 threads) with an empty HOME, in 11 minutes |
-
-On the mended tracker RTL (2c3cd54) the checks that need no layout were run
-in the work tree: `make bench` 14 of 14; `compare-original` 12 of 12, with
-the `errors` run differing from the original RTL from cycle 2,286, after its
-group-without-credit phase starts in cycle 2,149, which the script allows for
-that run alone; `compare-original-bad`, `eco-rtl-bad` and `eco-tb-bad`
-caught their bad inputs; `eco-bench` 23 of 23 and `metal-bench` 15 of 15,
-with `reset_write` failing on the base RTL as it must. `bash .ci/run` passed
-4 of 4 on clean clones of 2c3cd54 and b70c47b with an empty HOME, in 30 and
-35 minutes beside a flow run; the commits after b70c47b change only documents
-and run records.
+| SLVT share (`check-vt`) | pass, 1.89%; 33.43% caught |
+| Clock latency and skew (`check-clocks`) | pass: `clk` register skew 59.3 ps at SS against 100, every SRAM within 31.9 ps of its target, 22 of 22 SRAMs on a gate of their own; the ideal clocks, the 1 ps bound, the SRAM off its target and two SRAMs on one gate caught |
+| Original RTL comparison (`compare-original`) | pass, 12 of 12; the `errors` run alone differs, from cycle 2,286, after its group-without-credit phase starts in cycle 2,149 (the tracker mend, which the script allows for that run alone); both planted differences caught |
+| Patches and benches (`eco-rtl-bad`, `eco-tb-bad`, `eco-bench`, `metal-bench`, `metal-bench-bad`) | the stale and moved patches caught; 23 of 23; 15 of 15; `reset_write` fails on the base RTL as it must |
+| Hand-off views and Liberty read-back (`handoff`, `check-liberty`) | 11 views for each revision, every model within 1.1 ps at SS, TT and FF; the scaled arc caught |
+| Power (`power-breakdown`, `idle-power`, `hold-buffers`) | 119.028 mW in parts adding up to sign-off's, no SRAM clock edge without `ce`; 16.74 mW at idle; 8,123 hold buffers by class; the cut instance table caught |
+| Metal-fix paths (`metal-timing`, a report) | the design's worst +7.6 ps at SS on the base and the metal fix; through the fix +477.8 ps at SS, +54.0 ps at FF |
+| CI (`bash .ci/run`) | 4 of 4 on a clean clone of 304dd36 with an empty HOME, in 33 minutes beside release_23's sign-off runs |
 
 ## Open
 
-- The three revisions on the mended tracker RTL (main) are not signed off:
-  release_21 fails the static drop on VSS (3.19% against 3%) and passes
-  every other sign-off level (above).
-- Two builds' sign-off runs in memory at once exhaust the machine's 47 GB;
-  run one at a time.
+- Two builds' sign-off runs in memory at once exhaust the machine's 47 GB,
+  and three sign-off runs with a CI run beside them did too (release_23's
+  metal-fix run); run sign-off with nothing else beside it.
+- 11 rail stubs (the rail between a row's end at a macro halo and its first
+  strap) have no strap of their supply in the halo and are not tied; the
+  static drop round estimates them at 13.95 mV at most, and sign-off's worst
+  points on both rails lie on two of them (VDD 16.6 mV, VSS 14.2 mV;
+  release_23). A grid with a strap at each row end next to a macro would
+  remove every stub; it changes the grid and every stage after it and is
+  left for the next floorplan change (the plan, Power grid).
+- The clock-pin slew at TT is 59.1 ps against the limit of 60 ps, at the
+  core reset pipeline's first flop (release_23; release 1.2: 50.7 ps). Its
+  rise against release 1.2 was not traced.
+- Power with the clock running and no traffic rose from 13.7 mW (release
+  1.2) to 16.7 mW (release_23); the cause was not traced.
+- The SRAM arrivals against release 1.1 (design review P3) were not measured
+  on release_23.
 - Four SRAM clock pins arrive later than in release 1.1 at FF, by 4.5 to
   6.6 ps (bank 1's quarter-1 and next-pointer macros, the header and the
   descriptor), and the descriptor's by 0.3 ps at TT, though the SRAMs are
@@ -183,22 +220,27 @@ and run records.
 - The gates of each bank's quarter-1 and next-pointer macros are legalized 11
   to 21 um from their pins, out of the channel beside the pin, so their lead
   is up to 81 ps at SS against the 40 ps that placement assumes (design
-  review G1). Sign-off met setup at +12.0 ps with those enables timed.
-- Release_17 has 9,160 hold buffers against release_12's 7,112. Those
-  between registers doubled from release_15 (927 to 1,864) with the clock
-  tree guard; the cause was not traced.
+  review G1). Sign-off met setup with those enables timed (+12.0 ps in
+  release_17, +7.6 ps in release_23).
+- Release_17 had 9,160 hold buffers against release_12's 7,112, and
+  release_23 has 8,123. Those between registers doubled from release_15
+  (927 to 1,864) with the clock tree guard; the cause was not traced.
 - The tree stage and `check-clocks` take the SRAM target differently, which
-  matters only with a nonzero offset (design review G6); release 1.2 uses
-  none.
+  matters only with a nonzero offset (design review G6); releases 1.2 and
+  1.3 use none.
 - The first post-route round touches over 2,000 nets on release 1.1, so it
   routes every signal net again from the guides.
 - The flow is shown to repeat through the post-route rounds on release 1.1,
   and release_16 and release_17, two clean runs, wrote the same timing-stage,
   global-route, detailed-route and post-route databases byte for byte; fill
   and the metal and late-change stages were not run twice on one input.
-- Three mutants survive, each with its reading on the verification page
-  (Wicklow-ICB verification, Mutants); survivor 1 of the mended tracker's
-  draw is a bit that no reachable sum sets.
+- Three mutants survive the base revision's draw, each with its reading on
+  the verification page (Wicklow-ICB verification, Mutants); survivor 1 of
+  the mended tracker's draw is a bit that no reachable sum sets. The
+  late-change revision's draw has a fourth, survivor 96, a real fault in
+  the group-credit round robin, which the `short` run catches; that run is
+  in `make eco-bench` and the base's sign-off runs, not in the late-change
+  revision's twelve (same page).
 - The long nets named in the review (the 256-bit read mux, ingress to
   egress, the bank select) were not given upper layers or repeaters by a
   rule of their own. Global route gives the 10% most critical nets by slack
