@@ -187,7 +187,7 @@ passing, after the metal-fix revision's sign-off run was repeated
 | Hand-off views and Liberty read-back (`handoff`, `check-liberty`) | 11 views for each revision, every model within 1.1 ps at SS, TT and FF; the scaled arc caught |
 | Power (`power-breakdown`, `idle-power`, `hold-buffers`) | 119.028 mW in parts adding up to sign-off's, no SRAM clock edge without `ce`; 16.74 mW at idle; 8,123 hold buffers by class; the cut instance table caught |
 | Metal-fix paths (`metal-timing`, a report) | the design's worst +7.6 ps at SS on the base and the metal fix; through the fix +477.8 ps at SS, +54.0 ps at FF |
-| CI (`bash .ci/run`) | 4 of 4 on a clean clone of 304dd36 with an empty HOME, in 33 minutes beside release_23's sign-off runs |
+| CI (`bash .ci/run`) | 4 of 4 with an empty HOME on clean clones of 304dd36, in 33 minutes beside release_23's sign-off runs, and of 8f43802 (release 1.3's records), in 32 minutes alone |
 
 ## Open
 
